@@ -1,0 +1,251 @@
+MDU interface
+=============
+
+This is what you see at the ports and registers of the mode decision unit.
+:doc:`spec` gives the function behind them. Every output is driven by a
+register and every input goes first into a register, except ``dec_ready``,
+which steers the output register's next state directly (see Decision record).
+
+Ports
+-----
+
+=================== ===== ===== ====== ============================================
+port                dir   width clock  meaning
+=================== ===== ===== ====== ============================================
+``clk``             in    1            core clock, 75 MHz
+``rst_n``           in    1            core reset, asserted low, asynchronous
+``mv_valid``        in    1     clk    motion-vector record offered
+``mv_ready``        out   1     clk    record taken when both are high
+``mv_data``         in    64    clk    motion-vector record
+``cur_valid``       in    1     clk    current pels offered
+``cur_ready``       out   1     clk
+``cur_data``        in    32    clk    four pels, pel ``k`` in bits ``8k+7..8k``
+``ref_valid``       in    1     clk    reference refill offered
+``ref_ready``       out   1     clk
+``ref_data``        in    64    clk    eight pels, pel ``k`` in bits ``8k+7..8k``
+``dec_valid``       out   1     clk    decision record offered
+``dec_ready``       in    1     clk    record taken when both are high
+``dec_data``        out   64    clk    decision record
+``pclk``            in    1            APB clock, 50 MHz, asynchronous to ``clk``
+``presetn``         in    1            APB reset, asserted low, asynchronous
+``psel``            in    1     pclk   APB3
+``penable``         in    1     pclk
+``pwrite``          in    1     pclk
+``paddr``           in    12    pclk
+``pwdata``          in    32    pclk
+``prdata``          out   32    pclk
+``pready``          out   1     pclk
+``pslverr``         out   1     pclk
+``irq``             out   1     pclk   interrupt, asserted high
+``test_mode``       in    1            0 in functional operation
+``scan_en``         in    1            scan shift enable, qualified by ``test_mode``
+``scan_in``         in    8            scan chain inputs
+``scan_out``        out   8            scan chain outputs
+=================== ===== ===== ====== ============================================
+
+All three input streams and the output stream follow the same rule: a word
+moves on a rising edge of ``clk`` at which valid and ready are both high. A
+sender must hold valid and data until the word moves. Ready may rise and fall
+at any time, with or without valid.
+
+Picture sequence
+----------------
+
+1. With no picture in progress, firmware writes the quantizer tables, the
+   picture settings and the rate-control registers.
+2. Firmware writes ``START``. The unit copies the picture settings into
+   working registers; later writes apply from the next picture.
+3. The unit raises ``cur_ready``, and in P pictures ``mv_ready`` and
+   ``ref_ready``, and takes macroblocks of the stripe in raster order. It
+   sends one decision record per macroblock.
+4. When the last record of the stripe has moved on ``dec_*``, ``busy``
+   falls, ``MB_COUNT`` and the cost sums are final, and the picture-done
+   interrupt status is set.
+
+After a core reset, and between pictures, the three stream ready outputs are
+low. A sender discards any word that did not move when a reset cut its
+transfer, and starts the next picture at its first word.
+
+Current pels
+------------
+
+Each macroblock is 96 words on ``cur_data``: 64 luma words (lines 0 to 15,
+four words a line, left to right), then 16 Cb words (lines 0 to 7, two words
+a line), then 16 Cr words. The unit takes the next macroblock's pels while it
+works on the current one.
+
+Motion-vector record
+--------------------
+
+P pictures take one record per macroblock, in the same order as the pels; I
+pictures take none. Vectors are two's complement, in half-pel units; vertical
+components of field vectors count field lines.
+
+======== ======= ===================================================
+bits     field   meaning
+======== ======= ===================================================
+7:0      fr_x    frame vector, horizontal
+14:8     fr_y    frame vector, vertical (frame lines)
+22:15    f0_x    field vector 0 (top-field lines), horizontal
+28:23    f0_y    field vector 0, vertical
+29       f0_sel  field select of vector 0 (0 top, 1 bottom)
+37:30    f1_x    field vector 1 (bottom-field lines), horizontal
+43:38    f1_y    field vector 1, vertical
+44       f1_sel  field select of vector 1
+52:45    dp_x    dual-prime vector, horizontal
+58:53    dp_y    dual-prime vector, vertical
+60:59    dm_x    dual-prime differential, horizontal (-1, 0, +1)
+62:61    dm_y    dual-prime differential, vertical
+63               must be 0
+======== ======= ===================================================
+
+A differential of -2 (``2'b10``) removes the dual-prime candidate. A vector
+outside the window's range or the picture removes its candidate
+(:doc:`spec`, Vector checks) and sets the vector-error status.
+
+Reference refill
+----------------
+
+P pictures take one window column per macroblock of the stripe, 192 beats
+each, in the order: columns 0 to ``width_mb - 1`` of the first row of the
+stripe, then of each following row. A column of macroblock row ``y`` is the
+16-pel luma column and the 8-pel chroma columns at that position:
+
+============ ======= ==========================================================
+beats        plane   contents
+============ ======= ==========================================================
+0 to 127     luma    frame lines ``16 y - 24`` to ``16 y + 39``, two beats a
+                     line (pels 0 to 7, then 8 to 15)
+128 to 159   Cb      chroma lines ``8 y - 12`` to ``8 y + 19``, one beat a line
+160 to 191   Cr      the same for Cr
+============ ======= ==========================================================
+
+Lines outside the picture carry any value; no candidate that reads them
+survives the vector checks. The unit needs columns 0 to 3 of a row before its
+first macroblock, so at the start of a P picture ``ref_ready`` stays high for
+four columns before the first decision. The refill of the next row runs on
+without a pause across the end of a row.
+
+Decision record
+---------------
+
+======== =========== ==========================================================
+bits     field       meaning
+======== =========== ==========================================================
+6:0      mb_x        macroblock column
+13:7     mb_y        macroblock row in the picture
+16:14    candidate   chosen candidate, 2 mode + dct (mode 0 intra, 1 frame,
+                     2 field, 3 dual-prime; dct 0 frame, 1 field)
+21:17    scale_code  quantiser_scale_code used for this macroblock
+27:22    cbp         coded block pattern of the chosen candidate (63 for intra)
+43:28    bits        cost of the chosen candidate in bits
+51:44    removed     bit ``c`` set when candidate ``c`` was removed or not tried
+52       quant       the scale code differs from the previous macroblock's
+53       p_picture   1 in P pictures
+54       last        last macroblock of the stripe
+63:55                0
+======== =========== ==========================================================
+
+In I pictures bits 51:46 are set (modes 1 to 3 are not tried).
+
+Each record moves exactly once. ``u_out`` keeps two entries; ``dec_ready``
+feeds the next state of its output valid and data registers in the same cycle,
+so a record that moves at an edge is replaced (or ``dec_valid`` falls) at that
+edge. A receiver may hold ``dec_ready`` high, lower it, or raise it only after
+it sees ``dec_valid``.
+
+Registers
+---------
+
+Addresses are byte addresses on ``paddr``. Accesses are 32 bits wide.
+
+======= ================ ====== ===========  ===================================
+address name             access reset        contents
+======= ================ ====== ===========  ===================================
+0x000   ``ID``           RO     0x4D445501   block identifier
+0x004   ``CONTROL``      WO     0            bit 0 ``START``: start a picture
+0x008   ``STATUS``       RO     LANES << 4   bit 0 ``busy``; bits 7:4 ``LANES``
+0x00C   ``PIC_CONFIG``   RW     0x00000110   bit 0 ``p_picture``, 1
+                                             ``alternate_scan``, 2
+                                             ``q_scale_type``, 3
+                                             ``intra_vlc_format``, 7:4
+                                             ``f_code_h``, 11:8 ``f_code_v``
+0x010   ``PIC_SIZE``     RW     0x00004478   bits 6:0 ``width_mb``, 14:8
+                                             ``height_mb``
+0x014   ``STRIPE``       RW     0x00000100   bits 6:0 ``first_row``, 14:8
+                                             ``row_count``
+0x018   ``RC_TARGET``    RW     0            bits 15:0 target bits per
+                                             macroblock
+0x01C   ``RC_R_INV``     RW     0            bits 15:0 ``r_inv``
+0x020   ``RC_AVG_ACT``   RW     0            bits 15:0 ``avg_act``
+0x024   ``RC_FULL_I``    RW     0            bits 23:0 ``d`` of I pictures,
+                                             read sign-extended
+0x028   ``RC_FULL_P``    RW     0            bits 23:0 ``d`` of P pictures
+0x02C   ``FRAME_COST``   RO     0            frame cost sum of the picture
+0x030   ``FIELD_COST``   RO     0            field cost sum of the picture
+0x034   ``ACT_SUM``      RO     0            sum of ``act`` over the picture
+0x038   ``MB_COUNT``     RO     0            macroblocks decided in the picture
+0x040   ``IRQ_STATUS``   RW1C   0            bit 0 picture done, bit 1 vector
+                                             error
+0x044   ``IRQ_ENABLE``   RW     0            bits 1:0, as ``IRQ_STATUS``
+0x400   ``QTABLE``       RW     unknown      words 0 to 127 at ``0x400 + 4 j``,
+to 0x5FC                                     layout in :doc:`spec`, Memories
+======= ================ ====== ===========  ===================================
+
+Unused bits read 0 and ignore writes. ``irq`` is high while any bit of
+``IRQ_STATUS & IRQ_ENABLE`` is set. The cost sums, ``ACT_SUM`` and
+``MB_COUNT`` are cleared by ``START``. ``RC_FULL_I`` and ``RC_FULL_P`` follow
+the rate control while a picture runs.
+
+``IRQ_STATUS`` and ``IRQ_ENABLE`` are held on the APB side and answer with no
+wait state. Every other register is in the core; its access crosses the
+handshake and completes with ``pready`` once the core has acknowledged, a few
+cycles of both clocks later.
+
+Error responses
+~~~~~~~~~~~~~~~
+
+An access answered with ``pslverr`` changes nothing. The cases:
+
+- ``paddr[1:0]`` is not 0, or the address is not in the map.
+- A write to a read-only register.
+- Any core register while the core is in reset (answered at once).
+- ``QTABLE`` read or write while a picture is in progress.
+- ``START`` while a picture is in progress, or with ``width_mb``,
+  ``height_mb`` or ``row_count`` of 0, ``width_mb`` over 120, ``height_mb``
+  over 68, or ``first_row + row_count`` over ``height_mb``.
+- ``PIC_CONFIG`` with an ``f_code`` of 0 or over 9.
+- ``RC_FULL_I`` or ``RC_FULL_P`` written while a picture is in progress.
+
+Requests that meet
+------------------
+
+======================================= ======================================
+case                                    outcome
+======================================= ======================================
+Refill write and prediction read of one It cannot happen: refill writes only
+window memory in one cycle              the slot that the running macroblock
+                                        does not read, through the read-write
+                                        port in a cycle that the prediction
+                                        former leaves free.
+``QTABLE`` access during a picture      Refused with ``pslverr``; the
+                                        quantizer keeps both ports.
+Settings written during a picture       Taken; they apply from the next
+                                        ``START``.
+APB access while the core is in reset   ``pslverr`` at once, except the
+                                        interrupt registers, which work.
+APB reset during a core access          The core completes an access that it
+                                        has copied, once; the APB side raises
+                                        no new request until it has seen the
+                                        acknowledge low for two ``pclk``
+                                        cycles, so the next access is never
+                                        answered by the old acknowledge.
+Core reset during a core access         The access ends with ``pslverr`` and
+                                        is not performed, or completes before
+                                        the reset; never both.
+Picture done and vector error in one    Both status bits are set.
+cycle, or a clear of ``IRQ_STATUS``     A set in the same ``pclk`` cycle as a
+at the same time as a set               clear of that bit wins.
+Two stream inputs offered at once       Independent; each port takes its word
+                                        when its own ready is high.
+======================================= ======================================
