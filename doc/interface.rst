@@ -99,8 +99,9 @@ bits     field   meaning
 63               must be 0
 ======== ======= ===================================================
 
-A differential of -2 (``2'b10``) removes the dual-prime candidate. A vector
-outside the window's range or the picture removes its candidate
+A differential of -2 (``2'b10``) removes the dual-prime candidate without an
+error, because the motion estimator uses it to offer no dual-prime vector. A
+vector outside the window's range or the picture removes its candidate
 (:doc:`spec`, Vector checks) and sets the vector-error status.
 
 Reference refill
@@ -140,7 +141,8 @@ bits     field       meaning
 27:22    cbp         coded block pattern of the chosen candidate (63 for intra)
 43:28    bits        cost of the chosen candidate in bits
 51:44    removed     bit ``c`` set when candidate ``c`` was removed or not tried
-52       quant       the scale code differs from the previous macroblock's
+52       quant       the header's ``quant``: the scale code differs from the
+                     previous macroblock's and the chosen candidate sends it
 53       p_picture   1 in P pictures
 54       last        last macroblock of the stripe
 63:55                0

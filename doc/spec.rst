@@ -361,8 +361,9 @@ The unit keeps two predictors ``PMV[0]`` and ``PMV[1]`` in frame units
 (H.262 section 7.6.3.1). A frame vector is coded against ``PMV[0]``. Field
 vector ``s`` (0, 1) costs 1 bit of field select plus its horizontal component
 against ``PMV[s].x`` and its vertical one against ``PMV[s].y >> 1``. The
-dual-prime vector is coded like field vector 0, and each of ``dmx`` and
-``dmy`` costs 1 bit for 0 and 2 bits otherwise (Table B-11).
+dual-prime vector is coded like field vector 0 but without a field select
+(H.262 section 6.2.5.2), and each of ``dmx`` and ``dmy`` costs 1 bit for 0 and
+2 bits otherwise (Table B-11).
 
 After the decision, for the chosen candidate: frame mode sets both predictors
 to the frame vector, field mode sets ``PMV[s]`` to ``(vx, 2 vy)`` of field

@@ -1,0 +1,160 @@
+#!/usr/bin/env python3
+# Self-test of the reference model
+
+import math
+import sys
+
+import mdu_model as model
+import mdu_tables as tables
+
+results = []
+
+
+def check(name, got, expected):
+    passed = got == expected
+    results.append(passed)
+    print("%-44s %s" % (name, "ok" if passed else "FAILED: got %r, expected %r" % (got, expected)))
+
+
+def kraft_sum(lengths):
+    return sum(2.0 ** -length for length in lengths)
+
+
+# Table integrity
+for u in range(8):
+    scale = 1 / math.sqrt(2) if u == 0 else 1
+    row = tuple(round(4096 * scale / 2 * math.cos((2 * x + 1) * u * math.pi / 16)) for x in range(8))
+    check("DCT matrix row %d" % u, tables.DCT_MATRIX[u], row)
+check("zigzag is a permutation", sorted(sum(tables.ZIGZAG, ())), list(range(64)))
+check("alternate is a permutation", sorted(sum(tables.ALTERNATE, ())), list(range(64)))
+check("Table B-9 covers every pattern", None in tables.CBP_LENGTHS, False)
+check("Table B-9 prefix code", kraft_sum(tables.CBP_LENGTHS) <= 1, True)
+check("Table B-10 prefix code", kraft_sum(tables.MOTION_CODE_LENGTHS[:1]
+                                          + tuple(n - 1 for n in tables.MOTION_CODE_LENGTHS[1:])) <= 1, True)
+check("Table B-12 prefix code", kraft_sum(tables.DC_SIZE_LUMA) <= 1, True)
+check("Table B-13 prefix code", kraft_sum(tables.DC_SIZE_CHROMA) <= 1, True)
+
+# Run-level codes without their sign bits, with end of block and escape
+b14 = [n - 1 for row in tables.B14_LENGTHS for n in row] + [2, 6]
+b15 = [n - 1 for row in tables.B15_LENGTHS for n in row] + [4, 6]
+check("Table B-14 prefix code", kraft_sum(b14) <= 1, True)
+check("Table B-15 prefix code", kraft_sum(b15) <= 1, True)
+
+# DCT of a constant block
+# Row pass: (8 x 1448 x 100 + 512) >> 10 = 1131; column pass: (8 x 1448 x 1131 + 8192) >> 14 = 800
+flat = model.forward_dct([[100] * 8 for _ in range(8)])
+check("DCT of 100: DC", flat[0][0], 800)
+check("DCT of 100: AC all zero", sum(abs(value) for row in flat for value in row) - 800, 0)
+check("DCT of -100: DC", model.forward_dct([[-100] * 8 for _ in range(8)])[0][0], -800)
+check("DCT of 255: DC", model.forward_dct([[255] * 8 for _ in range(8)])[0][0], 2040)
+
+# Quantizer: F = 100, W = 16 (Rw = 16384), code 4 linear (qs = 8, Rs = 8192)
+# m1 = 1638400, m1 >> 12 = 400, m2 = 3276800, non-intra 3276800 >> 18 = 12, intra 13
+order = model.scan_order(0)
+weights = [16384] * 64
+coefficients = [[0] * 8 for _ in range(8)]
+coefficients[0][0] = 800
+coefficients[0][1] = 100
+coefficients[1][0] = -100
+check("scale reciprocal of 8", model.scale_reciprocal(8), 8192)
+check("scale reciprocal of 1", model.scale_reciprocal(1), 65536)
+check("scale reciprocal of 112", model.scale_reciprocal(112), 585)
+levels = model.quantize(coefficients, False, weights, 8, order)
+check("non-intra level of 100 at qs 8", levels[1], 12)
+check("non-intra level of -100 at qs 8", levels[2], -12)
+levels = model.quantize(coefficients, True, weights, 8, order)
+check("intra level of 100 at qs 8", levels[1], 13)
+check("intra DC of 800", levels[0], 100)
+check("non-linear code 9", model.quantiser_scale(9, 1), 10)
+
+# Run-level cost
+# First coefficient 1 (2), run 2 level -2 (8), run 6 level 1 (7), end of block (2)
+levels = [0] * 64
+levels[0] = 1
+levels[3] = -2
+levels[10] = 1
+check("non-intra block cost", model.coefficient_bits(levels, False, 0), 19)
+levels = [0] * 64
+levels[0] = 41
+check("non-intra escape", model.coefficient_bits(levels, False, 0), 26)
+levels = [0] * 64
+levels[0] = 57
+levels[1] = 3
+check("intra block, Table B-14", model.coefficient_bits(levels, True, 0), 8)
+check("intra block, Table B-15", model.coefficient_bits(levels, True, 1), 9)
+check("DC difference -5", model.dc_bits(-5, False), 6)
+check("DC difference 0, chroma", model.dc_bits(0, True), 2)
+
+# Vector cost
+# Dual-prime (2, 1) from zero, no field select: x 4, y 3, dm_x 1, dm_y 2
+check("vector 3 from 0, f_code 1", model.motion_component_bits(3, 0, 1), 5)
+check("vector 13 from 0, f_code 3", model.motion_component_bits(13, 0, 3), 9)
+check("vector 20 from -20, f_code 1", model.motion_component_bits(20, -20, 1), 10)
+check("vector 7 from 7", model.motion_component_bits(7, 7, 4), 1)
+dual = model.MotionRecord(dual=(2, 1), dm=(0, 1))
+check("dual-prime vectors", model.motion_bits(model.DUAL_PRIME, dual, [[0, 0], [0, 0]], 1, 1), 10)
+check("dual-prime derived, positive", model.derived_vectors(5, 3, 0, 0), [(3, 1), (8, 6)])
+check("dual-prime derived, negative", model.derived_vectors(-5, -3, 0, 0), [(-3, -3), (-8, -4)])
+
+# Header: P picture, coded, no quant, 2 bits of vectors, pattern 60
+check("P header, pattern 60", model.header_bits(1, False, 0, True, 2, 60), 10)
+check("P header, not coded", model.header_bits(1, False, 1, False, 2, 0), 8)
+check("I header with quant", model.header_bits(0, True, 1, True, 0, 63), 9)
+
+# Rate-control step
+# d = 100000 + 3000 - 2000 = 101000, nact = 256, k = 31 x 256 x 4096 >> 16 = 496, qs = 2
+k = model.activity_factor(100, 100, 4096)
+fullness = model.saturate_fullness(100000 + 3000 - 2000)
+check("activity factor", k, 496)
+check("scale code, linear", model.scale_code(fullness, k, 0), 2)
+check("scale code, non-linear", model.scale_code(fullness, k, 1), 4)
+check("scale code of negative fullness", model.scale_code(-5, k, 0), 1)
+check("fullness saturates", model.saturate_fullness((1 << 23) - 10 + 100), (1 << 23) - 1)
+
+# Vector checks at the window range
+check("frame vector at the range", model.frame_vector_ok(-96, 47, 3, 2, 8, 6), True)
+check("frame vector beyond the range", model.frame_vector_ok(96, 0, 3, 2, 8, 6), False)
+check("frame vector left of the picture", model.frame_vector_ok(-1, 0, 0, 0, 4, 2), False)
+check("field vector below the picture", model.field_vector_ok(0, 1, 0, 1, 4, 2), False)
+
+# Half-pel predictions from a known reference
+# Frame vector (3, 5) at pel (0, 0) averages (1, 2), (2, 2), (1, 3), (2, 3) of x + 2 y: (26 + 2) >> 2 = 7
+# Field vector (0, 1) from the bottom field averages frame lines 1 and 3: (2 + 6 + 1) >> 1 = 4
+# Dual-prime (0, 0) at macroblock row 1: line 16 gives 56, lines 15 and 17 give (25 + 89 + 1) >> 1 = 57
+ramp = model.Frame(2, 3)
+squares = model.Frame(2, 3)
+for line in range(48):
+    for x in range(32):
+        ramp.luma[line][x] = x + 2 * line
+        squares.luma[line][x] = line * line % 200
+vectors = model.MotionRecord(frame=(3, 5), field0=(0, 1, 1), dual=(0, 0))
+check("frame prediction", model.predict_plane(model.FRAME, vectors, ramp.luma, 16, 0, 0, False, False)[0][0][0], 7)
+check("field prediction", model.predict_plane(model.FIELD, vectors, ramp.luma, 16, 0, 0, False, False)[0][0][0], 4)
+check("dual-prime prediction",
+      model.predict_plane(model.DUAL_PRIME, vectors, squares.luma, 16, 0, 1, False, False)[0][0][0], 57)
+
+# Removed candidates and the vector error
+check("differential of -2", model.check_vectors(model.MotionRecord(dm=(-2, 0)), 1, 1, 3, 3),
+      ({model.DUAL_PRIME}, False))
+check("derived vector above the picture", model.check_vectors(model.MotionRecord(), 1, 0, 3, 3),
+      ({model.DUAL_PRIME}, True))
+
+# Record fields
+record = model.MotionRecord(frame=(-96, 47), field0=(95, -24, 1), field1=(-3, 23, 0), dual=(7, -5), dm=(-1, 1))
+check("motion-vector record round trip", model.MotionRecord.unpack(record.pack()), record)
+
+# A flat intra macroblock
+# Luma blocks 3 + 2 bits, chroma blocks 2 + 2 bits, header 3 bits: 31
+unit = model.Model()
+for table in range(4):
+    for j in range(32):
+        unit.qtable[32 * table + j] = 16384 | 16384 << 16
+picture = model.PictureSettings(p_picture=0, width_mb=1, height_mb=1, rc_target=31, r_inv=4096, avg_act=1)
+result = unit.run_picture(picture, model.Frame(1, 1, fill=128), None, [])
+check("flat macroblock record", hex(result.records[0]),
+      hex(model.pack_decision(0, 0, 0, 1, 63, 31, 0xFC, 0, 0, 1)))
+check("flat macroblock fullness", unit.rc_full[0], 0)
+
+failed = results.count(False)
+print("%d passed, %d failed" % (len(results) - failed, failed))
+sys.exit(1 if failed else 0)

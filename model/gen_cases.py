@@ -1,0 +1,970 @@
+#!/usr/bin/env python3
+# Test case generator
+
+import argparse
+import filecmp
+import math
+import os
+import random
+import shutil
+import sys
+import tempfile
+import textwrap
+
+import mdu_model as model
+import mdu_tables as tables
+from mdu_model import MotionRecord, PictureSettings
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASE_FOLDER = os.path.join(ROOT, "tests", "cases")
+GENERATOR = "model/gen_cases.py"
+
+WRITE = 0x01
+WRITE_ERROR = 0x02
+READ = 0x03
+READ_ERROR = 0x04
+PICTURE = 0x05
+IDLE = 0x06
+
+LANES = 4
+
+
+# Quantizer tables
+
+def weight_reciprocal(weight):
+    return (2 * (1 << 18) + weight) // (2 * weight)
+
+
+def qtable_words(intra_matrix, nonintra_matrix):
+    words = []
+    for matrix, scan in ((intra_matrix, tables.ZIGZAG), (intra_matrix, tables.ALTERNATE),
+                         (nonintra_matrix, tables.ZIGZAG), (nonintra_matrix, tables.ALTERNATE)):
+        by_position = [0] * 64
+        for v in range(8):
+            for u in range(8):
+                by_position[scan[v][u]] = weight_reciprocal(matrix[v][u])
+        for j in range(32):
+            words.append(by_position[2 * j] | by_position[2 * j + 1] << 16)
+    return words
+
+
+DEFAULT_QTABLE = qtable_words(tables.DEFAULT_INTRA_MATRIX, tables.FLAT_NONINTRA_MATRIX)
+
+# Steeper intra and non-intra matrices, with the smallest weight that fits 16 bits
+STEEP_INTRA_MATRIX = tuple(tuple(8 if u == v == 0 else 12 + 2 * u + 3 * v for u in range(8)) for v in range(8))
+STEEP_NONINTRA_MATRIX = tuple(tuple(5 + 2 * u + 3 * v for u in range(8)) for v in range(8))
+STEEP_QTABLE = qtable_words(STEEP_INTRA_MATRIX, STEEP_NONINTRA_MATRIX)
+
+
+# Picture content
+
+class Scene:
+    """Smooth textured background that pans, a textured disk that moves across it, and sensor noise."""
+
+    def __init__(self, rng, velocity, disk_velocity=None, noise=2.0):
+        self.rng = rng
+        self.velocity = velocity
+        self.noise = noise
+        self.base = rng.uniform(100, 150)
+        self.gradient = (rng.uniform(-0.5, 0.5), rng.uniform(-0.5, 0.5))
+        self.waves = [self.wave(rng, 6, 28) for _ in range(5)]
+        self.chroma_waves = [[self.wave(rng, 4, 18) for _ in range(3)] for _ in (0, 1)]
+        self.disk = None
+        if disk_velocity is not None:
+            self.disk = (rng.uniform(20, 60), rng.uniform(16, 40), rng.uniform(14, 22), disk_velocity,
+                         [self.wave(rng, 20, 45) for _ in range(3)])
+
+    @staticmethod
+    def wave(rng, low, high):
+        return (rng.uniform(low, high), rng.uniform(0.03, 0.35) * rng.choice((-1, 1)),
+                rng.uniform(0.03, 0.35) * rng.choice((-1, 1)), rng.uniform(0, 2 * math.pi))
+
+    @staticmethod
+    def waves_at(waves, x, y):
+        return sum(a * math.sin(fx * x + fy * y + phase) for a, fx, fy, phase in waves)
+
+    def in_disk(self, x, y, t):
+        if self.disk is None:
+            return None
+        cx, cy, radius, (vx, vy), waves = self.disk
+        dx = x - (cx + vx * t)
+        dy = y - (cy + vy * t)
+        return (dx, dy, waves) if dx * dx + dy * dy < radius * radius else None
+
+    def luma(self, x, y, t):
+        inside = self.in_disk(x, y, t)
+        if inside:
+            dx, dy, waves = inside
+            return 120 + self.waves_at(waves, dx, dy)
+        bx = x - self.velocity[0] * t
+        by = y - self.velocity[1] * t
+        return self.base + self.gradient[0] * bx + self.gradient[1] * by + self.waves_at(self.waves, bx, by)
+
+    def chroma(self, component, x, y, t):
+        inside = self.in_disk(x, y, t)
+        if inside:
+            return 100 + 60 * component
+        bx = x - self.velocity[0] * t
+        by = y - self.velocity[1] * t
+        return 128 + self.waves_at(self.chroma_waves[component], bx, by)
+
+    def motion(self, x, y, t):
+        if self.in_disk(x, y, t):
+            return self.disk[3]
+        return self.velocity
+
+    def frame(self, width_mb, height_mb, t):
+        frame = model.Frame(width_mb, height_mb)
+        for line in range(16 * height_mb):
+            time = t + 0.5 * (line & 1)
+            row = frame.luma[line]
+            for x in range(16 * width_mb):
+                row[x] = model.clip(round(self.luma(x, line, time) + self.rng.gauss(0, self.noise)), 0, 255)
+        for component in (0, 1):
+            plane = frame.chroma(component)
+            for line in range(8 * height_mb):
+                time = t + 0.5 * (line & 1)
+                for x in range(8 * width_mb):
+                    value = self.chroma(component, 2 * x + 0.5, 2 * line + 0.5, time)
+                    plane[line][x] = model.clip(round(value + self.rng.gauss(0, self.noise / 2)), 0, 255)
+        return frame
+
+
+def noise_frame(rng, width_mb, height_mb, low=40, high=215):
+    frame = model.Frame(width_mb, height_mb)
+    for plane in (frame.luma, frame.cb, frame.cr):
+        for row in plane:
+            for x in range(len(row)):
+                row[x] = rng.randint(low, high)
+    return frame
+
+
+# Motion-vector records
+
+def frame_box(mb_x, mb_y, width_mb, height_mb):
+    x0 = 16 * mb_x
+    y0 = 16 * mb_y
+    return (max(-96, -2 * x0), min(95, 2 * (16 * width_mb - 16 - x0)),
+            max(-48, -2 * y0), min(47, 2 * (16 * height_mb - 16 - y0)))
+
+
+def field_box(mb_x, mb_y, width_mb, height_mb):
+    x0 = 16 * mb_x
+    y0 = 8 * mb_y
+    return (max(-96, -2 * x0), min(95, 2 * (16 * width_mb - 16 - x0)),
+            max(-24, -2 * y0), min(23, 2 * (8 * height_mb - 8 - y0)))
+
+
+def clamp_vector(vector, box):
+    return (model.clip(vector[0], box[0], box[1]), model.clip(vector[1], box[2], box[3])) + tuple(vector[2:])
+
+
+def legalize(record, mb_x, mb_y, width_mb, height_mb):
+    """Bring every vector of a record inside the window's range and the picture."""
+    place = (mb_x, mb_y, width_mb, height_mb)
+    record.frame = clamp_vector(record.frame, frame_box(*place))
+    record.field0 = clamp_vector(record.field0, field_box(*place))
+    record.field1 = clamp_vector(record.field1, field_box(*place))
+    record.dual = clamp_vector(record.dual, field_box(*place))
+    vx, vy = record.dual
+    trials = [(vx, vy)] + [(vx * n // 8, vy * n // 8) for n in range(7, -1, -1)]
+    for vector in trials:
+        for dm in [record.dm] + [(x, y) for x in (0, 1, -1) for y in (0, 1, -1)]:
+            record.dual = vector
+            record.dm = dm
+            if model.DUAL_PRIME not in model.check_vectors(record, *place)[0]:
+                return record
+    return record
+
+
+def estimated_record(scene, rng, mb_x, mb_y, t, width_mb, height_mb, wild=0.1):
+    """Vectors near the true motion, as a motion estimator would give them."""
+    vx, vy = scene.motion(16 * mb_x + 8, 16 * mb_y + 8, t)
+
+    def jitter():
+        return rng.choice((0, 0, 0, 0, 1, -1, 2, -2))
+
+    record = MotionRecord()
+    record.frame = (round(-2 * vx) + jitter(), round(-2 * vy) + jitter())
+    if rng.random() < 0.7:
+        record.field0 = (round(-2 * vx) + jitter(), round(-vy) + jitter(), 0)
+    else:
+        record.field0 = (round(-vx) + jitter(), round(-0.5 * vy - 1) + jitter(), 1)
+    if rng.random() < 0.7:
+        record.field1 = (round(-2 * vx) + jitter(), round(-vy) + jitter(), 1)
+    else:
+        record.field1 = (round(-3 * vx) + jitter(), round(1 - 1.5 * vy) + jitter(), 0)
+    record.dual = (round(-2 * vx) + jitter(), round(-vy) + jitter())
+    record.dm = (rng.choice((-1, 0, 1)), rng.choice((-1, 0, 1)))
+    if rng.random() < wild:
+        box = frame_box(mb_x, mb_y, width_mb, height_mb)
+        record.frame = (rng.randint(box[0], box[1]), rng.randint(box[2], box[3]))
+    if rng.random() < wild:
+        box = field_box(mb_x, mb_y, width_mb, height_mb)
+        record.field1 = (rng.randint(box[0], box[1]), rng.randint(box[2], box[3]), rng.randint(0, 1))
+    return legalize(record, mb_x, mb_y, width_mb, height_mb)
+
+
+def scene_records(scene, rng, settings, t, wild=0.1):
+    return [estimated_record(scene, rng, mb_x, mb_y, t, settings.width_mb, settings.height_mb, wild)
+            for mb_x, mb_y in settings.macroblocks()]
+
+
+# Window read counts
+
+def block_words(mode, record, mb_x, mb_y, width_mb, height_mb, luma=True, chroma=True):
+    blank = model.Frame(width_mb, height_mb)
+    luma_reads = None
+    chroma_reads = None
+    if luma:
+        luma_reads = model.predict_plane(mode, record, blank.luma, 16, mb_x, mb_y, False, True)[1]
+    if chroma:
+        chroma_reads = [model.predict_plane(mode, record, blank.chroma(c), 8, mb_x, mb_y, True, True)[1]
+                        for c in (0, 1)]
+    return model.window_word_counts(mode, luma_reads, chroma_reads, mb_x, mb_y, 0, width_mb)
+
+
+def field_words(vx, vy, rows, columns):
+    """Field lines and words, relative to the macroblock, that a field prediction reads."""
+    lines = {(vy >> 1) + j + d for j in rows for d in range(1 + (vy & 1))}
+    words = {((vx >> 1) + c + d) >> 2 for c in columns for d in range(1 + (vx & 1))}
+    return {(line, word) for line in lines for word in words}
+
+
+def estimate_words(mode, record, kind, block):
+    """Busiest memory's words in one block, from the vectors alone, to rank records in a search."""
+    if mode == model.FIELD:
+        uses = [(record.field0[:2], record.field0[2], 0), (record.field1[:2], record.field1[2], 1)]
+    else:
+        derived = model.derived_vectors(*record.dual, *record.dm)
+        uses = [(record.dual, 0, 0), (derived[0], 1, 0), (record.dual, 1, 1), (derived[1], 0, 1)]
+    reads = {}
+    for (vx, vy), select, parity in uses:
+        if kind == "chroma":
+            found = field_words(model.half_toward_zero(vx), model.half_toward_zero(vy), range(4), range(8))
+            reads.setdefault(select, set()).update(found)
+        else:
+            rows = range(4 * (block >> 1), 4 * (block >> 1) + 4)
+            columns = range(8 * (block & 1), 8 * (block & 1) + 8)
+            for line, word in field_words(vx, vy, rows, columns):
+                reads.setdefault((select, line & 1), set()).add((line, word))
+    return max(len(words) for words in reads.values())
+
+
+def worst_record(mode, records, place, kind, blocks):
+    best = None
+    for record in records:
+        if mode in model.check_vectors(record, *place)[0]:
+            continue
+        count = max(estimate_words(mode, record, kind, block) for block in blocks)
+        if best is None or count > best[0]:
+            best = (count, record)
+
+    # Confirm the estimate with the model's own count
+    counts = block_words(mode, best[1], *place, luma=kind == "luma", chroma=kind == "chroma")
+    exact = max(entry[4] for entry in counts if entry[1] in blocks)
+    if exact != best[0]:
+        raise AssertionError("window estimate %d differs from the model's count %d" % (best[0], exact))
+    return best
+
+
+def plan_worst_cases(place):
+    """Search the three worst cases of the plan at one macroblock."""
+    field_pairs = (MotionRecord(field0=(vx, vy0, select), field1=(vx, vy1, select))
+                   for select in (0, 1) for vx in (1, 2, 3)
+                   for vy0 in range(-24, 24) for vy1 in range(-24, 24))
+    field_chroma = worst_record(model.FIELD, field_pairs, place, "chroma", (8,))
+    duals = (MotionRecord(dual=(vx, vy), dm=(dm_x, dm_y))
+             for vx in range(-96, 96) for vy in range(-24, 24) for dm_x in (-1, 0, 1) for dm_y in (-1, 0, 1))
+    dual_chroma = worst_record(model.DUAL_PRIME, duals, place, "chroma", (8,))
+    field_pairs = (MotionRecord(field0=(1, vy0, select), field1=(1, vy1, select))
+                   for select in (0, 1) for vy0 in range(-24, 24) for vy1 in range(-24, 24))
+    field_luma = worst_record(model.FIELD, field_pairs, place, "luma", (0, 1, 2, 3))
+    return {"field pass, chroma, both selects on one parity": field_chroma,
+            "dual-prime pass, chroma, at the range's edge": dual_chroma,
+            "field pass, luma, frame-order blocks": field_luma}
+
+
+def merge_record(base, extra, mode):
+    if mode == model.FIELD:
+        base.field0 = extra.field0
+        base.field1 = extra.field1
+    else:
+        base.dual = extra.dual
+        base.dm = extra.dm
+    return base
+
+
+# Case files and program
+
+def describe_record(record):
+    if record is None:
+        return "none"
+    return "frame %s field0 %s field1 %s dual %s dm %s" % (record.frame, record.field0, record.field1,
+                                                           record.dual, record.dm)
+
+
+def format_grid(grid):
+    return ["      " + " ".join("%5d" % value for value in row) for row in grid]
+
+
+class Case:
+    def __init__(self, name, seed, qtable=DEFAULT_QTABLE, enable_irq=True):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.unit = model.Model(LANES)
+        self.registers = model.RegisterFile(self.unit)
+        self.program = []
+        self.current = []
+        self.vectors = []
+        self.refill = []
+        self.decisions = []
+        self.trace = []
+        self.window_counts = []
+        self.pictures = 0
+        self.macroblocks = 0
+        self.p_macroblocks = 0
+        self.pending = None
+        self.load_qtable(qtable)
+        if enable_irq:
+            self.write(model.IRQ_ENABLE, 1)
+
+    def operation(self, code, address, data):
+        self.program.append(code << 56 | address << 32 | data & 0xFFFFFFFF)
+
+    def write(self, address, data, expect="done"):
+        outcome = self.registers.write(address, data)
+        if outcome != expect:
+            raise AssertionError("%s: write 0x%03x = 0x%x gives %s, not %s" % (self.name, address, data, outcome,
+                                                                               expect))
+        self.operation(WRITE_ERROR if outcome == "error" else WRITE, address, data)
+
+    def read(self, address, error=False):
+        value = self.registers.read(address)
+        if (value is None) != error:
+            raise AssertionError("%s: read 0x%03x gives %r" % (self.name, address, value))
+        if value is None:
+            self.operation(READ_ERROR, address, 0)
+        else:
+            self.operation(READ, address, value)
+        return value
+
+    def idle(self, cycles):
+        self.operation(IDLE, 0, cycles)
+
+    def load_qtable(self, words):
+        for j, word in enumerate(words):
+            self.write(model.QTABLE + 4 * j, word)
+
+    def configure(self, settings, full_i=None, full_p=None):
+        self.write(model.PIC_CONFIG, settings.pic_config())
+        self.write(model.PIC_SIZE, settings.pic_size())
+        self.write(model.STRIPE, settings.stripe())
+        self.write(model.RC_TARGET, settings.rc_target)
+        self.write(model.RC_R_INV, settings.r_inv)
+        self.write(model.RC_AVG_ACT, settings.avg_act)
+        if full_i is not None:
+            self.write(model.RC_FULL_I, full_i & 0xFFFFFFFF)
+        if full_p is not None:
+            self.write(model.RC_FULL_P, full_p & 0xFFFFFFFF)
+
+    def picture(self, settings, current, reference=None, records=(), full_i=None, full_p=None, wait=True,
+                title=""):
+        self.configure(settings, full_i, full_p)
+        if self.registers.picture_settings() != settings:
+            raise AssertionError("%s: picture settings do not survive the registers" % self.name)
+        fullness = list(self.unit.rc_full)
+        outcome = self.registers.write(model.CONTROL, 1)
+        if outcome != "start":
+            raise AssertionError("%s: START refused" % self.name)
+        self.operation(PICTURE if wait else WRITE, model.CONTROL, 1)
+        records = list(records)
+        result = self.unit.run_picture(settings, current, reference, records, detail_first=True)
+
+        # Streams in port order
+        self.current += model.current_words(current, settings)
+        if settings.p_picture:
+            self.vectors += [record.pack() for record in records]
+            self.refill += model.refill_beats(reference, settings)
+        self.decisions += result.records
+        self.pictures += 1
+        self.macroblocks += len(result.records)
+        if settings.p_picture:
+            self.p_macroblocks += len(result.records)
+        self.window_counts += [(self.pictures,) + entry for entry in result.window_counts]
+        self.trace_picture(settings, result, fullness, title)
+
+        self.pending = result
+        if wait:
+            self.finish_picture()
+        else:
+            self.registers.busy = True
+        return result
+
+    def finish_picture(self, idle=0, clear=True):
+        if idle:
+            self.idle(idle)
+        self.registers.busy = False
+        self.registers.irq_status |= 1 | (2 if self.pending.vector_error else 0)
+        self.pending = None
+        for address in (model.FRAME_COST, model.FIELD_COST, model.ACT_SUM, model.MB_COUNT,
+                        model.RC_FULL_I, model.RC_FULL_P, model.IRQ_STATUS):
+            self.read(address)
+        if clear:
+            self.write(model.IRQ_STATUS, 3)
+
+    def trace_picture(self, settings, result, fullness, title):
+        lines = self.trace
+        lines.append("picture %d%s: %s, %d x %d macroblocks, rows %d to %d" % (
+            self.pictures, " (%s)" % title if title else "", "P" if settings.p_picture else "I",
+            settings.width_mb, settings.height_mb, settings.first_row,
+            settings.first_row + settings.row_count - 1))
+        lines.append("  alternate_scan %d, q_scale_type %d, intra_vlc_format %d, f_code %d/%d, "
+                     "target %d, r_inv %d, avg_act %d, d_I %d, d_P %d at start" % (
+                         settings.alternate_scan, settings.q_scale_type, settings.intra_vlc_format,
+                         settings.f_code_h, settings.f_code_v, settings.rc_target, settings.r_inv,
+                         settings.avg_act, fullness[0], fullness[1]))
+        for word, mb in zip(result.records, result.macroblocks):
+            costs = " ".join("-" if c is None else str(c) for c in mb["costs"])
+            patterns = " ".join("-" if c is None else str(c) for c in mb["patterns"])
+            lines.append("mb (%d, %d): act %d k %d code %d quant %d coded %d removed 0x%02x chosen %d bits %d d %d"
+                         % (mb["position"] + (mb["act"], mb["k"], mb["code"], mb["quant"], mb["coded_quant"],
+                                              mb["removed"], mb["chosen"], mb["costs"][mb["chosen"]],
+                                              mb["fullness"])))
+            lines.append("  costs %s" % costs)
+            lines.append("  cbp %s" % patterns)
+            lines.append("  record %s" % describe_record(mb["record"]))
+            lines.append("  decision %016x" % word)
+            for (mode, block), (residual, coefficients, levels) in sorted(mb["details"].items()):
+                lines.append("  pass %s, block %d" % (model.MODE_NAMES[mode], block))
+                lines.append("    residual")
+                lines += format_grid(residual)
+                lines.append("    coefficients")
+                lines += format_grid(coefficients)
+                lines.append("    levels in scan order")
+                lines += format_grid([levels[n:n + 16] for n in range(0, 64, 16)])
+        lines.append("sums: frame %d field %d act %d count %d, d_I %d, d_P %d, vector error %d" % (
+            self.unit.frame_cost, self.unit.field_cost, self.unit.act_sum, self.unit.mb_count,
+            self.unit.rc_full[0], self.unit.rc_full[1], int(result.vector_error)))
+        lines.append("")
+
+    def files(self):
+        def hex_file(words, digits):
+            return "".join("%0*x\n" % (digits, word) for word in [len(words)] + list(words))
+
+        return {
+            "prog.hex": hex_file(self.program, 16),
+            "cur.hex": hex_file(self.current, 8),
+            "mv.hex": hex_file(self.vectors, 16),
+            "ref.hex": hex_file(self.refill, 16),
+            "dec.hex": hex_file(self.decisions, 16),
+        }
+
+
+# Cases
+
+def workload_case():
+    case = Case("workload", 1)
+    rng = case.rng
+    scene = Scene(rng, velocity=(1.5, 0.5), disk_velocity=(-2.5, 1.0), noise=2.0)
+    base = dict(width_mb=8, height_mb=5, first_row=1, row_count=3, f_code_h=3, f_code_v=2, r_inv=9544,
+                avg_act=150)
+    frames = [scene.frame(8, 5, t) for t in range(3)]
+
+    # Plan's worst cases at macroblocks with the whole range around them
+    worst = {position: plan_worst_cases(position + (8, 5)) for position in ((2, 2), (5, 2))}
+    placements = {1: ("field pass, chroma, both selects on one parity", "dual-prime pass, chroma, at the range's edge"),
+                  2: ("field pass, luma, frame-order blocks", "dual-prime pass, chroma, at the range's edge")}
+
+    case.picture(PictureSettings(p_picture=0, rc_target=300, **base), frames[0], full_i=180000,
+                 title="intra")
+    case.plan_worst = []
+    for t in (1, 2):
+        settings = PictureSettings(p_picture=1, rc_target=150, q_scale_type=t - 1, **base)
+        records = scene_records(scene, rng, settings, t)
+        positions = list(settings.macroblocks())
+        for position, found in worst.items():
+            index = positions.index(position)
+            for label in placements[t]:
+                mode = model.FIELD if label.startswith("field") else model.DUAL_PRIME
+                records[index] = merge_record(records[index], found[label][1], mode)
+        result = case.picture(settings, frames[t], frames[t - 1], records, full_p=120000 if t == 1 else None,
+                              title="motion, plan's worst window reads")
+        if result.vector_error:
+            raise AssertionError("workload: a record was refused")
+
+        # Counts of the model at the placed macroblocks
+        for position, found in worst.items():
+            record = records[positions.index(position)]
+            for label in placements[t]:
+                mode_name = "field" if label.startswith("field") else "dual-prime"
+                kind = "luma" if "luma" in label else "chroma"
+                count = max(entry[-1] for entry in result.window_counts
+                            if entry[0] == position and entry[2] == mode_name and entry[4] == kind
+                            and (kind == "chroma" or entry[3] < 4))
+                if count != found[label][0]:
+                    raise AssertionError("workload: %s counts %d, search found %d" % (label, count,
+                                                                                      found[label][0]))
+                vectors = ("field0 %s field1 %s" % (record.field0, record.field1) if mode_name == "field"
+                           else "dual %s dm %s" % (record.dual, record.dm))
+                case.plan_worst.append("%s: %d words (picture %d, macroblock %s, %s)" % (
+                    label, count, case.pictures, position, vectors))
+    return case
+
+
+def modes_case():
+    case = Case("modes", 2)
+    rng = case.rng
+    settings = PictureSettings(p_picture=1, width_mb=8, height_mb=4, first_row=1, row_count=2,
+                               rc_target=150, r_inv=4096, avg_act=1000)
+    reference = noise_frame(rng, 8, 4)
+    current = noise_frame(rng, 8, 4)
+    records = []
+    targets = []
+    for index, (mb_x, mb_y) in enumerate(settings.macroblocks()):
+        target = index % 8
+        mode = target >> 1
+        targets.append(target)
+        place = (mb_x, mb_y, settings.width_mb, settings.height_mb)
+        while True:
+            record = MotionRecord(
+                frame=(rng.randint(-20, 20), rng.randint(-20, 20)),
+                field0=(rng.randint(-20, 20), rng.randint(-10, 10), rng.randint(0, 1)),
+                field1=(rng.randint(-20, 20), rng.randint(-10, 10), rng.randint(0, 1)),
+                dual=(rng.randint(-12, 12), rng.randint(-8, 8)), dm=(rng.randint(-1, 1), rng.randint(-1, 1)))
+            legalize(record, *place)
+            if not model.check_vectors(record, *place)[0]:
+                break
+        records.append(record)
+
+        # Build pels that favour the target
+        if mode == model.INTRA:
+            level = rng.randint(70, 180)
+            step = rng.choice((-45, 45)) if target & 1 else 0
+            luma = [[level + (step if r & 1 else 0)] * 16 for r in range(16)]
+            chroma = [[[rng.randint(90, 160)] * 8 for _ in range(8)] for _ in (0, 1)]
+        else:
+            luma = model.predict_plane(mode, record, reference.luma, 16, mb_x, mb_y, False, False)[0]
+            chroma = [model.predict_plane(mode, record, reference.chroma(c), 8, mb_x, mb_y, True, False)[0]
+                      for c in (0, 1)]
+            if target & 1:
+                luma = [[value + (-12 if r & 1 else 12) for value in row] for r, row in enumerate(luma)]
+        for r in range(16):
+            current.luma[16 * mb_y + r][16 * mb_x:16 * mb_x + 16] = bytes(luma[r])
+        for c in (0, 1):
+            for r in range(8):
+                current.chroma(c)[8 * mb_y + r][8 * mb_x:8 * mb_x + 8] = bytes(chroma[c][r])
+
+    result = case.picture(settings, current, reference, records, full_p=150000, title="one target per candidate")
+    chosen = [mb["chosen"] for mb in result.macroblocks]
+    for candidate in range(8):
+        if candidate not in chosen:
+            raise AssertionError("modes: candidate %d never wins (chosen %s)" % (candidate, chosen))
+    if chosen != targets:
+        raise AssertionError("modes: chosen %s, aimed at %s" % (chosen, targets))
+    case.summary = "chosen candidates %s" % " ".join(str(c) for c in chosen)
+    return case
+
+
+def ratecontrol_case():
+    case = Case("ratecontrol", 3, qtable=STEEP_QTABLE)
+    rng = case.rng
+    scene = Scene(rng, velocity=(-1.0, 1.5), disk_velocity=(3.0, -0.5), noise=3.0)
+    frames = [scene.frame(4, 2, t) for t in range(4)]
+    codes = {}
+
+    # Fullness at the top saturates, linear scale goes to 31
+    settings = PictureSettings(p_picture=0, width_mb=4, height_mb=2, row_count=2, alternate_scan=1,
+                               intra_vlc_format=1, rc_target=0, r_inv=4096, avg_act=300)
+    result = case.picture(settings, frames[0], full_i=(1 << 23) - 200, title="d_I saturates high")
+    codes["I, linear, saturated high"] = result
+
+    # Fullness at the bottom saturates, linear scale goes to 1
+    settings = PictureSettings(p_picture=1, width_mb=4, height_mb=2, row_count=1, intra_vlc_format=1,
+                               f_code_h=4, f_code_v=3, rc_target=65535, r_inv=4096, avg_act=300)
+    records = scene_records(scene, rng, settings, 1, wild=0.4)
+    result = case.picture(settings, frames[1], frames[0], records, full_p=-(1 << 23) + 200,
+                          title="d_P saturates low")
+    codes["P, linear, saturated low"] = result
+
+    # Fullness falls through the range, non-linear scale steps down
+    settings = PictureSettings(p_picture=1, width_mb=4, height_mb=2, row_count=2, alternate_scan=1,
+                               q_scale_type=1, f_code_h=2, f_code_v=5, rc_target=60000, r_inv=20000,
+                               avg_act=300)
+    records = scene_records(scene, rng, settings, 2, wild=0.4)
+    result = case.picture(settings, frames[2], frames[1], records, full_p=420000, title="d_P sweeps down")
+    codes["P, non-linear, sweep"] = result
+
+    # Non-linear scale at its top, largest factor and f_code 9
+    settings = PictureSettings(p_picture=1, width_mb=4, height_mb=2, first_row=1, row_count=1,
+                               q_scale_type=1, intra_vlc_format=1, f_code_h=9, f_code_v=9, rc_target=0,
+                               r_inv=65535, avg_act=0)
+    records = scene_records(scene, rng, settings, 3, wild=0.4)
+    result = case.picture(settings, frames[3], frames[2], records, full_p=(1 << 23) - 300,
+                          title="d_P saturates high")
+    codes["P, non-linear, saturated high"] = result
+
+    # Non-linear intra with a large average activity
+    settings = PictureSettings(p_picture=0, width_mb=4, height_mb=2, row_count=2, q_scale_type=1,
+                               rc_target=900, r_inv=12000, avg_act=5000)
+    result = case.picture(settings, frames[3], full_i=300000, title="non-linear intra")
+    codes["I, non-linear"] = result
+
+    seen = {mb["code"] for result in codes.values() for mb in result.macroblocks}
+    for needed in (1, 25, 31):
+        if needed not in seen:
+            raise AssertionError("ratecontrol: scale code %d never used (%s)" % (needed, sorted(seen)))
+    if case.unit.rc_full[1] != (1 << 23) - 1 or not any(mb["fullness"] == -(1 << 23)
+                                                        for mb in codes["P, linear, saturated low"].macroblocks):
+        raise AssertionError("ratecontrol: fullness does not saturate")
+    case.summary = "scale codes used %s" % " ".join(str(c) for c in sorted(seen))
+    return case
+
+
+# Edge records: (mb_x, mb_y), changes to the default record, modes expected removed
+EDGE_PICTURE = [
+    ((0, 0), dict(field1=(-1, 0, 1)), {model.FIELD}),
+    ((1, 0), dict(frame=(0, -1), dual=(0, 0), dm=(0, 0)), {model.FRAME, model.DUAL_PRIME}),
+    ((2, 0), dict(field0=(0, -1, 1), dual=(0, 0), dm=(0, 1)), {model.FIELD}),
+    ((3, 0), dict(frame=(1, 0), dual=(0, 1), dm=(1, 0)), {model.FRAME, model.DUAL_PRIME}),
+    ((0, 1), dict(frame=(-1, 0)), {model.FRAME}),
+    ((1, 1), dict(frame=(0, -32), field0=(0, -16, 0), field1=(0, -17, 1)), {model.FIELD}),
+    ((2, 1), dict(frame=(0, 33), field0=(0, 15, 0), field1=(0, 15, 1), dual=(0, 10)), {model.FRAME}),
+    ((3, 1), dict(frame=(0, 32), field0=(1, 0, 0), dual=(-2, 0), dm=(-1, 0)), {model.FIELD}),
+    ((0, 2), dict(frame=(0, 1), dual=(0, -1), dm=(0, 0)), {model.FRAME}),
+    ((1, 2), dict(field1=(0, 1, 1), dual=(0, 0), dm=(0, 0)), {model.FIELD, model.DUAL_PRIME}),
+    ((2, 2), dict(dual=(0, 0), dm=(0, -1)), set()),
+    ((3, 2), dict(dual=(0, -1), dm=(0, 0)), set()),
+]
+
+EDGE_RANGE = [
+    ((3, 2), dict(frame=(-96, -48), field0=(95, 23, 0), field1=(-96, -24, 1)), set()),
+    ((4, 2), dict(frame=(95, 47), dual=(63, 14), dm=(0, 1)), set()),
+    ((5, 2), dict(frame=(0, 48), field0=(0, 24, 0)), {model.FRAME, model.FIELD}),
+    ((2, 2), dict(dual=(64, 0), dm=(0, 0)), {model.DUAL_PRIME}),
+    ((3, 3), dict(frame=(96, 0), field1=(0, -25, 1), dual=(-64, -17), dm=(0, 1)), {model.FRAME, model.FIELD}),
+    ((4, 3), dict(frame=(-97, 0), field0=(96, 0, 0), dual=(-64, -17), dm=(-1, 1)),
+     {model.FRAME, model.FIELD, model.DUAL_PRIME}),
+    ((2, 3), dict(frame=(0, -49), dual=(0, 15), dm=(0, 0)), {model.FRAME, model.DUAL_PRIME}),
+    ((6, 3), dict(field0=(-97, 0, 1), dual=(-16, -16), dm=(0, -1)), {model.FIELD}),
+    ((5, 3), dict(dual=(-16, -17), dm=(0, 0)), {model.DUAL_PRIME}),
+]
+
+
+def edge_records(settings, table):
+    changes = {position: (fields, removed) for position, fields, removed in table}
+    records = []
+    expected = []
+    for mb_x, mb_y in settings.macroblocks():
+        record = MotionRecord(dm=(0, 1) if mb_y == 0 else (0, -1) if mb_y == settings.height_mb - 1 else (0, 0))
+        fields, removed = changes.get((mb_x, mb_y), ({}, set()))
+        for name, value in fields.items():
+            setattr(record, name, value)
+        records.append(record)
+        expected.append(removed)
+    return records, expected
+
+
+def check_removed(name, result, expected, vector_error):
+    if result.vector_error != vector_error:
+        raise AssertionError("%s: vector error %s, expected %s" % (name, result.vector_error, vector_error))
+    for mb, modes in zip(result.macroblocks, expected):
+        removed = {mode for mode in range(4) if mb["removed"] >> (2 * mode) & 1}
+        if removed != modes:
+            raise AssertionError("%s: macroblock %s removes %s, expected %s" % (name, mb["position"],
+                                                                                 sorted(removed), sorted(modes)))
+
+
+def edges_case():
+    case = Case("edges", 4)
+    rng = case.rng
+    scene = Scene(rng, velocity=(0.5, -0.5), noise=2.5)
+
+    # I picture first after reset
+    settings = PictureSettings(p_picture=0, width_mb=4, height_mb=2, row_count=2, rc_target=1000, r_inv=6000,
+                               avg_act=400)
+    case.picture(settings, scene.frame(4, 2, 0), full_i=200000, title="first picture after reset")
+
+    # Vectors just inside and just outside the picture
+    settings = PictureSettings(p_picture=1, width_mb=4, height_mb=3, row_count=3, rc_target=300, r_inv=6000,
+                               avg_act=400)
+    records, expected = edge_records(settings, EDGE_PICTURE)
+    result = case.picture(settings, scene.frame(4, 3, 1), scene.frame(4, 3, 0), records, full_p=100000,
+                          title="picture edges")
+    check_removed("edges", result, expected, vector_error=True)
+
+    # Vectors at the window's range and one beyond
+    settings = PictureSettings(p_picture=1, width_mb=8, height_mb=6, first_row=2, row_count=2, f_code_h=5,
+                               f_code_v=4, rc_target=300, r_inv=6000, avg_act=400)
+    records, expected = edge_records(settings, EDGE_RANGE)
+    result = case.picture(settings, scene.frame(8, 6, 2), scene.frame(8, 6, 1), records,
+                          title="window range")
+    check_removed("edges", result, expected, vector_error=True)
+
+    # Dual-prime differential of -2
+    settings = PictureSettings(p_picture=1, width_mb=2, height_mb=2, row_count=1, rc_target=300, r_inv=6000,
+                               avg_act=400)
+    records = [MotionRecord(frame=(4, 2), field0=(2, 1, 0), field1=(2, 1, 1), dual=(2, 1), dm=(0, -2)),
+               MotionRecord(frame=(-4, 2), field0=(-2, 1, 1), field1=(-2, 1, 0), dual=(-2, 1), dm=(-2, 0))]
+    result = case.picture(settings, scene.frame(2, 2, 3), scene.frame(2, 2, 2), records,
+                          title="dual-prime differential of -2")
+    check_removed("edges", result, [{model.DUAL_PRIME}, {model.DUAL_PRIME}], vector_error=False)
+    return case
+
+
+def small_case():
+    case = Case("small", 5)
+    rng = case.rng
+    scene = Scene(rng, velocity=(1.0, 0.5), noise=2.0)
+    settings = PictureSettings(p_picture=1, width_mb=2, height_mb=2, row_count=1, rc_target=400, r_inv=6000,
+                               avg_act=300)
+    records = scene_records(scene, rng, settings, 1)
+    result = case.picture(settings, scene.frame(2, 2, 1), scene.frame(2, 2, 0), records, full_p=120000)
+    if result.vector_error:
+        raise AssertionError("small: a record was refused")
+    settings = PictureSettings(p_picture=0, width_mb=2, height_mb=1, row_count=1, rc_target=900, r_inv=6000,
+                               avg_act=300)
+    case.picture(settings, scene.frame(2, 1, 2), full_i=200000)
+    return case
+
+
+def registers_case():
+    case = Case("registers", 6, enable_irq=False)
+    rng = case.rng
+
+    # Reset values
+    for address in sorted(model.REGISTER_NAMES):
+        case.read(address)
+
+    # Error responses
+    for address in (0x001, 0x002, 0x003, 0x00E, 0x405, 0x03C, 0x048, 0x04C, 0x100, 0x3FC, 0x600, 0xFFC):
+        case.read(address, error=True)
+        case.write(address, 0xFFFFFFFF, expect="error")
+    for address in model.READ_ONLY:
+        case.write(address, 0x5A5A5A5A, expect="error")
+        case.read(address)
+    for config in (0x100, 0x010, 0xA10, 0x1A0, 0xF90):
+        case.write(model.PIC_CONFIG, config, expect="error")
+    case.read(model.PIC_CONFIG)
+    for size, stripe in ((0x0100, 0x100), (0x0001, 0x100), (0x0101, 0x000), (0x0179, 0x100),
+                         (0x4501, 0x100), (0x0301, 0x202), (0x0301, 0x301)):
+        case.write(model.PIC_SIZE, size)
+        case.write(model.STRIPE, stripe)
+        case.write(model.CONTROL, 1, expect="error")
+        case.read(model.STATUS)
+
+    # Unused bits and sign extension
+    for address, data in ((model.PIC_CONFIG, 0xFFFFF99F), (model.PIC_SIZE, 0xFFFFFFFF), (model.STRIPE, 0x80FF80FF),
+                          (model.RC_TARGET, 0xFFFFFFFF), (model.RC_R_INV, 0x12345678),
+                          (model.RC_AVG_ACT, 0xFFFF8001), (model.RC_FULL_I, 0x00800000),
+                          (model.RC_FULL_P, 0xAB123456), (model.IRQ_ENABLE, 0xFFFFFFFF)):
+        case.write(address, data)
+        case.read(address)
+    case.write(model.CONTROL, 0)
+    case.read(model.STATUS)
+
+    # Quantizer table read back
+    for j in (0, 1, 31, 32, 64, 95, 96, 127):
+        case.read(model.QTABLE + 4 * j)
+
+    # Accesses while a picture runs
+    case.write(model.IRQ_ENABLE, 1)
+    settings = PictureSettings(p_picture=0, width_mb=4, height_mb=1, row_count=1, rc_target=800, r_inv=6000,
+                               avg_act=300)
+    scene = Scene(rng, velocity=(0, 0), noise=2.0)
+    case.picture(settings, scene.frame(4, 1, 0), full_i=250000, wait=False, title="accesses while busy")
+    case.read(model.STATUS)
+    case.read(model.QTABLE + 8, error=True)
+    case.write(model.QTABLE + 8, 0x12345678, expect="error")
+    case.write(model.CONTROL, 1, expect="error")
+    case.write(model.RC_FULL_I, 0x111111, expect="error")
+    case.write(model.RC_FULL_P, 0x222222, expect="error")
+    case.write(model.PIC_SIZE, 0x0105)
+    case.read(model.PIC_SIZE)
+    case.finish_picture(idle=4000, clear=False)
+    case.read(model.STATUS)
+    case.read(model.QTABLE + 8)
+
+    # Interrupt status, write one to clear
+    for data in (0, 2, 1):
+        case.write(model.IRQ_STATUS, data)
+        case.read(model.IRQ_STATUS)
+    return case
+
+
+CASES = {
+    "workload": workload_case,
+    "modes": modes_case,
+    "ratecontrol": ratecontrol_case,
+    "edges": edges_case,
+    "small": small_case,
+    "registers": registers_case,
+}
+
+
+# Window summary
+
+def window_summary(cases):
+    lines = []
+    worst = {}
+    for case in cases:
+        for entry in case.window_counts:
+            picture, position, record, mode, block, kind, memory, count = entry
+            key = kind
+            if key not in worst or count > worst[key][0]:
+                worst[key] = (count, case.name, picture, position, mode, block, memory, record)
+    for kind in ("luma", "chroma"):
+        if kind in worst:
+            count, name, picture, position, mode, block, memory, record = worst[kind]
+            lines.append("worst %s window memory: %d words in a %d-cycle block (%s picture %d, macroblock %s, "
+                         "%s pass, block %d, memory %d)" % (kind, count, 64 // LANES, name, picture, position,
+                                                           mode, block, memory))
+    return lines, worst
+
+
+def bullet(text):
+    return textwrap.fill(text, width=78, initial_indent="- ", subsequent_indent="  ")
+
+
+def write_readme(folder, cases, window_lines, plan_lines):
+    rows = [("case", "pictures", "macroblocks", "P macroblocks", "program words")]
+    for case in cases:
+        rows.append((case.name, str(case.pictures), str(case.macroblocks), str(case.p_macroblocks),
+                     str(len(case.program))))
+    widths = [max(len(row[n]) for row in rows) for n in range(len(rows[0]))]
+    rule = " ".join("=" * w for w in widths)
+    table = [rule, " ".join(cell.ljust(w) for cell, w in zip(rows[0], widths)).rstrip(), rule]
+    table += [" ".join(cell.ljust(w) for cell, w in zip(row, widths)).rstrip() for row in rows[1:]]
+    table.append(rule)
+    text = """.. Generated by {generator}; do not edit.
+
+Test cases
+==========
+
+Each folder holds one case for the top-level testbench. The files are read
+with ``$readmemh``. Element 0 of every file is the number N of data words
+that follow, and elements 1 to N are the data, one word a line.
+
+============ ====== ==========================================================
+file         width  contents
+============ ====== ==========================================================
+``prog.hex`` 64     APB program: bits 63:56 operation, 43:32 ``paddr``,
+                    31:0 data
+``cur.hex``  32     ``cur_data`` words of every picture, in port order
+``mv.hex``   64     ``mv_data`` records of every P picture
+``ref.hex``  64     ``ref_data`` beats of every P picture, lines outside the
+                    picture as 0
+``dec.hex``  64     expected ``dec_data`` records, in order
+============ ====== ==========================================================
+
+========= ============================================================
+operation meaning
+========= ============================================================
+01        write, expect OKAY
+02        write, expect ``pslverr``
+03        read, expect OKAY and exactly the data
+04        read, expect ``pslverr``
+05        write ``CONTROL`` = 1 (START), expect OKAY, then wait until
+          the picture is done
+06        idle for ``data`` ``pclk`` cycles
+========= ============================================================
+
+Every case starts after both resets, writes ``QTABLE`` first and sets
+``IRQ_ENABLE`` bit 0 before its first picture, so the testbench can wait for
+``irq`` or poll ``STATUS``.
+After each picture the program reads the cost sums, ``ACT_SUM``,
+``MB_COUNT``, ``RC_FULL_I``, ``RC_FULL_P`` and ``IRQ_STATUS``, then clears
+``IRQ_STATUS``. Records are checked as they arrive, whichever operation
+started the picture. In ``registers`` one picture is started by a plain
+write (01), accessed while it is busy and then given 4,000 idle ``pclk``
+cycles, so ``cur_data`` must be offered without long gaps there. The
+``STATUS`` reads of ``registers`` expect ``LANES`` = {lanes}.
+
+{table}
+
+Window reads at ``LANES`` = {lanes}, counted per block and per memory over
+every P macroblock:
+
+{window}
+
+The plan's worst cases, placed in ``workload``:
+
+{plan}
+""".format(generator=GENERATOR, lanes=LANES, table="\n".join(table),
+           window="\n".join(bullet(line[0].upper() + line[1:] + ".") for line in window_lines),
+           plan="\n".join(bullet(line[0].upper() + line[1:] + ".") for line in plan_lines))
+    with open(os.path.join(folder, "README.rst"), "w") as handle:
+        handle.write(text)
+
+
+def generate(folder, names, trace_folder):
+    cases = []
+    for name in names:
+        print("generating %s" % name, flush=True)
+        case = CASES[name]()
+        cases.append(case)
+        print("  %d pictures, %d macroblocks (%d P), %d program words, %d cur words, %d records, %d refill beats"
+              % (case.pictures, case.macroblocks, case.p_macroblocks, len(case.program), len(case.current),
+                 len(case.vectors), len(case.refill)), flush=True)
+        if hasattr(case, "summary"):
+            print("  " + case.summary)
+        destination = os.path.join(folder, name)
+        os.makedirs(destination, exist_ok=True)
+        for file_name, text in case.files().items():
+            with open(os.path.join(destination, file_name), "w") as handle:
+                handle.write(text)
+        if trace_folder:
+            os.makedirs(trace_folder, exist_ok=True)
+            with open(os.path.join(trace_folder, name + ".txt"), "w") as handle:
+                handle.write("\n".join(case.trace) + "\n")
+
+    window_lines, _ = window_summary(cases)
+    plan_lines = [line for case in cases for line in getattr(case, "plan_worst", [])]
+    for line in window_lines + plan_lines:
+        print(line)
+    if set(names) == set(CASES):
+        write_readme(folder, cases, window_lines, plan_lines)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate the testbench's case files from the reference model.")
+    parser.add_argument("--out", default=CASE_FOLDER, help="case folder (default tests/cases)")
+    parser.add_argument("--trace", metavar="DIR", help="write a readable trace of each case into DIR")
+    parser.add_argument("--check", action="store_true", help="regenerate and compare with the case folder")
+    parser.add_argument("cases", nargs="*", help="cases to generate (default all)")
+    options = parser.parse_args()
+    names = options.cases or list(CASES)
+    for name in names:
+        if name not in CASES:
+            parser.error("unknown case %s" % name)
+
+    if not options.check:
+        generate(options.out, names, options.trace)
+        return 0
+
+    # Compare a fresh generation with the committed files
+    scratch = tempfile.mkdtemp(prefix="mdu-cases-")
+    try:
+        generate(scratch, names, options.trace)
+        differences = []
+        for name in names:
+            for file_name in ("prog.hex", "cur.hex", "mv.hex", "ref.hex", "dec.hex"):
+                committed = os.path.join(options.out, name, file_name)
+                fresh = os.path.join(scratch, name, file_name)
+                if not os.path.exists(committed) or not filecmp.cmp(committed, fresh, shallow=False):
+                    differences.append(os.path.join(name, file_name))
+        if set(names) == set(CASES):
+            committed = os.path.join(options.out, "README.rst")
+            if not os.path.exists(committed) or not filecmp.cmp(committed, os.path.join(scratch, "README.rst"),
+                                                                shallow=False):
+                differences.append("README.rst")
+        for difference in differences:
+            print("differs: %s" % difference)
+        print("%d passed, %d failed" % (0 if differences else 1, 1 if differences else 0))
+        return 1 if differences else 0
+    finally:
+        shutil.rmtree(scratch)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
