@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+who received only the requirements and the plan. Each of them worked concrete
+cases through it: ordinary operation; limits, errors and mode changes; and
+budgets. A second reading of the plan added the cases F1 to F5. Every finding
+below was checked against the plan and the kit's views, and the plan and
+:doc:`spec` carry each fix.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The quantizer memory turned against the notch's south edge puts the 74
+       pins of its read-write port on an edge that is blocked on every layer,
+       and the current-macroblock memory flush against the notch's west edge
+       hides its read address. Neither can be routed.
+     - blocks sign-off
+     - No macro edge lies within 60 um of a notch edge. ``u_cur_mem`` has a
+       60 um strip of rows to the notch. ``u_quant_mem`` sits between the
+       east luma memories and the notch, at least 100 um east of the inner
+       corner, with rows on both data edges.
+     - floorplan check in CI; routing and antenna checks of the first full
+       layout
+   * - R2
+     - At 8 lanes one read port of ``u_cur_mem`` gives 4 pels a cycle and the
+       two ports of ``u_quant_mem`` give 4 reciprocals, against 8 needed, so a
+       macroblock takes at least 656 cycles against a limit of 400.
+     - breaks function
+     - ``LANES = 8`` adds a register copy of the current macroblock and of the
+       picture's two active reciprocal tables, and reads the window through
+       both ports.
+     - workload at 2 and 8 lanes (``make lanes``) against 2,560/L + 80
+   * - R3
+     - The cycle table counted 27 words where field prediction with both field
+       selects on one parity needs 30 from one chroma memory in a 16-cycle
+       block, left out dual-prime chroma (27), and gave luma frame-order
+       blocks of the field pass 18. Together these reach 722 cycles against
+       720.
+     - breaks function
+     - The prediction former reads every window memory through both ports,
+       and refill writes use the read-write port only in the cycles left and
+       only the eighth slot. The worst block then needs 15 words in 16 cycles
+       per port.
+     - word count per memory and block asserted in the model; workload run
+       with those vectors against the throughput goal
+   * - R4
+     - An APB reset during a held table write lets the APB side raise the next
+       request at once. The core then finishes the old write and acknowledges,
+       and the APB side takes that acknowledge as the new write's, which is
+       lost.
+     - breaks function
+     - The core copies the request and acknowledges only when the access is
+       done; it drops a request that falls before its acknowledge; after its
+       own reset the APB side waits for the acknowledge to be low for two
+       ``pclk`` cycles. Table accesses are refused during a picture.
+     - testbench runs ``core_reset`` and ``apb_reset``
+   * - R5
+     - Waiting for every window column stops the first I picture, which has no
+       reference, and the first macroblock of each row, whose left columns are
+       never sent. A vector inside the window's range at the picture's edge
+       reads another row's columns without an error.
+     - breaks function
+     - The sequencer waits only for in-picture columns that the vectors can
+       reach; I pictures need no window. A vector that reaches outside the
+       picture removes its candidate and sets the error status.
+     - testbench runs ``edges`` (I picture first, first and last macroblocks
+       of a row, vectors at the picture's edges)
+   * - R6
+     - The locked cell limit of 74,000 is a planned size that synthesis may
+       exceed by half, so a netlist of three times the estimate would pass.
+     - costs margin
+     - Not changed. The figure is a ceiling at twice the estimate, because
+       synthesis settings alone move the count by half. The planned size is
+       held by choosing ``LANES`` from the first synthesis and reporting the
+       count against 37,000.
+     - cell counts at 2, 4 and 8 lanes in ``runs/``
+   * - R7
+     - The drop analysis adds 4 mW to each SRAM's own Liberty power, so each
+       SRAM counts about 8 mW instead of 4.
+     - costs margin
+     - Not changed. It is stricter than the requirement, and the estimated
+       drop on met5 leaves room within 3 %.
+     - static IR drop of the first full layout
+   * - F1
+     - Registering ``dec_ready`` before use makes the output stage learn of a
+       transfer one cycle late, so a record moves twice while the receiver
+       holds ready high.
+     - breaks function
+     - ``dec_ready`` is the one input that is not registered first: it steers
+       the next state of ``u_out``'s output registers directly.
+     - testbench run ``backpressure`` (ready held high, and ready raised only
+       after valid)
+   * - F2
+     - Acknowledging a read before it is done returns the previous read
+       result for one alignment of the clocks.
+     - breaks function
+     - The core raises the acknowledge only when read data and the error flag
+       are final, and holds them until the request falls.
+     - testbench run ``registers`` at several clock phases
+   * - F3
+     - A settings write during a picture changes the scan order mid-block, and
+       a table read during a picture takes a port the quantizer needs.
+     - breaks function
+     - Settings are copied to working registers at ``START`` and apply from
+       the next picture; table reads and writes during a picture are refused
+       with ``pslverr``.
+     - testbench run ``registers``
+   * - F4
+     - An APB reset that clears the held address bit by bit while the core
+       copies it turns a pending write into a write to another register.
+     - breaks function
+     - The held address, data and write flag have no reset and load only when
+       a new request is raised.
+     - testbench run ``apb_reset``
+   * - F5
+     - After a core reset in mid-traffic the sender and the unit disagree on
+       where the next macroblock starts, so every later macroblock is
+       shifted.
+     - breaks function
+     - The stream ready outputs stay low after a core reset until firmware
+       starts a picture, and senders restart at that picture's first word.
+     - testbench run ``core_reset``
+
+Found sound
+-----------
+
+The reviewers recomputed and accepted: the macro area (2.089 mm2) and the
+outline at 45 %; the strip of the second revision (about 162 um) with every
+macro east of it; pins per edge against pitch; the port budgets inside the
+block; the half-cycle SRAM read; the 11-cycle loop; the window's range against
+its seven slots; slot rotation at a row's end; the refill rate; the test logic
+against the functional-mode rule; and the limits' formula, corners, layers,
+uncertainty, names, modes, drivers and loads.
