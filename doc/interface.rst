@@ -244,7 +244,11 @@ APB reset during a core access          The core completes an access that it
                                         answered by the old acknowledge.
 Core reset during a core access         The access ends with ``pslverr`` and
                                         is not performed, or completes before
-                                        the reset; never both.
+                                        the reset; never both. A ``QTABLE``
+                                        write is the exception: the memory is
+                                        not reset, so a write cut by the reset
+                                        may have reached it. Firmware rewrites
+                                        the tables after a core reset.
 Picture done and vector error in one    Both status bits are set.
 cycle, or a clear of ``IRQ_STATUS``     A set in the same ``pclk`` cycle as a
 at the same time as a set               clear of that bit wins.

@@ -602,6 +602,12 @@ a new request is raised, so a reset of the APB side cannot change them under a
 copy in progress. The core drops a request whose synchronized level falls
 before it has acknowledged.
 
+The handshake's reset rules assume that ``pclk`` is no more than about twice
+as fast as ``clk``: the APB side's wait after its reset must outlast the
+core's reaction to a falling request. At the specified 50 MHz against 75 MHz
+the margin is large, and the register testbench passes from a 6.5 ns to a
+150 ns ``pclk``.
+
 Interrupt events (picture done, vector error) cross from the core as toggles
 through two-flop synchronizers. The core reset's state crosses to ``pclk`` the
 same way.
