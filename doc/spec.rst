@@ -649,7 +649,8 @@ signal           width         meaning
 ================ ============= ==============================================
 
 Coefficient stream, ``u_dct`` to ``u_scan``: ``coef_*``, the same with 12-bit
-lanes, in row order of ``F[v][u]`` (``v`` outer). Scan stream, ``u_scan`` to
+lanes, in column order: beat ``(8/LANES) u + p`` carries ``F[LANES p + k][u]``
+in lane ``k``. The column pass then has fixed constants in every lane. Scan stream, ``u_scan`` to
 ``u_quant``: ``scan_*``, 12-bit lanes in scan order. Level stream, ``u_quant``
 to ``u_bitcnt``: ``lvl_*``, 12-bit signed levels in scan order, with the intra
 DC in lane 0 of the first beat.

@@ -169,7 +169,6 @@ module mdu_dct #(
         .vector_load  (issue_first),
         .sum_load     (advance_row & row_fold_valid),
         .sum_phase    (row_fold_phase),
-        .result_phase (row_sum_phase),
         .result       (row_result)
     );
 
@@ -233,7 +232,6 @@ module mdu_dct #(
     reg                  column_fold_last;
     reg [6:0]            column_fold_tags;
     reg                  column_sum_valid;
-    reg [PHASE_BITS-1:0] column_sum_phase;
     reg                  column_sum_last;
     reg [6:0]            column_sum_tags;
 
@@ -248,7 +246,6 @@ module mdu_dct #(
             column_fold_last <= 1'b0;
             column_fold_tags <= 7'd0;
             column_sum_valid <= 1'b0;
-            column_sum_phase <= {PHASE_BITS{1'b0}};
             column_sum_last <= 1'b0;
             column_sum_tags <= 7'd0;
         end else if (advance_column) begin
@@ -263,7 +260,6 @@ module mdu_dct #(
             column_fold_last <= column_load_last;
             column_fold_tags <= column_load_tags;
             column_sum_valid <= column_fold_valid;
-            column_sum_phase <= column_fold_phase;
             column_sum_last <= column_fold_last;
             column_sum_tags <= column_fold_tags;
         end
@@ -288,7 +284,6 @@ module mdu_dct #(
         .vector_load  (advance_column & column_load_valid & ~|column_load_phase),
         .sum_load     (advance_column & column_fold_valid),
         .sum_phase    (column_fold_phase),
-        .result_phase (column_sum_phase),
         .result       (column_result)
     );
 

@@ -25,9 +25,9 @@ module mdu_dct_transpose #(
     localparam integer          LAST_INDEX = PHASES - 1;
     localparam [PHASE_BITS-1:0] LAST_PHASE = LAST_INDEX[PHASE_BITS-1:0];
 
-    // The row pass fills one bank while the column pass reads the other.
-    // A full fill bank moves to the hold bank at once, at the latest at the
-    // edge at which the column pass reads the hold bank's last column.
+    // The row pass fills one bank while the column pass reads the other. A
+    // full fill bank moves to the hold bank as soon as that is free, which
+    // can be the edge at which the column pass reads its last column.
     reg       fill_full;
     reg       hold_full;
     reg [6:0] fill_tags;

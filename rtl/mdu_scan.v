@@ -52,14 +52,14 @@ module mdu_scan #(
         6'd13, 6'd14, 6'd29, 6'd33, 6'd45, 6'd49, 6'd59, 6'd63
     };
 
-    function integer zigzag_position;
+    function automatic integer zigzag_position;
         input integer entry;
         begin
             zigzag_position = {26'd0, ZIGZAG[6*(63-entry) +: 6]};
         end
     endfunction
 
-    function integer alternate_position;
+    function automatic integer alternate_position;
         input integer entry;
         begin
             alternate_position = {26'd0, ALTERNATE[6*(63-entry) +: 6]};
@@ -100,7 +100,9 @@ module mdu_scan #(
             alternate <= 1'b0;
             coef_ready <= 1'b0;
         end else begin
+            // Copy the scan order near its multiplexers; it changes only between pictures
             alternate <= cfg_alt_scan;
+
             fill_full <= fill_full_next;
             hold_busy <= hold_busy_next;
             coef_ready <= ~fill_full_next | ~hold_busy_next;
