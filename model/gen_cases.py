@@ -26,7 +26,7 @@ READ_ERROR = 0x04
 PICTURE = 0x05
 IDLE = 0x06
 
-LANES = 4
+LANES = 2
 
 
 # Quantizer tables
@@ -817,7 +817,7 @@ def window_summary(cases):
         if kind in worst:
             count, name, picture, position, mode, block, memory, record = worst[kind]
             lines.append("worst %s window memory: %d words in a %d-cycle block (%s picture %d, macroblock %s, "
-                         "%s pass, block %d, memory %d)" % (kind, count, 64 // LANES, name, picture, position,
+                         "%s pass, block %d, memory %d)" % (kind, count, 64 // model.WINDOW_CHECK_LANES, name, picture, position,
                                                            mode, block, memory))
     return lines, worst
 
@@ -882,7 +882,7 @@ cycles, so ``cur_data`` must be offered without long gaps there. The
 
 {table}
 
-Window reads at ``LANES`` = {lanes}, counted per block and per memory over
+Window reads at ``LANES`` = {window_lanes}, counted per block and per memory over
 every P macroblock:
 
 {window}
@@ -890,7 +890,7 @@ every P macroblock:
 The plan's worst cases, placed in ``workload``:
 
 {plan}
-""".format(generator=GENERATOR, lanes=LANES, table="\n".join(table),
+""".format(generator=GENERATOR, lanes=LANES, window_lanes=model.WINDOW_CHECK_LANES, table="\n".join(table),
            window="\n".join(bullet(line[0].upper() + line[1:] + ".") for line in window_lines),
            plan="\n".join(bullet(line[0].upper() + line[1:] + ".") for line in plan_lines))
     with open(os.path.join(folder, "README.rst"), "w") as handle:

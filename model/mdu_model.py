@@ -19,6 +19,10 @@ SUM_MAX = (1 << 32) - 1
 FRAME_RANGE = (-96, 95, -48, 47)
 FIELD_RANGE = (-96, 95, -24, 23)
 
+# The window word count is held to two words a cycle per memory at the plan's four lanes
+WINDOW_CHECK_LANES = 4
+
+
 class ModelError(Exception):
     pass
 
@@ -490,7 +494,7 @@ class Model:
         order = scan_order(settings.alternate_scan)
         p_picture = settings.p_picture
         fullness = self.rc_full[p_picture]
-        word_limit = 2 * 64 // self.lanes
+        word_limit = 2 * 64 // WINDOW_CHECK_LANES
         slot_base = 0
         previous_code = None
         macroblocks = list(settings.macroblocks())

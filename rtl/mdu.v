@@ -1,6 +1,6 @@
 // Macroblock mode decision unit
 module mdu #(
-    parameter LANES = 4
+    parameter LANES = 2
 ) (
     input  wire        clk,
     input  wire        rst_n,

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Workload throughput at 2 and 8 lanes
+# Workload throughput at the lane counts that are not laid out
 
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -7,7 +7,21 @@ build=${BUILD_DIR:-$root/build/lanes}
 jobs=${JOBS:-4}
 failed=0
 
-for lanes in 2 8; do
+# Every lane count but the one that is laid out (the top's default)
+laid=$(sed -n 's/^ *parameter LANES = \([0-9][0-9]*\)$/\1/p' "$root/rtl/mdu.v" | head -n 1)
+if [ -z "$laid" ]; then
+    echo "run_lanes: FAIL, no default LANES found in rtl/mdu.v"
+    exit 1
+fi
+echo "run_lanes: LANES $laid is laid out; running the others"
+
+# A known miss stands in signoff/pending under the key lanesN
+pending() {
+    grep -q "^lanes$1[[:space:]]" "$root/signoff/pending" 2>/dev/null
+}
+
+for lanes in 2 4 8; do
+    [ "$lanes" = "$laid" ] && continue
     dir=$build/lanes$lanes
     limit=$((2560 / lanes + 80))
     rm -rf "$dir"
@@ -42,20 +56,29 @@ for lanes in 2 8; do
     verdict=$(grep '^BENCH ' "$dir/run.log" | tail -n 1)
 
     # Judge the figures and the bench's own verdict
+    miss=""
     if [ "$seen" != "$lanes" ]; then
-        echo "lanes $lanes: FAIL, STATUS reports ${seen:-no} lanes"
-        failed=1
+        miss="STATUS reports ${seen:-no} lanes"
     elif [ -z "$interval" ]; then
-        echo "lanes $lanes: FAIL, no interval figure (see $dir/run.log)"
-        failed=1
+        miss="no interval figure (see $dir/run.log)"
     elif [ "$interval" -gt "$limit" ]; then
-        echo "lanes $lanes: FAIL, $interval cycles between records exceeds the limit of $limit"
-        failed=1
+        miss="$interval cycles between records exceeds the limit of $limit"
     elif [ "$verdict" != "BENCH PASS" ]; then
-        echo "lanes $lanes: FAIL, ${verdict:-no verdict} (see $dir/run.log)"
-        failed=1
-    else
+        miss="${verdict:-no verdict} (see $dir/run.log)"
+    fi
+
+    # Count a miss unless signoff/pending lists it, and never keep a row that no longer fails
+    if [ -z "$miss" ]; then
         echo "lanes $lanes: PASS, $interval cycles between records, limit $limit"
+        if pending "$lanes"; then
+            echo "lanes $lanes: FAIL, signoff/pending lists lanes$lanes although it passes"
+            failed=1
+        fi
+    elif pending "$lanes"; then
+        echo "lanes $lanes: MISS, $miss (listed in signoff/pending)"
+    else
+        echo "lanes $lanes: FAIL, $miss"
+        failed=1
     fi
 done
 

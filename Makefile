@@ -1,0 +1,57 @@
+# Macroblock mode decision unit
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/flow.mk
+
+SIGNOFF_OUT ?= build/signoff
+JOBS ?= 4
+
+.PHONY: help test model-check cases bench functional lanes early early-r2 revision-r2 ci-layout
+
+help:
+	@echo "make test          what CI runs: model, testbench, coverage, mutants, layout to placement, equivalence, early sign-off"
+	@echo "make cases         regenerate tests/cases from the reference model"
+	@echo "make bench         the testbench runs on the RTL"
+	@echo "make lanes         the workload at the lane counts that are not laid out"
+	@echo "make synth-lanes   cell counts at 2, 4 and 8 lanes"
+	@echo "make place         synthesis and the layout stages through detailed placement"
+	@echo "make picture       picture of the placed layout"
+
+# Everything CI runs
+test: model-check functional ci-layout lanes
+	@echo "test: all steps passed"
+
+# Reference model self-test and the committed cases against their generator
+model-check:
+	python3 model/check_model.py
+	python3 model/gen_cases.py --check
+
+cases:
+	python3 model/gen_cases.py
+
+# Testbench, coverage and mutants on the RTL
+bench:
+	signoff run signoff/mdu.toml --only lock,design,bench -j $(JOBS) --out $(SIGNOFF_OUT)/bench
+
+functional:
+	signoff run signoff/mdu.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(SIGNOFF_OUT)/functional
+
+# Workload at the other lane counts against 2560 / L + 80
+lanes:
+	BUILD_DIR=build/lanes tests/run_lanes.sh
+
+# Both revisions through placement, the floorplan checks, equivalence and the early sign-off
+ci-layout: synth place check-floorplan equiv revision-r2 compare-pins
+	$(MAKE) early early-r2 -j 2
+
+revision-r2:
+	$(MAKE) place check-floorplan REVISION=r2
+
+early:
+	signoff run signoff/mdu.toml --early build/mdu/6_detail_place.def -j 2 --out $(SIGNOFF_OUT)/early
+
+early-r2:
+	signoff run signoff/mdu_r2.toml --early build/mdu_r2/6_detail_place.def -j 2 --out $(SIGNOFF_OUT)/early_r2
