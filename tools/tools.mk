@@ -14,7 +14,7 @@ space := $(empty) $(empty)
 
 # Synthesis
 TOP ?= mdu
-LANES ?= 4
+LANES ?= 2
 SYNTH_OUT ?= build/mdu/synth
 SYNTH_THREADS ?= 4
 SYNTH_SDC ?= constraints/mdu_func.sdc
