@@ -171,7 +171,7 @@ module mdu_cur_in #(
         end
     end
 
-    // Word w of luma line y lies in frame block {y[3], w[1]} and field block {y[0], w[1]}
+    // Find the blocks of word w of line y, frame block {y[3], w[1]} and field block {y[0], w[1]}
     always @(posedge clk) begin
         if (luma_take) begin
             square0 <= pel0 * pel0;

@@ -45,10 +45,6 @@ module mdu_mv_in #(
     reg [9:0]  derive_bottom_x;
     reg [9:0]  derive_bottom_y;
 
-    reg        check_valid;
-    reg [62:0] check_record;
-    reg [3:0]  check_removed;
-
     reg        tail_valid;
     reg [62:0] tail_record;
     reg [3:0]  tail_removed;
@@ -149,7 +145,7 @@ module mdu_mv_in #(
         end
     end
 
-    // Horizontal limit: window range, and 2 half-pels per pel to the picture edge
+    // Check a horizontal component against the window range and the picture edges
     function x_in;
         input signed [9:0] v;
         input [1:0] left;
@@ -173,7 +169,7 @@ module mdu_mv_in #(
         end
     endfunction
 
-    // Vertical limit of a frame vector
+    // Check the vertical component of a frame vector
     function frame_y_in;
         input signed [9:0] v;
         input [1:0] top;
@@ -195,7 +191,7 @@ module mdu_mv_in #(
         end
     endfunction
 
-    // Vertical limit of a field vector, in field lines
+    // Check the vertical component of a field vector, in field lines
     function field_y_in;
         input signed [9:0] v;
         input [1:0] top;
@@ -240,23 +236,16 @@ module mdu_mv_in #(
         && x_in(derive_bottom_x, derive_left, derive_right)
         && field_y_in(derive_bottom_y, derive_top, derive_bottom));
 
-    // A differential of -2 marks dual-prime as not offered, which is no vector error
+    // A differential of -2 means that dual-prime is not offered, so it removes the mode without a vector error.
     wire prime_off = (derive_record[60:59] == 2'b10) || (derive_record[62:61] == 2'b10);
+
+    wire [3:0] derive_removed = {prime_fail || prime_off, field_fail, frame_fail, 1'b0};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            check_valid <= 1'b0;
             vec_err <= 1'b0;
         end else begin
-            check_valid <= derive_valid;
             vec_err <= derive_valid && (frame_fail || field_fail || (prime_fail && !prime_off));
-        end
-    end
-
-    always @(posedge clk) begin
-        if (derive_valid) begin
-            check_record <= derive_record;
-            check_removed <= {prime_fail || prime_off, field_fail, frame_fail, 1'b0};
         end
     end
 
@@ -277,23 +266,23 @@ module mdu_mv_in #(
                 mv_in_valid <= 1'b1;
                 mv_in_record <= tail_record;
                 mv_in_removed <= tail_removed;
-                tail_valid <= check_valid;
+                tail_valid <= derive_valid;
             end else begin
-                mv_in_valid <= check_valid;
-                if (check_valid) begin
-                    mv_in_record <= check_record;
-                    mv_in_removed <= check_removed;
+                mv_in_valid <= derive_valid;
+                if (derive_valid) begin
+                    mv_in_record <= derive_record;
+                    mv_in_removed <= derive_removed;
                 end
             end
-        end else if (check_valid) begin
+        end else if (derive_valid) begin
             tail_valid <= 1'b1;
         end
     end
 
     always @(posedge clk) begin
-        if (check_valid && (tail_valid || !head_free)) begin
-            tail_record <= check_record;
-            tail_removed <= check_removed;
+        if (derive_valid && (tail_valid || !head_free)) begin
+            tail_record <= derive_record;
+            tail_removed <= derive_removed;
         end
     end
 

@@ -28,10 +28,10 @@ module mdu_refill #(
     reg [63:0] port_data;
     reg [20:0] beats_left;
 
-    reg [63:0] beat_buffer [0:3];
-    reg [1:0]  buffer_write;
-    reg [1:0]  buffer_read;
-    reg [2:0]  buffer_count;
+    reg [63:0] beat_buffer [0:1];
+    reg        buffer_write;
+    reg        buffer_read;
+    reg [1:0]  buffer_count;
 
     reg [12:0] column;
     reg [7:0]  beat;
@@ -41,8 +41,6 @@ module mdu_refill #(
     reg [6:0]  done_x;
     reg [12:0] done_row_base;
     reg [13:0] column_limit;
-
-    integer entry;
 
     // Capture the port without logic in front of the registers
     always @(posedge clk or negedge rst_n) begin
@@ -64,12 +62,12 @@ module mdu_refill #(
     // Issue a word when the slot of its column is free
     wire write_free = !win_wr_valid || win_wr_ready;
     wire column_open = ({1'b0, column} <= column_limit);
-    wire issue = write_free && (buffer_count != 3'd0) && column_open;
+    wire issue = write_free && (buffer_count != 2'd0) && column_open;
     wire pop = issue && word_high;
 
     // Count free beat entries and beats left in the stripe
-    wire [2:0]  buffer_count_next = buffer_count + {2'd0, take} - {2'd0, pop};
-    wire [2:0]  buffer_space_next = 3'd4 - buffer_count_next;
+    wire [1:0]  buffer_count_next = buffer_count + {1'b0, take} - {1'b0, pop};
+    wire [1:0]  buffer_space_next = 2'd2 - buffer_count_next;
     wire [20:0] beats_left_next = beats_left - {20'd0, take};
     wire [20:0] stripe_beats = {1'b0, seq_mb_total, 7'd0} + {2'b00, seq_mb_total, 6'd0};
 
@@ -82,40 +80,38 @@ module mdu_refill #(
             ref_ready <= 1'b0;
         end else begin
             beats_left <= beats_left_next;
-            ref_ready <= (buffer_space_next > {2'd0, ref_ready}) && (beats_left_next > {20'd0, ref_ready});
+            ref_ready <= (buffer_space_next > {1'b0, ref_ready}) && (beats_left_next > {20'd0, ref_ready});
         end
     end
 
     // Buffer the beats
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            buffer_write <= 2'd0;
-            buffer_read <= 2'd0;
-            buffer_count <= 3'd0;
+            buffer_write <= 1'b0;
+            buffer_read <= 1'b0;
+            buffer_count <= 2'd0;
         end else if (seq_start) begin
-            buffer_write <= 2'd0;
-            buffer_read <= 2'd0;
-            buffer_count <= 3'd0;
+            buffer_write <= 1'b0;
+            buffer_read <= 1'b0;
+            buffer_count <= 2'd0;
         end else begin
             buffer_count <= buffer_count_next;
             if (take) begin
-                buffer_write <= buffer_write + 2'd1;
+                buffer_write <= !buffer_write;
             end
             if (pop) begin
-                buffer_read <= buffer_read + 2'd1;
+                buffer_read <= !buffer_read;
             end
         end
     end
 
     always @(posedge clk) begin
-        for (entry = 0; entry < 4; entry = entry + 1) begin
-            if (take && buffer_write == entry[1:0]) begin
-                beat_buffer[entry] <= port_data;
-            end
+        if (take) begin
+            beat_buffer[buffer_write] <= port_data;
         end
     end
 
-    // Place the word: luma line y in memory 2 y[1] + y[0], chroma line y in memory 4 + y[0]
+    // Place the word, luma line y in memory 2 y[1] + y[0] and chroma line y in memory 4 + y[0]
     wire [63:0] head = beat_buffer[buffer_read];
     wire [2:0]  slot = column[2:0];
     wire [5:0]  luma_line = beat[6:1];
@@ -175,7 +171,7 @@ module mdu_refill #(
         end
     end
 
-    // Free a slot once the oldest unfinished macroblock and all after it read only later columns
+    // Allow a column once the column it replaces in its slot is older than any that an unfinished macroblock reads
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             done_x <= 7'd0;

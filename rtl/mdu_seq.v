@@ -40,7 +40,7 @@ module mdu_seq #(
     output reg  [2:0]  go_slot,
     output reg         go_half,
     output reg  [3:0]  go_modes,
-    output reg  [62:0] go_mv
+    output wire [62:0] go_mv
 );
 
     reg        sizing;
@@ -72,7 +72,7 @@ module mdu_seq #(
     wire go_take = go_valid && go_ready;
     wire window_in = !cfg_p_picture || (refill_cols >= go_cols);
 
-    // Picture in progress
+    // Track the picture in progress
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             busy <= 1'b0;
@@ -175,6 +175,9 @@ module mdu_seq #(
         end
     end
 
+    // Share the record register, which holds until the start is taken
+    assign go_mv = ctx_mv;
+
     // Offer the context, then the start once the window is in
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -191,7 +194,6 @@ module mdu_seq #(
             go_slot <= 3'd0;
             go_half <= 1'b0;
             go_modes <= 4'd0;
-            go_mv <= 63'd0;
         end else begin
             seq_mv_pop <= load && cfg_p_picture;
 
@@ -208,12 +210,10 @@ module mdu_seq #(
                     ctx_removed <= {{2{mv_in_removed[3]}}, {2{mv_in_removed[2]}}, {2{mv_in_removed[1]}}, 2'b00};
                     ctx_mv <= mv_in_record;
                     go_modes <= {~mv_in_removed[3:1], 1'b1};
-                    go_mv <= mv_in_record;
                 end else begin
                     ctx_removed <= 8'hFC;
                     ctx_mv <= 63'd0;
                     go_modes <= 4'b0001;
-                    go_mv <= 63'd0;
                 end
             end else if (ctx_take) begin
                 ctx_valid <= 1'b0;
