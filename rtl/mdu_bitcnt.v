@@ -241,7 +241,7 @@ module mdu_bitcnt #(
 
     reg                valid2;
     reg [5*LANES-1:0]  length2;
-    reg [2:0]          eob2;
+    reg [1:0]          eob_half2;
     reg                coded2;
     reg [3:0]          block2;
     reg [1:0]          mode2;
@@ -260,9 +260,9 @@ module mdu_bitcnt #(
         if (valid1) begin
             length2 <= lane_length;
             if (last1 && block_coded) begin
-                eob2 <= b15_1 ? 3'd4 : 3'd2;
+                eob_half2 <= b15_1 ? 2'd2 : 2'd1;
             end else begin
-                eob2 <= 3'd0;
+                eob_half2 <= 2'd0;
             end
             coded2 <= block_coded;
             block2 <= block1;
@@ -349,7 +349,8 @@ module mdu_bitcnt #(
     reg [7:0] mv_field;
     reg [7:0] mv_dual;
 
-    // Field select bits, and one bit for each zero differential or two otherwise (Table B-11)
+    // Field selects of the field mode; the dual-prime vector has none, and each of its
+    // differentials costs one bit for zero or two otherwise (Table B-11)
     wire [1:0] dm_x_length = (hdr_mv[60:59] == 2'd0) ? 2'd1 : 2'd2;
     wire [1:0] dm_y_length = (hdr_mv[62:61] == 2'd0) ? 2'd1 : 2'd2;
 
@@ -489,7 +490,7 @@ module mdu_bitcnt #(
     reg [8:0] beat_sum;
 
     always @(*) begin
-        beat_sum = {6'd0, eob2};
+        beat_sum = {6'd0, eob_half2, 1'b0};
         for (lane = 0; lane < LANES; lane = lane + 1) begin
             beat_sum = beat_sum + {4'd0, length2[5*lane +: 5]};
         end

@@ -24,19 +24,21 @@ module mdu_bitcnt_mv (
         endcase
     end
 
+    // The difference of two 8-bit components stays within -255 .. 255, so the
+    // magnitude fits 8 bits whatever the wrap
     wire [9:0] wrapped_magnitude = wrapped[9] ? (~wrapped + 10'd1) : wrapped;
 
-    reg [8:0] magnitude;
+    reg [7:0] magnitude;
     reg [3:0] r_held;
 
     always @(posedge clk) begin
-        magnitude <= wrapped_magnitude[8:0];
+        magnitude <= wrapped_magnitude[7:0];
         r_held <= r_size;
     end
 
     // Stage 2: motion_code and its length in H.262 Table B-10, plus the residual bits
-    wire [8:0] magnitude_less = magnitude - 9'd1;
-    wire [8:0] code_less = magnitude_less >> r_held;
+    wire [7:0] magnitude_less = magnitude - 8'd1;
+    wire [7:0] code_less = magnitude_less >> r_held;
 
     reg [3:0] code_length;
 
@@ -53,7 +55,7 @@ module mdu_bitcnt_mv (
     end
 
     always @(posedge clk) begin
-        if (magnitude == 9'd0) begin
+        if (magnitude == 8'd0) begin
             length <= 5'd1;
         end else begin
             length <= {1'b0, code_length} + {1'b0, r_held};

@@ -190,7 +190,6 @@ module mdu_decide #(
     wire target_valid = issued0 ? e1_valid : e0_valid;
     wire [15:0] target_act = issued0 ? e1_act : e0_act;
     wire scale_taken = scale_valid && scale_ready;
-    wire factor_busy;
     wire factor_ready;
     wire [13:0] factor;
 
@@ -203,7 +202,6 @@ module mdu_decide #(
         .act     (target_act),
         .avg_act (cfg_avg_act),
         .r_inv   (cfg_r_inv),
-        .busy    (factor_busy),
         .ready   (factor_ready),
         .factor  (factor)
     );
@@ -404,7 +402,6 @@ module mdu_decide #(
     end
 
     // Stages 6 to 9: scale of the next macroblock
-
     reg  [29:0] product_low;
     reg  [29:0] product_high;
     reg         negative6;

@@ -8,16 +8,16 @@ module mdu_decide_factor (
     input  wire [15:0] act,
     input  wire [15:0] avg_act,
     input  wire [15:0] r_inv,
-    output reg         busy,
     output reg         ready,
     output reg  [13:0] factor
 );
 
-    // One adder serves the divide and then the multiply
+    // Phases
     localparam [1:0] DIVIDE = 2'd0;
     localparam [1:0] MULTIPLY = 2'd1;
     localparam [1:0] FINISH = 2'd2;
 
+    reg        busy;
     reg [1:0]  phase;
     reg [3:0]  step;
     reg [26:0] accumulator;

@@ -47,7 +47,7 @@ module mdu_quant #(
 
     localparam BEATS = 64 / LANES;
     localparam BEAT_BITS = (LANES == 2) ? 5 : ((LANES == 4) ? 4 : 3);
-    localparam [BEAT_BITS-1:0] LAST_BEAT = BEATS - 1;
+    localparam [BEAT_BITS-1:0] LAST_BEAT = {BEAT_BITS{1'b1}};
 
     // Accepted beats
     wire take = scan_valid && scan_ready;
@@ -148,13 +148,10 @@ module mdu_quant #(
             end
 
             // Word j holds scan positions 2j and 2j + 1
-            genvar word_index;
-            for (word_index = 0; word_index < 32; word_index = word_index + 1) begin : g_word
-                always @(posedge clk) begin
-                    if (load2 && (word2 == word_index)) begin
-                        intra_table[32*word_index +: 32] <= quant_r_rdata;
-                        inter_table[32*word_index +: 32] <= quant_rw_rdata;
-                    end
+            always @(posedge clk) begin
+                if (load2) begin
+                    intra_table[32*word2 +: 32] <= quant_r_rdata;
+                    inter_table[32*word2 +: 32] <= quant_rw_rdata;
                 end
             end
 
@@ -172,7 +169,9 @@ module mdu_quant #(
 
         end else begin : g_fetch
 
-            // Fetch reciprocals ahead of the beats, in the order the passes will come
+            // Fetch reciprocals ahead of the beats, in the order the passes will come. The
+            // macroblock's pass count arrives with its scale, always before the fetch reaches
+            // the end of that macroblock's intra pass.
             localparam WORDS = LANES / 2;
 
             reg [BEAT_BITS-1:0]  fetch_beat;
@@ -209,6 +208,7 @@ module mdu_quant #(
                     fifo_write <= 2'd0;
                     fifo_read <= 2'd0;
                 end else if (!busy) begin
+                    // Drop what was fetched, since the tables may change between pictures
                     fetch_beat <= {BEAT_BITS{1'b0}};
                     fetch_block <= 4'd0;
                     fetch_pass <= 2'd0;
