@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include tools/tools.mk
+include tools/sim.mk
 include flow/flow.mk
 
 SIGNOFF_OUT ?= build/signoff
@@ -15,13 +16,14 @@ help:
 	@echo "make test          what CI runs: model, testbench, coverage, mutants, layout to placement, equivalence, early sign-off"
 	@echo "make cases         regenerate tests/cases from the reference model"
 	@echo "make bench         the testbench runs on the RTL"
+	@echo "make sim           the testbench runs in the four-state simulator with the RTL's assertions"
 	@echo "make lanes         the workload at the lane counts that are not laid out"
 	@echo "make synth-lanes   cell counts at 2, 4 and 8 lanes"
 	@echo "make place         synthesis and the layout stages through detailed placement"
 	@echo "make picture       picture of the placed layout"
 
 # Everything CI runs
-test: model-check functional ci-layout lanes
+test: model-check functional sim ci-layout lanes
 	@echo "test: all steps passed"
 
 # Reference model self-test and the committed cases against their generator
