@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/scan.mk
 include flow/flow.mk
 
 SIGNOFF_OUT ?= build/signoff
@@ -46,7 +47,7 @@ lanes:
 	BUILD_DIR=build/lanes tests/run_lanes.sh
 
 # Both revisions through placement, the floorplan checks, equivalence and the early sign-off
-ci-layout: synth place check-floorplan equiv revision-r2 compare-pins
+ci-layout: synth place check-floorplan scan-sim equiv revision-r2 compare-pins
 	$(MAKE) early early-r2 -j 2
 
 revision-r2:
