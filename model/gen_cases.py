@@ -139,6 +139,22 @@ def noise_frame(rng, width_mb, height_mb, low=40, high=215):
     return frame
 
 
+def patchwork_frame(rng, width_mb, height_mb):
+    """Noise with one flat 8x8 luma block in each macroblock: frame blocks 0 to 3, then field blocks 4 to 7."""
+    frame = noise_frame(rng, width_mb, height_mb)
+    for index, (mb_x, mb_y) in enumerate((x, y) for y in range(height_mb) for x in range(width_mb)):
+        block = index % 8
+        if block < 4:
+            lines = [8 * (block // 2) + j for j in range(8)]
+        else:
+            lines = [2 * j + (block - 4) // 2 for j in range(8)]
+        left = 8 * (block % 2)
+        for line in lines:
+            for x in range(8):
+                frame.luma[16 * mb_y + line][16 * mb_x + left + x] = 100
+    return frame
+
+
 # Motion-vector records
 
 def frame_box(mb_x, mb_y, width_mb, height_mb):
@@ -610,6 +626,14 @@ def ratecontrol_case():
     result = case.picture(settings, frames[3], full_i=300000, title="non-linear intra")
     codes["I, non-linear"] = result
 
+    # One flat luma block in each macroblock, so that act depends on each block's own sums
+    settings = PictureSettings(p_picture=0, width_mb=8, height_mb=1, row_count=1, rc_target=2000, r_inv=12000,
+                               avg_act=2000)
+    result = case.picture(settings, patchwork_frame(rng, 8, 1), full_i=200000, title="one flat block each")
+    acts = [mb["act"] for mb in result.macroblocks]
+    if acts != [1] * 8:
+        raise AssertionError("ratecontrol: flat blocks give act %s" % acts)
+
     seen = {mb["code"] for result in codes.values() for mb in result.macroblocks}
     for needed in (1, 25, 31):
         if needed not in seen:
@@ -763,9 +787,13 @@ def registers_case():
     case.write(model.CONTROL, 0)
     case.read(model.STATUS)
 
-    # Quantizer table read back
+    # Quantizer table read back, every bit high and low once
     for j in (0, 1, 31, 32, 64, 95, 96, 127):
         case.read(model.QTABLE + 4 * j)
+    saved = DEFAULT_QTABLE[7]
+    for data in (0xFFFFFFFF, 0x00000000, 0xAAAA5555, 0x5555AAAA, saved):
+        case.write(model.QTABLE + 4 * 7, data)
+        case.read(model.QTABLE + 4 * 7)
 
     # Accesses while a picture runs
     case.write(model.IRQ_ENABLE, 1)
