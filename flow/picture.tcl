@@ -11,7 +11,11 @@ foreach memory $memories {
 read_def $::env(PICTURE_DEF)
 
 # Draw the memories, the notch, the met5 grid and the cell density, without the lower layers
-save_image -resolution 3 \
+set resolution 3
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution \
     -display_option {Layers/li1 false} \
     -display_option {Layers/met1 false} \
     -display_option {Layers/met2 false} \
