@@ -7,8 +7,8 @@ the chroma memories fill the north row of the north-west block, and the
 current-macroblock and quantizer memories sit on either side of the inner
 corner, where both notch interfaces enter. The logic fills the south band
 between them and flows east to the decision-record pins. The figures below
-come from the synthesized netlist at ``LANES = 4``; the floorplan stage
-(``flow/floorplan.tcl``) prints them on every run.
+come from the synthesized netlist at ``LANES = 2``, the count that is laid
+out. The floorplan stage (``flow/floorplan.tcl``) prints them on every run.
 
 Outline
 -------
@@ -23,22 +23,25 @@ pitch, and puts the notch corner at half the width and half the rows.
 =================================  ====================
 item                               value
 =================================  ====================
-synthesized cells                  45,992
-cell area                          519,568 um2
+standard cells of the netlist      39,743
+cell area                          455,807 um2
 macro area, 6 x 2 KB and 2 x 1 KB  2,088,656 um2
-L-core area needed at 45 %         5,796,053 um2
-die bounding box                   3533.72 x 2208.64 um
-notch corner (inner corner)        (1767.32, 1109.76)
-L-core area                        5,800,944 um2
-starting utilization               44.96 %
+L-core area needed at 45 %         5,654,362 um2
+die bounding box                   3490.48 x 2181.44 um
+rows                               798, 399 of them in the south band
+notch corner (inner corner)        (1745.24, 1096.16)
+L-core area                        5,658,259 um2
+starting utilization               44.97 %
 =================================  ====================
 
-The second revision gives up a full-height west strip of width
-w = (1 - 45/48) x 5,800,944 / 2197.76 = 164.97 um, rounded to 179 x 0.92 =
-164.68 um so that tracks and kept pins line up. Its L-core is 5,439,017 um2
-and its starting utilization 47.95 %. In that revision the die starts at
-x = 164.68, in the same coordinates as the first, so the notch, south and
-east pins keep their places.
+The second revision gives up a full-height west strip whose width takes the
+starting utilization from 45 % to 48 %:
+w = (1 - 45/48) x 5,658,259 / 2170.56 = 162.93 um, where 2170.56 um is the
+core height. It is rounded to 177 x 0.92 = 162.84 um, so that tracks and kept
+pins line up. The second revision's L-core is 5,304,805 um2 and its starting
+utilization 47.97 %. Its die starts at x = 162.84, in the same coordinates as
+the first, and the routing tracks are laid at the same places in both, so the
+notch, south and east pins keep their exact positions.
 
 The outline follows the netlist until the RTL is frozen. To freeze it, set
 ``sized_cell_area`` in ``flow/settings.tcl`` to the cell area above; later
@@ -59,15 +62,15 @@ keeps room for the refill path up to the chroma memories.
 =================  ===========  ==================  ==========================================
 instance           orientation  lower left (um)     placement
 =================  ===========  ==================  ==========================================
-``u_luma_mem0``    N            (230.46, 67.26)     south row, above the 60 um refill strip
-``u_luma_mem1``    N            (973.82, 67.26)     60.3 um east of the one before
-``u_luma_mem2``    N            (1717.18, 67.26)    60.3 um east of the one before
-``u_luma_mem3``    N            (2460.54, 67.26)    60.3 um east of the one before
-``u_chroma_mem0``  FS           (230.46, 1723.26)   north row, below a 63 um write strip
-``u_chroma_mem1``  FS           (973.82, 1723.26)   60.3 um east of the one before
-``u_cur_mem``      FS           (1221.76, 1114.40)  inner corner, 60 um of rows to the notch
-``u_quant_mem``    N            (1887.38, 569.30)   120 um east of the corner, 85 um above the
-                                                    window row, 143 um below the notch
+``u_luma_mem0``    N            (228.62, 67.26)     south row, above the 60 um refill strip
+``u_luma_mem1``    N            (971.98, 67.26)     60.3 um east of the one before
+``u_luma_mem2``    N            (1715.34, 67.26)    60.3 um east of the one before
+``u_luma_mem3``    N            (2458.70, 67.26)    60.3 um east of the one before
+``u_chroma_mem0``  FS           (228.62, 1695.66)   north row, below a 63.8 um write strip
+``u_chroma_mem1``  FS           (971.98, 1695.66)   60.3 um east of the one before
+``u_cur_mem``      FS           (1199.68, 1100.60)  inner corner, 60.3 um of rows to the notch
+``u_quant_mem``    N            (1865.30, 569.30)   120.1 um east of the corner, 85.5 um above
+                                                    the window row, 129.4 um below the notch
 =================  ===========  ==================  ==========================================
 
 With N the read port (``dout1``) faces north, with FS it faces south. The
@@ -88,27 +91,33 @@ Pins
 ----
 
 Each interface sits on its own edge, on every second track of its layer, in
-the order valid, ready, then data bits from 0. The first pin of each row is
-given below; the rest follow at 1.84 um (met4) or 1.36 um (met3).
+the order valid, ready, then data bits from 0. The row of each interface
+starts at the place given below, and its pins follow at 1.84 um (met4) or
+1.36 um (met3).
 
 ===================================  ================  =====  ==============
-interface                            edge              layer  first pin (um)
+interface                            edge              layer  start (um)
 ===================================  ================  =====  ==============
-``mv_*``                             notch, south      met4   x = 1782.84
-``cur_*``                            notch, west       met3   y = 1125.20
-``ref_*``                            south             met4   x = 690.04
-``dec_*``                            east              met3   y = 751.90
-APB, ``pclk`` to ``irq``             west, north part  met3   y = 1602.08
+``mv_*``                             notch, south      met4   x = 1760.76
+``cur_*``                            notch, west       met3   y = 1111.60
+``ref_*``                            south             met4   x = 681.99
+``dec_*``                            east              met3   y = 745.10
+APB, ``pclk`` to ``irq``             west, north part  met3   y = 1581.68
 test, ``test_mode`` to ``scan_out``  west, south part  met3   y = 229.66
-``clk``, ``rst_n``                   south             met4   x = 1685.05
+``clk``, ``rst_n``                   south             met4   x = 1683.21
 ===================================  ================  =====  ==============
 
-The refill pins start 20 um east of the larger of 15 % of the first
-revision's width (530 um) and the strip plus 15 % of the second's (670 um),
-so they stay clear of the westmost 15 % of both. The clock and reset enter in
-the channel between ``u_luma_mem1`` and ``u_luma_mem2``, nearest the middle
-of the south edge. In the second revision the west pins move east by the
-strip width and keep their order, which ``scripts/compare_pins.tcl`` checks.
+The notch rows start 10 um beyond the core margin from the inner corner. The
+refill pins start 20 um east of the larger of 15 % of the first revision's
+width (523.57 um) and the strip plus 15 % of the second's (661.99 um), so
+they stay clear of the westmost 15 % of both. The decision-record pins are
+centred on the band between the window memories and the notch, the APB pins
+on the north-west block and the test pins below the window memories' top
+edge. The clock and reset enter in the channel between
+``u_luma_mem1`` and ``u_luma_mem2``, nearest the middle of the south edge. In
+the second revision the west pins move east by the strip width and keep their
+order, and every other pin keeps its position, which
+``scripts/compare_pins.tcl`` checks.
 
 Power grid
 ----------
@@ -118,51 +127,55 @@ rows, met4 straps 1.6 um wide upward at a pitch of 50 um for each supply, and
 met5 straps 4.0 um wide across at a pitch of 50 um for each supply. The met5
 straps that cross a memory join its met4 supply pins (``vccd1``, ``vssd1``)
 through a macro grid. The block is fed only where the met5 straps end at the
-west, east and notch-west edges, where the power stage makes supply pins;
-sign-off takes these 176 points as its sources (``signoff/mdu.power.toml``,
-written by ``make power-sources``).
+west, east and notch-west edges, where the power stage makes supply pins:
+88 on ``VPWR`` and 85 on ``VGND`` in the first revision. Sign-off takes these
+points as its sources (``signoff/mdu.power.toml``, written by
+``make power-sources``).
 
 The pitches come from the budget of 3 % of 1.8 V, 54 mV, on each rail. The
-estimate below takes 200 mW at the typical corner: 135 mW of logic at an
+estimate below takes 218 mW at the typical corner: 154 mW of logic at an
 input activity of 0.1 before the clock tree, and 8 mW for each SRAM as
-sign-off counts it (its own Liberty power plus 4 mW). That is 111 mA on each
-rail, 94 mA of it in the south band.
+sign-off counts it (its own Liberty power plus 4 mW). That is 121 mA on each
+rail, all of it taken here to flow in the south band.
 
 =======================================================  ===========
 segment                                                  drop
 =======================================================  ===========
-met5, 22 straps of 3534 um in the south band, both ends  14 to 27 mV
+met5, 21 or 22 straps of 3490 um in the south band,      17 to 34 mV
+fed at both ends
 met4, 50 um between met5 straps of a supply              under 1 mV
 met1 rails, 50 um between met4 straps, densest logic     11 mV
 =======================================================  ===========
 
 The met5 figure is I r L / 8N for a load spread along the straps, and twice
-that for a load gathered at the middle, with r = 0.0285 / 4.0 ohm/um. The
-rail figure takes 5e-8 A/um2 in the placed logic, about three times the
-block's mean. The sum, at most 40 mV, leaves room for the chip's own grid,
-with which the block shares the drop. The router's own analysis of the
-placed design, fed at the same points, gives 12.5 mV on VPWR and 13.8 mV on
-VGND at 167 mW (macros at their Liberty power alone).
+that for a load gathered at the middle, with r = 0.0285 / 4.0 ohm/um and
+N = 22. The rail figure takes 5e-8 A/um2 in the placed logic, about three
+times the block's mean. The sum, at most 46 mV, stays within the budget and
+leaves a little room for the chip's own grid, with which the block shares
+the drop. A static analysis of the placed two-lane design in OpenROAD, fed at
+the same points with the macros at their Liberty power alone, gives 185 mW,
+29.6 mV on ``VPWR`` and 29.2 mV on ``VGND``. These figures are estimates,
+because the SRAMs have a typical view only.
 
 Taps and scan
 -------------
 
 Tap cells (``sky130_fd_sc_hd__tapvpwrvgnd_1``) go into every row, also the
 short rows beside the memories, so that no cell is more than 15 um from a
-tap; the first revision takes 49,173 of them.
+tap; the first revision takes 47,122 of them.
 
 After the power grid every flip-flop becomes its scan twin, and after the
-first global placement the flip-flops are stitched into eight chains, cut
-from one order along 100 um stripes so that neighbours in a chain are
+first global placement the 11,363 flip-flops are stitched into eight chains,
+cut from one order along 100 um stripes so that neighbours in a chain are
 neighbours on the die. The 98 ``pclk`` flip-flops come first, so exactly one
 chain passes from the ``pclk`` tree to the ``clk`` tree, through one lockup
 latch (``sky130_fd_sc_hd__dlxtn_1``) clocked from the ``pclk`` side. Every
 scan output is then launched from the ``clk`` tree, like the port's own
-constraint. No chain, and no run before the latch, ends on the first stage
-of a synchronizer. The chains hold 1,537 or 1,536 flip-flops each. The scan
-enable comes from the test control's qualified enable through a tree of
-``buf_4`` cells, each driving at most 32 pins, which the later repairs keep
-as built.
+constraint, and leaves through a ``buf_2`` at its pin. No chain, and no run
+before the latch, ends on the first stage of a synchronizer. The chains hold
+1,421 or 1,420 flip-flops each. The scan enable comes from the test
+control's qualified enable through a two-level tree of ``buf_4`` cells (356
+and 12), each driving at most 32 pins, which the later repairs keep as built.
 
 Checking the floorplan
 ----------------------

@@ -2,9 +2,10 @@ MDU interface
 =============
 
 This is what you see at the ports and registers of the mode decision unit.
-:doc:`spec` gives the function behind them. Every output is driven by a
-register and every input goes first into a register, except ``dec_ready``,
-which steers the output register's next state directly (see Decision record).
+:doc:`spec` gives the function behind them. Every functional output is
+driven by a register. Every stream input goes first into a register, except
+``dec_ready``, which steers the output register's next state directly (see
+Decision record).
 
 Ports
 -----
@@ -48,23 +49,33 @@ moves on a rising edge of ``clk`` at which valid and ready are both high. A
 sender must hold valid and data until the word moves. Ready may rise and fall
 at any time, with or without valid.
 
+``pclk`` may run at any rate whose period is at least half the ``clk``
+period (6.67 ns at 75 MHz). The reset rules of the register crossing need
+that ratio (:doc:`spec`, Crossings).
+
 Picture sequence
 ----------------
 
 1. With no picture in progress, firmware writes the quantizer tables, the
    picture settings and the rate-control registers.
 2. Firmware writes ``START``. The unit copies the picture settings into
-   working registers; later writes apply from the next picture.
+   working registers; later writes apply from the next picture. ``busy``
+   rises one ``clk`` cycle after the core takes the write, so every access
+   after the write completes reads it as 1 until the picture is done.
 3. The unit raises ``cur_ready``, and in P pictures ``mv_ready`` and
-   ``ref_ready``, and takes macroblocks of the stripe in raster order. It
-   sends one decision record per macroblock.
+   ``ref_ready``, at the earliest four ``clk`` cycles after the core takes
+   the write, which can be before the write completes on APB. It takes
+   macroblocks of the stripe in raster order and sends one decision record
+   per macroblock.
 4. When the last record of the stripe has moved on ``dec_*``, ``busy``
    falls, ``MB_COUNT`` and the cost sums are final, and the picture-done
    interrupt status is set.
 
-After a core reset, and between pictures, the three stream ready outputs are
-low. A sender discards any word that did not move when a reset cut its
-transfer, and starts the next picture at its first word.
+No port takes more words than the picture has. Each ready is low from the
+cycle after its port has moved the picture's last word, so all three are low
+before the last record moves. They stay low between pictures and after a
+core reset, and ``mv_ready`` and ``ref_ready`` stay low through an I
+picture.
 
 Current pels
 ------------
@@ -94,15 +105,16 @@ bits     field   meaning
 44       f1_sel  field select of vector 1
 52:45    dp_x    dual-prime vector, horizontal
 58:53    dp_y    dual-prime vector, vertical
-60:59    dm_x    dual-prime differential, horizontal (-1, 0, +1)
+60:59    dm_x    dual-prime differential, horizontal (-1, 0, +1, or -2)
 62:61    dm_y    dual-prime differential, vertical
-63               must be 0
+63               ignored
 ======== ======= ===================================================
 
-A differential of -2 (``2'b10``) removes the dual-prime candidate without an
-error, because the motion estimator uses it to offer no dual-prime vector. A
-vector outside the window's range or the picture removes its candidate
-(:doc:`spec`, Vector checks) and sets the vector-error status.
+A differential of -2 (``2'b10``) in ``dm_x`` or ``dm_y`` offers no
+dual-prime vector. It removes the dual-prime candidate without an error, and
+the dual-prime vectors of that record are not checked. A vector outside the
+window's range or the picture removes its candidate (:doc:`spec`, Vector
+checks) and sets the vector-error status.
 
 Reference refill
 ----------------
@@ -122,10 +134,16 @@ beats        plane   contents
 ============ ======= ==========================================================
 
 Lines outside the picture carry any value; no candidate that reads them
-survives the vector checks. The unit needs columns 0 to 3 of a row before its
-first macroblock, so at the start of a P picture ``ref_ready`` stays high for
-four columns before the first decision. The refill of the next row runs on
-without a pause across the end of a row.
+survives the vector checks.
+
+The unit writes each beat into the window as two words, one a cycle, so it
+takes at most one beat every two cycles on average and holds two beats. It
+writes a column only into a slot that no unfinished macroblock reads
+(:doc:`spec`, Window), so ``ref_ready`` also falls while the stripe's
+macroblocks catch up. A P macroblock starts when columns 0 to 3 of its row
+(or all of a narrower row) are written, so the first one starts about 1,544
+``clk`` cycles after ``START`` when ``ref_data`` is offered without gaps. The
+refill of the next row runs on without a pause across the end of a row.
 
 Decision record
 ---------------
@@ -141,8 +159,10 @@ bits     field       meaning
 27:22    cbp         coded block pattern of the chosen candidate (63 for intra)
 43:28    bits        cost of the chosen candidate in bits
 51:44    removed     bit ``c`` set when candidate ``c`` was removed or not tried
-52       quant       the header's ``quant``: the scale code differs from the
-                     previous macroblock's and the chosen candidate sends it
+52       quant       the header's ``quant``: 1 when the scale code differs
+                     from the previous macroblock's in the same row and the
+                     chosen candidate sends it (intra, or non-intra with a
+                     coded block), and 0 for the first macroblock of a row
 53       p_picture   1 in P pictures
 54       last        last macroblock of the stripe
 63:55                0
@@ -161,11 +181,12 @@ Registers
 
 Addresses are byte addresses on ``paddr``. Accesses are 32 bits wide.
 
-======= ================ ====== ===========  ===================================
+======= ================ ====== ============ ===================================
 address name             access reset        contents
-======= ================ ====== ===========  ===================================
+======= ================ ====== ============ ===================================
 0x000   ``ID``           RO     0x4D445501   block identifier
-0x004   ``CONTROL``      WO     0            bit 0 ``START``: start a picture
+0x004   ``CONTROL``      WO     0            bit 0 ``START``: start a picture.
+                                             Reads 0.
 0x008   ``STATUS``       RO     LANES << 4   bit 0 ``busy``; bits 7:4 ``LANES``
 0x00C   ``PIC_CONFIG``   RW     0x00000110   bit 0 ``p_picture``, 1
                                              ``alternate_scan``, 2
@@ -182,7 +203,8 @@ address name             access reset        contents
 0x020   ``RC_AVG_ACT``   RW     0            bits 15:0 ``avg_act``
 0x024   ``RC_FULL_I``    RW     0            bits 23:0 ``d`` of I pictures,
                                              read sign-extended
-0x028   ``RC_FULL_P``    RW     0            bits 23:0 ``d`` of P pictures
+0x028   ``RC_FULL_P``    RW     0            bits 23:0 ``d`` of P pictures,
+                                             read sign-extended
 0x02C   ``FRAME_COST``   RO     0            frame cost sum of the picture
 0x030   ``FIELD_COST``   RO     0            field cost sum of the picture
 0x034   ``ACT_SUM``      RO     0            sum of ``act`` over the picture
@@ -190,34 +212,90 @@ address name             access reset        contents
 0x040   ``IRQ_STATUS``   RW1C   0            bit 0 picture done, bit 1 vector
                                              error
 0x044   ``IRQ_ENABLE``   RW     0            bits 1:0, as ``IRQ_STATUS``
-0x400   ``QTABLE``       RW     unknown      words 0 to 127 at ``0x400 + 4 j``,
-to 0x5FC                                     layout in :doc:`spec`, Memories
-======= ================ ====== ===========  ===================================
+0x400 - ``QTABLE``       RW     not reset    words 0 to 127 at ``0x400 + 4 j``,
+0x5FC                                        layout in :doc:`spec`, Memories
+======= ================ ====== ============ ===================================
 
-Unused bits read 0 and ignore writes. ``irq`` is high while any bit of
-``IRQ_STATUS & IRQ_ENABLE`` is set. The cost sums, ``ACT_SUM`` and
+Unused bits read 0 and ignore writes. A write of ``CONTROL`` with bit 0
+clear completes normally and does nothing. The cost sums, ``ACT_SUM`` and
 ``MB_COUNT`` are cleared by ``START``. ``RC_FULL_I`` and ``RC_FULL_P`` follow
 the rate control while a picture runs.
 
+Wait states
+~~~~~~~~~~~
+
 ``IRQ_STATUS`` and ``IRQ_ENABLE`` are held on the APB side and answer with no
-wait state. Every other register is in the core; its access crosses the
-handshake and completes with ``pready`` once the core has acknowledged, a few
-cycles of both clocks later.
+wait state, as do the refusals of the APB side's own decode (below). Every
+other register is in the core. Its access crosses the handshake of
+:doc:`spec`, Crossings, whose request and acknowledge each pass a two-flop
+synchronizer, and it completes with ``pready`` after at least two wait
+states. The count depends on the phase of the two clocks, so a master must
+accept any count.
 
 Error responses
 ~~~~~~~~~~~~~~~
 
-An access answered with ``pslverr`` changes nothing. The cases:
+An access answered with ``pslverr`` changes nothing. The APB side answers
+these at once, with no wait state:
 
-- ``paddr[1:0]`` is not 0, or the address is not in the map.
+- ``paddr[1:0]`` is not 0, or the address is not in the map (0x03C and 0x048
+  to 0x3FC among them).
+- Any core register while the core is in reset.
+
+The core answers these after the handshake:
+
 - A write to a read-only register.
-- Any core register while the core is in reset (answered at once).
 - ``QTABLE`` read or write while a picture is in progress.
 - ``START`` while a picture is in progress, or with ``width_mb``,
   ``height_mb`` or ``row_count`` of 0, ``width_mb`` over 120, ``height_mb``
   over 68, or ``first_row + row_count`` over ``height_mb``.
-- ``PIC_CONFIG`` with an ``f_code`` of 0 or over 9.
+- A ``PIC_CONFIG`` write with an ``f_code`` of 0 or over 9 in either field.
+  The whole write is refused, and no bit of ``PIC_CONFIG`` changes.
 - ``RC_FULL_I`` or ``RC_FULL_P`` written while a picture is in progress.
+
+Interrupts
+~~~~~~~~~~
+
+``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set, and it
+follows a change of either at the same ``pclk`` edge. The picture-done bit is
+set when ``busy`` falls, and the vector-error bit when a record removes a
+candidate by the vector checks, each one ``clk`` cycle and up to four ``pclk``
+cycles later. Writing 1 to a bit of ``IRQ_STATUS`` clears it.
+
+A reset of either domain alone sets no status bit. A core reset keeps
+``IRQ_STATUS`` and ``IRQ_ENABLE``. An APB reset clears both, and an event
+that reaches the APB side before the first ``pclk`` edge after that reset is
+released is lost.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` each take effect at once and are released in step
+with their own clock. No port takes a transfer while the logic behind it is
+in reset.
+
+A core reset alone (``rst_n``) abandons the picture in progress and returns
+every core register to its reset value. The stream ready outputs fall at once
+and stay low until firmware starts a picture. ``dec_valid`` falls, and a
+record not yet taken is lost. Senders discard a transfer cut by the reset and
+start again at the first word of that picture. While ``rst_n`` is held, the
+APB side answers every core-register access at once with ``pslverr``, the
+interrupt registers work as usual, and an access that was waiting for the
+core ends with ``pslverr`` at the next ``pclk`` edge. A core-register access
+within two ``clk`` and two ``pclk`` cycles after ``rst_n`` is released may
+still be answered with ``pslverr``, and a later one completes normally.
+
+``QTABLE`` is in memory and is not reset. A table write cut by a core reset
+may or may not have reached the memory, so firmware rewrites the tables after
+a core reset.
+
+An APB reset alone (``presetn``) clears the APB side: ``pready``,
+``pslverr``, ``prdata`` and ``irq`` go low, and ``IRQ_STATUS`` and
+``IRQ_ENABLE`` are cleared. The core keeps running, and a picture in progress
+goes on. A core-register access cut by the reset is performed once or not at
+all, so firmware rereads or rewrites it. The first core-register access
+after ``presetn`` is released completes normally, after a few extra wait
+states while the APB side checks that the core's acknowledge is low.
 
 Requests that meet
 ------------------
@@ -226,32 +304,29 @@ Requests that meet
 case                                    outcome
 ======================================= ======================================
 Refill write and prediction read of one It cannot happen: refill writes only
-window memory in one cycle              the slot that the running macroblock
-                                        does not read, through the read-write
-                                        port in a cycle that the prediction
-                                        former leaves free.
+window word in one cycle                a slot that no unfinished macroblock
+                                        reads, through the read-write port in
+                                        a cycle that the prediction former
+                                        leaves free.
 ``QTABLE`` access during a picture      Refused with ``pslverr``; the
                                         quantizer keeps both ports.
 Settings written during a picture       Taken; they apply from the next
-                                        ``START``.
+                                        ``START``. ``RC_FULL_I`` and
+                                        ``RC_FULL_P`` are refused.
 APB access while the core is in reset   ``pslverr`` at once, except the
                                         interrupt registers, which work.
-APB reset during a core access          The core completes an access that it
-                                        has copied, once; the APB side raises
-                                        no new request until it has seen the
-                                        acknowledge low for two ``pclk``
-                                        cycles, so the next access is never
+APB reset during a core access          The access is performed once or not
+                                        at all. The next access is never
                                         answered by the old acknowledge.
-Core reset during a core access         The access ends with ``pslverr`` and
-                                        is not performed, or completes before
-                                        the reset; never both. A ``QTABLE``
-                                        write is the exception: the memory is
-                                        not reset, so a write cut by the reset
-                                        may have reached it. Firmware rewrites
-                                        the tables after a core reset.
+Core reset during a core access         The access ends with ``pslverr`` at
+                                        the next ``pclk`` edge, or has
+                                        completed before the reset. Either
+                                        way the reset clears what it wrote,
+                                        except a ``QTABLE`` word.
 Picture done and vector error in one    Both status bits are set.
-cycle, or a clear of ``IRQ_STATUS``     A set in the same ``pclk`` cycle as a
-at the same time as a set               clear of that bit wins.
+cycle
+Clear of an ``IRQ_STATUS`` bit in the   The set wins.
+``pclk`` cycle in which it is set
 Two stream inputs offered at once       Independent; each port takes its word
                                         when its own ready is high.
 ======================================= ======================================

@@ -3,20 +3,19 @@ Macroblock mode decision unit
 
 The macroblock mode decision unit (MDU) is one hard block of a low-delay 1080i
 MPEG-2 contribution encoder (4:2:0, Main Profile, I and P frame pictures).
-The chip carries three of them, and each takes a third of the macroblock rows
-(its stripe) with its own rate control. For every macroblock the unit forms
-the residuals of four prediction modes, transforms, quantizes and counts each
-of them in both DCT types, picks the cheapest of the eight candidates, updates
-the stripe's virtual buffer and sends a 64-bit decision record to the coding
-stage. It also sums frame and field costs over the picture, so that firmware
-can choose the next picture structure.
+Each unit on the chip takes its own stripe of macroblock rows with its own
+rate control. For every macroblock the unit forms the residuals of four
+prediction modes, transforms, quantizes and counts each of them in both DCT
+types, picks the cheapest of the eight candidates, updates the stripe's
+virtual buffer and sends a 64-bit decision record to the coding stage. It also
+sums frame and field costs over the picture, so that firmware can choose the
+next picture structure.
 
 The block is built in sky130hd with eight SRAM macros and is clocked at
 75 MHz. Two layouts ship from one frozen netlist: ``mdu`` and ``mdu_r2``, which
 gives up a full-height strip on its west side. Ports and registers are
-specified in :doc:`interface`. This document gives the function exactly enough
-to build the reference model from it, then the schedule, memories, clocks,
-floorplan and budgets.
+specified in :doc:`interface`, and the outline, memories, pins, power grid
+and scan chains of both layouts in :doc:`floorplan`.
 
 References are cited as "H.262" for ITU-T Recommendation H.262 | ISO/IEC
 13818-2, *Information technology - Generic coding of moving pictures and
@@ -26,11 +25,32 @@ Parameters
 ----------
 
 ``LANES`` (2, 4 or 8) is the number of coefficients that the datapath handles
-per cycle. The layout uses 4. A macroblock takes at most 2,560/LANES + 80
-cycles: 720 at 4 lanes, 400 at 8 and 1,360 at 2.
+per cycle. A macroblock takes at most 2,560/LANES + 80 cycles:
 
-At 75 MHz and 4 lanes the unit decides 104,000 macroblocks a second. A 1080i
-stripe needs 120 x 68 / 3 x 30 = 81,600 a second.
+====== =========== ============= ===================== ==========
+LANES  cells       limit, cycles workload, longest     decisions
+                                 interval, cycles      per second
+====== =========== ============= ===================== ==========
+2      39,642      1,360         1,294                 58,000
+4      46,000      720           654                   115,000
+8      80,874      400           847 (misses)          88,500
+====== =========== ============= ===================== ==========
+
+The cell counts are those of the synthesis runs that chose the lane count,
+and the planned size is about 37,000 cells. The layout uses the count nearest
+that size, ``LANES = 2``, which is the default of the top module. Decisions per second follow from the measured
+interval at 75 MHz. The other two lane counts are simulated on the same
+workload against their own limits (``make lanes``). At 8 lanes the refill
+writes one window word a cycle, 384 words a column, so a P macroblock takes
+about 500 cycles on average and the limit of 400 cycles is missed.
+
+A 1080i frame has 120 x 68 macroblocks, so the chip must decide 244,800
+macroblocks a second. At 2 lanes a chip therefore carries five units instead
+of the three planned for 4 lanes. Five stripes of 14, 14, 14, 13 and 13 rows
+need at most 14 x 120 x 30 = 50,400 decisions a second from one unit, within
+the 55,100 that the limit of 1,360 cycles guarantees. Four stripes would need
+61,200. At 4 lanes, three stripes of at most 23 rows need 82,800 a second
+against the 104,000 that its limit guarantees.
 
 Picture model
 -------------
@@ -125,6 +145,22 @@ Intra is never removed.
 
 Chroma reads stay inside the picture whenever the luma reads do.
 
+Both checks together give one range per component. For the macroblock at
+column ``x`` and row ``y`` of a picture of ``W`` x ``H`` macroblocks:
+
+=========================== ======================== ===========================
+component                   least                    greatest
+=========================== ======================== ===========================
+``vx``, every vector        ``max(-96, -32 x)``      ``min(95, 32 (W - 1 - x))``
+``vy``, frame vector        ``max(-48, -32 y)``      ``min(47, 32 (H - 1 - y))``
+``vy``, field vectors       ``max(-24, -16 y)``      ``min(23, 16 (H - 1 - y))``
+=========================== ======================== ===========================
+
+A dual-prime differential of -2 (``dmx`` or ``dmy``) means that the motion
+estimator offers no dual-prime vector. It removes the dual-prime candidate
+without setting the error status, and the dual-prime vector and its derived
+vectors are then not checked.
+
 Residual and DCT
 ----------------
 
@@ -167,7 +203,9 @@ For residual block ``X[r][x]`` (row ``r``, column ``x``)::
     F is then clipped to -2048 .. 2047
 
 ``>>`` is an arithmetic shift. ``T`` fits 13 bits signed. ``F[v][u]`` is the
-coefficient of vertical frequency ``v`` and horizontal frequency ``u``.
+coefficient of vertical frequency ``v`` and horizontal frequency ``u``. A
+9-bit residual block never drives ``F`` outside the clip range, but the clip
+is built so that the transform stays correct for any input.
 
 Scan
 ----
@@ -351,11 +389,11 @@ predictor ``p`` costs::
 
 with the lengths of Table B-10 for ``motion_code`` 1 to 16:
 
-======= = = = = = = = = = == == == == == == ==
-code    1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
-======= = = = = = = = = = == == == == == == ==
+======= = = = = = = = == == == == == == == == ==
+code    1 2 3 4 5 6 7 8  9  10 11 12 13 14 15 16
+======= = = = = = = = == == == == == == == == ==
 length  3 4 5 7 8 8 8 10 10 10 11 11 11 11 11 11
-======= = = = = = = = = = == == == == == == ==
+======= = = = = = = = == == == == == == == == ==
 
 The unit keeps two predictors ``PMV[0]`` and ``PMV[1]`` in frame units
 (H.262 section 7.6.3.1). A frame vector is coded against ``PMV[0]``. Field
@@ -457,25 +495,64 @@ When a macroblock has been decided, with ``bits`` its chosen cost and
 macroblock of a picture takes the code computed from the loaded ``d`` of its
 picture type and its own ``k``.
 
-The loop from the last quantized coefficient of macroblock ``n`` to the scale
-of macroblock ``n + 1`` at the quantizer's input takes at most 11 cycles:
+The decision unit computes ``k`` of the next macroblock as soon as that
+macroblock's context arrives, by a serial division and multiplication that
+take 22 cycles, so ``k`` is ready long before the loop needs it.
 
-===== ==============================================================
-cycle step
-===== ==============================================================
-1     run and level of the last lanes
-2     table lengths
-3     lane sum into the candidate total
-4     compare with the least of the other seven
-5     virtual-buffer update
-6, 7  multiply by ``k``
-8     clip and map to the scale code
-9     scale reciprocal to the quantizer
-10-11 spare
-===== ==============================================================
+Loop timing
+~~~~~~~~~~~
 
-Both the assertion in the RTL and the testbench hold every macroblock to the
-11-cycle bound.
+The loop runs from the cycle in which the last level beat of macroblock ``n``
+is on ``lvl_*`` (cycle 0) to the cycle in which the quantizer takes the scale
+of macroblock ``n + 1``. It must take at most 11 cycles and takes 9:
+
+===== ============ ===========================================================
+cycle unit         step
+===== ============ ===========================================================
+0     bit counter  runs and magnitudes of the last beat
+1     bit counter  code lengths
+2     bit counter  beat sum into the candidate totals, cost report of the pass
+3     decision     compare with the best candidate so far
+4     decision     virtual-buffer update, picture sums and record
+5     decision     ``d`` times ``k``, two partial products
+6     decision     sum, shift by 24, 0 when ``d`` is negative
+7     decision     clip to 1 .. 31 and map to the scale code
+8     decision     scale reciprocal from its table, ``scale_valid`` rises
+9     quantizer    takes the scale
+===== ============ ===========================================================
+
+The scale crosses from the decision unit to the quantizer by a handshake:
+
+==================== ===== ========== =========================================
+net                  width driver     meaning
+==================== ===== ========== =========================================
+``scale_valid``      1     u_decide   a scale is offered
+``scale_ready``      1     u_quant    the quantizer takes it (transfer when
+                                      both are high)
+``scale_recip``      17    u_decide   ``Rs`` of the scale code
+``scale_passes``     2     u_decide   number of prediction passes that the
+                                      macroblock runs after its intra pass
+==================== ===== ========== =========================================
+
+The quantizer takes one scale per macroblock. ``scale_ready`` is high after
+reset, falls when a scale is taken and rises again in the cycle after the
+quantizer takes the macroblock's last scan beat. The quantizer takes no scan
+beat of a macroblock before that macroblock's scale. Its lanes take 5 cycles
+from a scan beat to its levels, so the scan stream pauses for 14 cycles
+between macroblocks. The front end runs ahead into the transform and the scan
+buffer, so the pause does not reach it.
+
+The decision unit offers a scale only while at most two macroblocks that have
+taken a scale have not yet sent their records out on ``dec_*``. The record
+register and the two entries of ``u_out`` then always have room, and a
+receiver that holds ``dec_ready`` low stalls the loop instead of losing a
+record.
+
+An assertion in ``u_decide`` holds every macroblock to the bound in every
+simulation. When the quantizer takes a scale other than the picture's first,
+and in each of the 11 cycles before, ``k`` of that macroblock was ready and
+the record credit allowed a scale, then the last level beat of the previous
+macroblock was on ``lvl_*`` in one of those 11 cycles.
 
 Macroblock schedule
 -------------------
@@ -483,38 +560,51 @@ Macroblock schedule
 A P macroblock runs the passes intra, frame, field and dual-prime, leaving out
 removed modes; an I macroblock runs the intra pass alone. Each pass streams
 blocks 0 to 9 in order, ``LANES`` residuals a cycle, each block in raster order
-(row 0 first, each row from column 0). Four passes are 2,560 residuals, 640
-cycles at 4 lanes.
+(row 0 first, each row from column 0). Four passes are 2,560 residuals.
 
-========================================================= ============
-item                                                      cycles (L=4)
-========================================================= ============
-streaming, four passes                                    640
-rate-control bubble at the quantizer                      16 at most
-window reads, worst case                                  0
-pass and block changes                                    0
-limit, 2,560/L + 80                                       720
-========================================================= ============
+============================================ ======= ======= =======
+item, cycles                                 L = 2   L = 4   L = 8
+============================================ ======= ======= =======
+streaming, four passes                       1,280   640     320
+pause at the quantizer between macroblocks   14      14      14
+window reads, worst case                     0       0       0
+pass and block changes                       0       0       0
+limit, 2,560/L + 80                          1,360   720     400
+============================================ ======= ======= =======
 
-The front end runs ahead into the transform and the scan buffer, so the
-quantizer's bubble does not reach it. At 8 lanes ``u_cur_mem`` and
-``u_quant_mem`` cannot deliver a macroblock's pels and reciprocals at the rate
-needed, so ``LANES = 8`` adds a register copy of the current macroblock
-(loaded once per macroblock) and of the picture's two active reciprocal tables
-(loaded at picture start).
+The prediction former keeps a ring of prediction lines that covers the window
+memories' read latency at the rate at which its output takes lines: 8 lines at
+2 lanes, 12 at 4 and 16 at 8.
+
+At 8 lanes ``u_cur_mem`` and ``u_quant_mem`` cannot deliver a macroblock's
+pels and reciprocals at the rate needed, so ``LANES = 8`` adds a register copy
+of the current macroblock and of the picture's two active reciprocal tables.
+The prediction former fills its copy by watching the whole-word writes of
+``u_cur_in`` to ``u_cur_mem``, both halves, and the quantizer loads the two
+tables (32 words each) when ``busy`` rises.
+
+The refill writes at most one window word a cycle, and only into a memory
+whose read-write port the prediction former leaves free in that cycle. A
+column of 192 beats is 384 words, so a P macroblock takes at least 384 cycles
+at any lane count. At 8 lanes the prediction former leaves fewer cycles free,
+and a P macroblock takes about 500 cycles in the workload, over its limit of
+400.
 
 The longest interval between two decision records of one picture, with every
 input offered without gaps and ``dec_ready`` high, must not exceed the limit.
-The workload run of the testbench measures it.
+The workload run of the testbench measures it. At 2 and 4 lanes it comes out
+at exactly the streaming time plus the pause at the quantizer.
 
 Memories
 --------
 
 All eight are 1RW+1R macros behind the wrappers ``mdu_sram_512x32``
 (sky130_sram_2kbyte_1rw1r_32x512_8) and ``mdu_sram_256x32``
-(sky130_sram_1kbyte_1rw1r_32x256_8). Read data appears 0.4 ns after the
-falling edge that follows the address, so every read port's data goes straight
-into a register placed at the macro's data edge, with no logic ahead of it.
+(sky130_sram_1kbyte_1rw1r_32x256_8). An address driven from a register that
+changes at edge E0 is sampled by the macro at E1, and its data is in the
+wrapper's output register from E2. The macro drives the data after the
+falling edge between E1 and E2 (see Timing), so that register is placed at
+the macro's data edge, with no logic ahead of it.
 
 =========================== ================================================
 instance                    contents
@@ -529,6 +619,8 @@ instance                    contents
                             ``c`` (0 Cb, 1 Cr) and pels ``4w`` to ``4w + 3``.
 ``u_cur_mem``               current macroblock, two halves of 96 words at
                             128 h + word, in the arrival order of ``cur_data``.
+                            Macroblock ``i`` of the stripe uses half
+                            ``i mod 2``.
 ``u_quant_mem``             reciprocal tables: word ``32 t + j`` holds scan
                             positions ``2j`` (bits 15:0) and ``2j + 1`` (31:16)
                             of table ``t`` (0 intra zigzag, 1 intra alternate,
@@ -539,26 +631,50 @@ instance                    contents
 Pels are packed low first: pel ``4w + k`` of a word is in bits
 ``8k + 7 .. 8k``.
 
+Window
+~~~~~~
+
 The window holds eight slots of 16-pel columns, 64 lines from ``16 mb_y - 24``
 (and for chroma eight-pel columns of 32 lines from ``8 mb_y - 12``). Seven
 slots cover the vector range; the eighth is refilled while a macroblock runs.
-Column ``c`` of row ``y`` goes to slot ``(c + b_y) mod 8``, with ``b`` = 0 on
-the first row of the stripe and ``b_(y+1) = (b_y + width_mb) mod 8``. This
-makes the next row's column ``j`` take the slot of the current row's column
-``width_mb - 8 + j``, which macroblock ``width_mb - 4 + j`` no longer reads,
-so refill runs on across the end of a row.
+Column ``c`` of stripe row ``y`` goes to slot ``(c + b_y) mod 8``, with ``b``
+= 0 on the first row of the stripe and ``b_(y+1) = (b_y + width_mb) mod 8``.
+This is the same as putting column ``k`` of the stripe, counted in raster
+order from 0, into slot ``k mod 8``. It makes the next row's column ``j`` take
+the slot of the current row's column ``width_mb - 8 + j``, which macroblock
+``width_mb - 4 + j`` no longer reads, so refill runs on across the end of a
+row.
+
+A macroblock at column ``x`` reads columns ``max(0, x - 3)`` to
+``min(width_mb - 1, x + 3)`` of its row. In a P picture it starts only when
+its pels and record are in and those columns are completely written. An I
+macroblock needs its pels alone. The sequencer loads at most one macroblock
+ahead of the one in the prediction former.
+
+The refill writes column ``k`` of the stripe only when no unfinished
+macroblock reads column ``k - 8``, which that slot holds. With the oldest
+macroblock whose reads are not all done at column ``x`` of stripe row ``y``,
+it may write up to column ``y width_mb + 7`` while ``x <= 3`` and up to
+``y width_mb + x + 4`` after that. A macroblock's reads are done when the
+prediction former raises ``front_done`` for it.
 
 The prediction former reads each window memory through both ports, and the
 refill writes the read-write port in the cycles that the prediction former
-leaves free. The refill writes only the slot that no prediction of the running
-macroblock reads, so a write never meets a read of the same word. A window
-memory receives 64 writes per macroblock, and the busiest memory is read at
-most 30 words in a 16-cycle chroma block, which the two ports give with no
-stall.
+leaves free. Because of the rule above, a write never meets a read of the
+same word. A window memory receives 64 writes per macroblock, and at 4 lanes
+the busiest memory is read at most 30 words in a 16-cycle chroma block, which
+the two ports give with no stall.
 
-``u_quant_mem`` gives the quantizer two words (four reciprocals) a cycle,
-through both ports. Firmware reaches it over APB only while no picture is in
-progress.
+Quantizer memory
+~~~~~~~~~~~~~~~~
+
+The quantizer fetches reciprocals ahead of the scan stream in the order of the
+passes: one word a cycle through the read port at 2 lanes, and two words a
+cycle through both ports at 4 lanes. At 8 lanes it copies the picture's
+active intra and non-intra tables into registers when ``busy`` rises. It
+drops what it has fetched when ``busy`` falls, since firmware may rewrite
+the tables between pictures. Firmware reaches the memory over APB only while
+no picture is in progress.
 
 Clocks and resets
 -----------------
@@ -571,46 +687,68 @@ clock       period     clocks
 =========== ========== ======================================================
 
 ``rst_n`` resets the core and ``presetn`` the APB side. Both are asserted low,
-take effect at once and are released through a reset synchronizer in their own
-domain.
-
-A core reset alone clears the core: the picture in progress is abandoned, the
-registers return to their reset values, and every stream ready output
-(``cur_ready``, ``mv_ready``, ``ref_ready``) stays low until firmware starts a
-picture. Senders must discard a transfer cut by the reset and start again at
-the first word of that picture. ``dec_valid`` falls and a record not yet taken
-is lost. During the reset the APB side answers every core-register access at
-once with ``pslverr`` and keeps its own interrupt registers.
-
-An APB reset alone clears the APB side and its interrupt enable and status.
-The core keeps running. A core access that was in flight is either completed
-once or not at all: the core finishes an access that it has copied, and the
-APB side raises no new request until it has seen the acknowledge low for two
-``pclk`` cycles.
+take effect at once and are released through a reset synchronizer in their
+own domain, two edges after the port rises. A reset of one domain alone
+leaves the other running. :doc:`interface` states what each reset does at the
+ports.
 
 Crossings
 ~~~~~~~~~
 
-Configuration and status registers live in the core domain. An access crosses
-as a four-phase handshake: the APB side holds the address, write flag and write
-data and raises ``req``; the core sees ``req`` through a two-flop synchronizer,
-copies the held fields, performs the access, and raises ``ack`` only when read
-data and the error flag are final. The APB side sees ``ack`` through its own
-synchronizer, completes the transfer with ``pready``, and drops ``req``; the
-core then drops ``ack``. The held fields have no reset and are loaded only when
-a new request is raised, so a reset of the APB side cannot change them under a
-copy in progress. The core drops a request whose synchronized level falls
-before it has acknowledged.
+Configuration and status registers live in the core domain. The APB side
+holds the bus interface, the interrupt enable and status, and one side of a
+four-phase handshake:
 
-The handshake's reset rules assume that ``pclk`` is no more than about twice
-as fast as ``clk``: the APB side's wait after its reset must outlast the
-core's reaction to a falling request. At the specified 50 MHz against 75 MHz
-the margin is large, and the register testbench passes from a 6.5 ns to a
-150 ns ``pclk``.
+1. In the access phase of a core-register access, the APB side loads the
+   address, write flag and write data into held registers and raises ``req``.
+2. The core sees ``req`` through a two-flop synchronizer, copies the held
+   fields into its own registers and performs the access from the copy in
+   the next cycle. At the end of that cycle it raises ``ack``, and the read
+   data and the error flag are final. A ``QTABLE`` access waits here until
+   the quantizer has done the memory access.
+3. The APB side sees ``ack`` through its own synchronizer, completes the
+   transfer with ``pready`` and drops ``req``. The core drops ``ack`` when it
+   sees ``req`` low.
+
+The held request fields and the core's held response have no reset and load
+only at their own step, so a reset of either side never changes them while
+the other side may be taking them. The rest of the handshake follows these
+rules:
+
+- After its reset the APB side raises no request until it has read its
+  ``ack`` synchronizer low four times in a row. The first two reads give the
+  synchronizer's reset value, so the last two are real samples of ``ack``.
+- After its reset the core takes no request until it has read its ``req``
+  synchronizer low three times in a row, the last a real sample. A request
+  raised before the reset is never taken up.
+- If ``req`` falls before the core acknowledges, the core still performs the
+  access that it has copied, but does not acknowledge it.
+- The APB side decodes the address itself and answers a misaligned or
+  unmapped address (0x03C among them) at once with ``pslverr``. The core
+  decides the refusals that depend on its state: writes to read-only
+  registers, accesses refused while ``busy``, the sizes checked by ``START``
+  and the ``f_code`` check of ``PIC_CONFIG``.
+- The core reset reaches the APB side through a reset synchronizer of its
+  own, which asserts at once and releases two ``pclk`` edges after the core's
+  own release. While it is asserted the APB side answers every core-register
+  access at once with ``pslverr``, and an access that is waiting for ``ack``
+  ends with ``pslverr`` at the next ``pclk`` edge.
+
+These rules need a ``pclk`` period of at least half the ``clk`` period
+(6.67 ns at 75 MHz). A request raised in the first cycles after a core reset
+then reaches the core only after its three reads of ``req`` low, and after an
+APB reset the four reads of ``ack`` outlast an acknowledge that the core
+gives late to a request cut by the reset. There is no upper limit on the
+``pclk`` period. The register testbench runs ``pclk`` periods from 7.3 ns to
+150 ns against ``clk`` at 13.333 ns.
 
 Interrupt events (picture done, vector error) cross from the core as toggles
-through two-flop synchronizers. The core reset's state crosses to ``pclk`` the
-same way.
+through two-flop synchronizers. The APB side takes an event only after it has
+seen the core out of reset for three ``pclk`` cycles, so the toggles cleared
+by a core reset set no status bit. Events in the core reset and in those
+three cycles are ignored, as are events before the first ``pclk`` edge after
+an APB reset is released. No event can come from the core in those cycles in
+practice, because a picture needs ``START`` first.
 
 Test mode
 ---------
@@ -621,18 +759,139 @@ port enters, and it drives every scan flop's enable and every clock gate's
 test enable. In test mode the reset synchronizers are bypassed, so the
 tester's ``rst_n`` and ``presetn`` reach the flops directly. In functional
 mode, assertions in ``u_test`` hold the qualified scan enable and the reset
-selection to their functional values in every cycle.
+selection to their functional values in every cycle of both clocks.
 
-Scan shift runs both clock ports at 25 MHz from one tester clock. Eight chains
-are balanced within one flop; a chain that passes from the ``clk`` flops to
-the ``pclk`` flops does so once, through a lockup latch, and no chain ends on
-the first stage of a synchronizer.
+Scan shift runs both clock ports at 25 MHz from one tester clock. There are
+eight chains, balanced within one flip-flop. The ``pclk`` flip-flops come
+first in the chain order, so exactly one chain passes from the ``pclk``
+flip-flops to the ``clk`` flip-flops, once, through a lockup latch that is
+clocked from the ``pclk`` side. Every scan output is then launched from the
+``clk`` tree. No chain ends on the first stage of a synchronizer, and the
+flip-flop before the lockup latch is never one either, because the scan
+output or the latch would be a second reader of that stage.
+
+Timing
+------
+
+Setup is timed at ss, 1.60 V, 100 C and hold at ff, 1.95 V, -40 C. The SRAM
+macros have a typical view only, which serves both corners with twice the
+cells' derate.
+
+================================ ============================================
+item                             value
+================================ ============================================
+``clk`` period                   13.333 ns (``func``)
+``pclk`` period                  20 ns (``func``)
+tester clock, both clock ports   40 ns (``shift``)
+uncertainty                      0.4 ns setup, 0.05 ns hold
+derate, cells and nets           0.95 early, 1.05 late
+derate, SRAM macros              0.90 early, 1.10 late
+slew limit                       0.75 ns on every pin
+================================ ============================================
+
+Port budgets are set as delays outside the block and count from the mean clock
+arrival of the block's registers, so no clock latency is charged to them. What
+is left inside is the period less the outside delay and the setup
+uncertainty, and it is spent on wire and buffers between the pin and its
+register:
+
+================================================= ========= ======= ========
+ports                                             clock     outside inside
+================================================= ========= ======= ========
+``mv_*``, ``cur_*`` (notch edges)                 ``clk``   4.7 ns  8.2 ns
+``ref_*`` (south)                                 ``clk``   7.3 ns  5.6 ns
+``dec_*`` (east)                                  ``clk``   6.0 ns  6.9 ns
+``rst_n``, ``test_mode``, ``scan_en``, scan ports ``clk``   4.0 ns  8.9 ns
+APB, ``irq``                                      ``pclk``  9.0 ns  10.6 ns
+``presetn``                                       ``pclk``  4.0 ns  15.6 ns
+every port, ``shift``                             tester    10.0 ns 29.6 ns
+================================================= ========= ======= ========
+
+The same budget holds in both directions of an interface. Every stream port
+has a register right behind it except ``dec_ready``, which steers the next
+state of ``u_out``'s output register within its 6.9 ns. The APB inputs pass
+through the address decode before their registers.
+
+The SRAM macros drive read data 0.38 to 0.53 ns after the falling edge of
+their clock (typical view, before the 10 % derate), so read data leaves a
+macro at most 7.25 ns after the rising edge at which the macro takes the
+address. The capture register at the data edge then has 5.7 ns, less its own
+setup time, which is why no logic stands before it. Address, enable, mask and
+write data come from registers and have the whole cycle to reach the macro.
+
+The SRAM address and mask pins carry a Liberty slew limit of 0.04 ns, the end
+of the macro's own table, which no cell meets. The layout's copy of the
+macro view leaves it out, the constraints hold the whole design to 0.75 ns
+(half the cells' own limit) instead, and sign-off lists those pins as macro
+pins with that reason. Synthesis does not use the enable flip-flops
+(``edfxtp``, ``edfxbp``), because their scan twins are slower than a plain
+scan flip-flop behind a multiplexer. The layout repairs setup with 0.05 ns of
+margin at the slow corner and hold with 0.10 ns at the fast corner.
+
+There are two timing exceptions, both in ``func``:
+
+- Paths between ``clk`` and ``pclk`` are bounded by ``set_max_delay`` of one
+  ``clk`` period, clock latency ignored, with no hold check. Every crossing is
+  a two-flop synchronizer or a word held stable while its synchronized
+  request is seen, so no timed relation exists. The bound keeps a held word
+  ahead of its request.
+- Paths from ``rst_n`` and ``presetn`` get the same bound and no hold check,
+  because both resets assert at once and are released through a reset
+  synchronizer.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+``clk`` enters at the south edge near the middle of the outline, in the
+channel between ``u_luma_mem1`` and ``u_luma_mem2``, and its tree is built
+from that pin over the south band, where most of its sinks lie. ``pclk``
+enters at the west edge as the first pin of the APB row, and its tree serves
+the 98 flip-flops of the APB side. Both trees are built of ``clkbuf_4``,
+``clkbuf_8`` and ``clkbuf_16`` cells, with a ``clkbuf_16`` at the root, on
+met3 and met4. Sinks are clustered by at most 20 within 60 um, and the skew
+is bounded to 0.15 ns and the clock slew to 0.25 ns.
+
+The SRAM clock pins join the register tree rather than a tree of their own.
+Each clock pin gets a ``clkbuf_4`` at the macro edge, driven from the same
+net as the leaf buffer of the nearest register that captures that port's read
+data (``rw_rdata`` for port 0, ``r_rdata`` for port 1, or the other port's
+where nothing reads the data). The macro and its capture registers thus see
+the edge at the same depth of the tree.
+
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``mdu_clock_gate``.
+They sit in the transform's transpose registers and in the scan buffer, one
+for each fill beat and one for each row of the hold bank, 80 at 2 lanes. They
+are one level deep, so no gate is clocked from another, and their test
+enable is the qualified scan enable.
+
+Floorplan
+---------
+
+The block is an L: a bounding box of 1.6:1 whose north-east quarter is left
+to the motion estimator. The outline is sized so that cells and macros fill
+45 % of the L-shaped core, and the second revision gives up a full-height west
+strip that raises this to 48 % while the notch, south and east pins keep
+their places. The window memories run along the south edge above the refill
+pins, the chroma memories fill the north row of the north-west block, and the
+current-macroblock and quantizer memories sit on either side of the inner
+corner, where both notch interfaces enter. Signals use met1 to met4, and the
+supply grid uses met4 and met5 over the whole L and nowhere in the notch.
+Static drop must stay within 3 % of the supply on each rail, with each SRAM
+counted at 4 mW. Sign-off adds the 4 mW to each macro's own Liberty power,
+which is stricter.
+:doc:`floorplan` derives the outline, the strip and the grid, and lists the
+macro places, pins and scan chains of both revisions.
 
 Unit interfaces
 ---------------
 
 Units pass streams with valid/ready handshakes; a transfer happens on a rising
 edge with both high. Tags travel with the data.
+
+The register file sends the picture settings as working copies (``cfg_*``),
+which change only at the edge at which ``pic_start`` rises. No picture data
+is in flight then, so a unit may register a copy near its use, as the scan
+buffer does with ``cfg_alt_scan``.
 
 Residual stream, ``u_pred`` to ``u_dct``:
 
@@ -650,17 +909,71 @@ signal           width         meaning
 
 Coefficient stream, ``u_dct`` to ``u_scan``: ``coef_*``, the same with 12-bit
 lanes, in column order: beat ``(8/LANES) u + p`` carries ``F[LANES p + k][u]``
-in lane ``k``. The column pass then has fixed constants in every lane. Scan stream, ``u_scan`` to
-``u_quant``: ``scan_*``, 12-bit lanes in scan order. Level stream, ``u_quant``
-to ``u_bitcnt``: ``lvl_*``, 12-bit signed levels in scan order, with the intra
-DC in lane 0 of the first beat.
+in lane ``k``. The column pass then has fixed constants in every lane. Scan
+stream, ``u_scan`` to ``u_quant``: ``scan_*``, 12-bit lanes in scan order.
+Level stream, ``u_quant`` to ``u_bitcnt``: ``lvl_*``, 12-bit signed levels in
+scan order with the intra DC in lane 0 of the first beat, 5 cycles after the
+scan beat. It has no ready, since the bit counter takes a beat every cycle.
+
+Front end
+~~~~~~~~~
+
+================== ====== =========== ========================================
+net                width  driver      meaning
+================== ====== =========== ========================================
+``go_valid``       1      u_seq       a macroblock may start in the
+                                      prediction former
+``go_ready``       1      u_pred      it starts (transfer when both are
+                                      high), low in reset
+``go_slot``        3      u_seq       slot of the macroblock's own column
+                                      (column ``x + j`` is in slot
+                                      ``(go_slot + j) mod 8``)
+``go_half``        1      u_seq       half of ``u_cur_mem`` with its pels
+``go_modes``       4      u_seq       bit ``m`` set: run the pass of mode
+                                      ``m`` (bit 0 always set)
+``go_mv``          63     u_seq       bits 62:0 of its record (0 in I
+                                      pictures)
+``front_done``     1      u_pred      pulse: every read of the macroblock
+                                      taken last by ``go`` is issued
+``win_wr_valid``   1      u_refill    a refill word to write
+``win_wr_ready``   1      u_pred      written this cycle
+``win_wr_mem``     3      u_refill    0 to 3 luma memories, 4 and 5 chroma
+``win_wr_addr``    9      u_refill    word address
+``win_wr_data``    32     u_refill    four pels, low pel first
+================== ====== =========== ========================================
+
+``front_done`` rises in the cycle in which the macroblock's last read is on
+the memory pins. A write that follows from it reaches a memory at a later
+edge, so the read still sees the old word. ``win_wr_ready`` is not driven by
+a register of its own: it is decoded from the prediction former's port
+registers and picked by ``win_wr_mem``. It is high in every cycle in which
+the prediction former does not read through the read-write port of that
+memory, and low in reset.
+
+Macroblock context, ``u_seq`` to ``u_decide``, one word per macroblock in
+macroblock order, pushed before the macroblock's first residual beat:
+``ctx_valid``, ``ctx_ready``, ``ctx_mb_x``, ``ctx_mb_y``, ``ctx_row_first``,
+``ctx_stripe_last``, ``ctx_removed`` (bit ``c`` set when candidate ``c`` is
+removed or not tried, 8'hFC in I pictures), ``ctx_mv`` and ``ctx_act``. The
+decision unit keeps two of them.
+
+Quantizer to decision
+~~~~~~~~~~~~~~~~~~~~~
 
 Cost report, ``u_bitcnt`` to ``u_decide``, once a pass: ``cost_valid``,
 ``cost_mode``, ``cost_frame`` and ``cost_field`` (16 bits each), ``cbp_frame``
-and ``cbp_field`` (6 bits), the DC values that end each predictor chain of
-both DCT types, and ``cost_mb_last``.
+and ``cbp_field`` (6 bits), ``cost_dc`` (the last DC of the frame-order luma
+chain, the field-order luma chain, Cb and Cr, 8 bits each) and
+``cost_mb_last``.
 
-Macroblock context, from ``u_seq`` and ``u_mv_in`` to the units that need it:
-position, picture settings, the record's vectors, the removed-mode mask and
-the first-of-row flag. Each unit copies what it needs when the macroblock
-reaches it.
+Header inputs, ``u_decide`` to ``u_bitcnt``, for the macroblock being
+counted: ``hdr_mv`` (its record), ``hdr_row_first``, ``hdr_quant``,
+``hdr_pmv`` (``PMV[0]`` and ``PMV[1]``, 8 bits a component) and
+``hdr_dc_pred`` (the luma, Cb and Cr predictors). The bit counter adds the
+vector lengths of the macroblock in the ten cycles after its scale is taken.
+
+The scale handshake (``scale_*``) is given under Rate control. Records go from
+``u_decide`` to ``u_out`` on ``rec_valid``, ``rec_ready`` and ``rec_data``,
+in the layout of ``dec_data``. ``u_out`` pulses ``rec_moved`` when a record
+moves on ``dec_*``, and ``rec_moved_last`` when that record is the stripe's
+last, which ends ``busy``.
