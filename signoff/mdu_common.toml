@@ -80,4 +80,4 @@ reason = "The lockup latch where a scan chain passes from the pclk tree to the c
 [[allow]]
 what = "unread_input"
 names = ["mv_data[63]"]
-reason = "Bit 63 of the motion-vector record must be 0 and carries nothing that the unit reads."
+reason = "Bit 63 of the motion-vector record is ignored and carries nothing that the unit reads."
