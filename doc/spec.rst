@@ -21,6 +21,14 @@ References are cited as "H.262" for ITU-T Recommendation H.262 | ISO/IEC
 13818-2, *Information technology - Generic coding of moving pictures and
 associated audio information: Video*.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 5abf084. From then on, an RTL change needs a
+reason from a report, a design-review finding or a failing test, and the
+commit message names it. The layout's outline is frozen with it (the cell
+area of that netlist sizes the floorplan).
+
 Parameters
 ----------
 

@@ -15,7 +15,8 @@ set sdc_file $::env(FLOW_SDC)
 
 # Floorplan
 # With no sized cell area the outline follows the netlist; a number freezes it.
-set sized_cell_area ""
+# Frozen at the cell area of the RTL freeze netlist (commit 5abf084, 2 lanes).
+set sized_cell_area 455807
 set starting_utilization 0.45
 set r2_utilization 0.48
 set aspect_ratio 1.6

@@ -76,6 +76,8 @@ the checkout if you want results to survive a fresh clone.
 
 ## Status
 
+The RTL is frozen at commit 5abf084 (see the specification, RTL freeze).
+
 Closed: the specification and interface, the reference model, every RTL unit
 at full size, the testbench with twelve runs, coverage, the constraints, the
 floorplan, power grid, scan insertion and placement of both revisions.
