@@ -5,8 +5,8 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/sim.mk
-include tools/scan.mk
 include flow/flow.mk
+include tools/scan.mk
 
 SIGNOFF_OUT ?= build/signoff
 JOBS ?= 4
