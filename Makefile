@@ -3,6 +3,14 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
+# Layout folder of the revision, named here because the includes use it in their rules
+REVISION ?= r1
+ifeq ($(REVISION),r2)
+FLOW_OUT ?= build/mdu_r2
+else
+FLOW_OUT ?= build/mdu
+endif
+
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
