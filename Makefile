@@ -59,7 +59,7 @@ ci-layout: synth place check-floorplan scan-sim equiv revision-r2 compare-pins
 	$(MAKE) early early-r2 -j 2
 
 revision-r2:
-	$(MAKE) place check-floorplan REVISION=r2
+	$(MAKE) place check-floorplan REVISION=r2 FLOW_OUT=build/mdu_r2
 
 early:
 	signoff run signoff/mdu.toml --early build/mdu/6_detail_place.def -j 2 --out $(SIGNOFF_OUT)/early
