@@ -15,6 +15,7 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
 include tools/scan.mk
+include scripts/checks.mk
 
 SIGNOFF_OUT ?= build/signoff
 JOBS ?= 4
