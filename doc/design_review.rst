@@ -30,8 +30,9 @@ Findings
        60 um strip of rows to the notch. ``u_quant_mem`` sits between the
        east luma memories and the notch, at least 100 um east of the inner
        corner, with rows on both data edges.
-     - floorplan check in CI; routing and antenna checks of the first full
-       layout
+     - floorplan check in CI: pass (run 03, every keep-out and the 60 um
+       rule); routing and antenna of the first full layout: pass after the
+       grid straps over ``u_quant_mem``'s pins were moved (run 06)
    * - R2
      - At 8 lanes one read port of ``u_cur_mem`` gives 4 pels a cycle and the
        two ports of ``u_quant_mem`` give 4 reciprocals, against 8 needed, so a
@@ -40,7 +41,9 @@ Findings
      - ``LANES = 8`` adds a register copy of the current macroblock and of the
        picture's two active reciprocal tables, and reads the window through
        both ports.
-     - workload at 2 and 8 lanes (``make lanes``) against 2,560/L + 80
+     - workload at the lane counts not laid out (``make lanes``): 654 of 720
+       cycles at 4 lanes; 847 against 400 at 8 lanes, a listed miss, because
+       the one-word refill path starves the front end (run 04)
    * - R3
      - The cycle table counted 27 words where field prediction with both field
        selects on one parity needs 30 from one chroma memory in a 16-cycle
@@ -52,8 +55,9 @@ Findings
        and refill writes use the read-write port only in the cycles left and
        only the eighth slot. The worst block then needs 15 words in 16 cycles
        per port.
-     - word count per memory and block asserted in the model; workload run
-       with those vectors against the throughput goal
+     - word count asserted in the model: worst 30 chroma and 18 luma words of
+       32 (tests/cases); the workload with those vectors meets its limit
+       (run 04)
    * - R4
      - An APB reset during a held table write lets the APB side raise the next
        request at once. The core then finishes the old write and acknowledges,
@@ -64,7 +68,7 @@ Findings
        done; it drops a request that falls before its acknowledge; after its
        own reset the APB side waits for the acknowledge to be low for two
        ``pclk`` cycles. Table accesses are refused during a picture.
-     - testbench runs ``core_reset`` and ``apb_reset``
+     - testbench runs ``core_reset`` and ``apb_reset``: pass (run 04)
    * - R5
      - Waiting for every window column stops the first I picture, which has no
        reference, and the first macroblock of each row, whose left columns are
@@ -74,8 +78,8 @@ Findings
      - The sequencer waits only for in-picture columns that the vectors can
        reach; I pictures need no window. A vector that reaches outside the
        picture removes its candidate and sets the error status.
-     - testbench runs ``edges`` (I picture first, first and last macroblocks
-       of a row, vectors at the picture's edges)
+     - testbench run ``edges`` (I picture first, first and last macroblocks
+       of a row, vectors at the picture's edges): pass (run 04)
    * - R6
      - The locked cell limit of 74,000 is a planned size that synthesis may
        exceed by half, so a netlist of three times the estimate would pass.
@@ -84,14 +88,15 @@ Findings
        synthesis settings alone move the count by half. The planned size is
        held by choosing ``LANES`` from the first synthesis and reporting the
        count against 37,000.
-     - cell counts at 2, 4 and 8 lanes in ``runs/``
+     - cell counts at 2, 4 and 8 lanes: 39,751, 45,746 and 80,883; 2 lanes
+       laid out (run 01)
    * - R7
      - The drop analysis adds 4 mW to each SRAM's own Liberty power, so each
        SRAM counts about 8 mW instead of 4.
      - costs margin
      - Not changed. It is stricter than the requirement, and the estimated
        drop on met5 leaves room within 3 %.
-     - static IR drop of the first full layout
+     - static IR drop of the whole sign-off run (``runs/``)
    * - F1
      - Registering ``dec_ready`` before use makes the output stage learn of a
        transfer one cycle late, so a record moves twice while the receiver
@@ -99,15 +104,16 @@ Findings
      - breaks function
      - ``dec_ready`` is the one input that is not registered first: it steers
        the next state of ``u_out``'s output registers directly.
-     - testbench run ``backpressure`` (ready held high, and ready raised only
-       after valid)
+     - testbench runs ``backpressure`` (ready held high, ready raised only
+       after valid, single-cycle ready pulses): pass (run 04)
    * - F2
      - Acknowledging a read before it is done returns the previous read
        result for one alignment of the clocks.
      - breaks function
      - The core raises the acknowledge only when read data and the error flag
        are final, and holds them until the request falls.
-     - testbench run ``registers`` at several clock phases
+     - testbench run ``registers`` at two clock phases, reading back every
+       table word it wrote: pass (run 04)
    * - F3
      - A settings write during a picture changes the scan order mid-block, and
        a table read during a picture takes a port the quantizer needs.
@@ -115,14 +121,15 @@ Findings
      - Settings are copied to working registers at ``START`` and apply from
        the next picture; table reads and writes during a picture are refused
        with ``pslverr``.
-     - testbench run ``registers``
+     - testbench run ``registers`` (table access and settings written during
+       a picture): pass (run 04)
    * - F4
      - An APB reset that clears the held address bit by bit while the core
        copies it turns a pending write into a write to another register.
      - breaks function
      - The held address, data and write flag have no reset and load only when
        a new request is raised.
-     - testbench run ``apb_reset``
+     - testbench run ``apb_reset``: pass (run 04)
    * - F5
      - After a core reset in mid-traffic the sender and the unit disagree on
        where the next macroblock starts, so every later macroblock is
@@ -130,7 +137,7 @@ Findings
      - breaks function
      - The stream ready outputs stay low after a core reset until firmware
        starts a picture, and senders restart at that picture's first word.
-     - testbench run ``core_reset``
+     - testbench run ``core_reset``: pass (run 04)
 
 Found sound
 -----------
