@@ -30,13 +30,13 @@ After the move to 2 lanes (commit 83b6c1c):
    PASS  bench        16 of 16 items passed, 30 s
    figures: bench_lanes=2 bench_mb_interval_cycles=1294
 
-=========== ========================= ======= ===========
-lanes       longest record interval   limit   lane script
-=========== ========================= ======= ===========
-2 (laid out) 1,294 cycles             1,360   bench
-4           654 cycles                720     run_lanes
-8           847 cycles                400     run_lanes, miss
-=========== ========================= ======= ===========
+============ ========================= ======= ================
+lanes        longest record interval   limit   measured by
+============ ========================= ======= ================
+2, laid out  1,294 cycles              1,360   bench
+4            654 cycles                720     run_lanes
+8            847 cycles                400     run_lanes, miss
+============ ========================= ======= ================
 
 At 8 lanes the front end starves the transform: the refill writes one word a
 cycle and needs 384 writes per column, which alone takes most of the

@@ -19,24 +19,23 @@ control set:
 
 Each survivor was read and answered with a better test where one exists:
 
-=========================================================== =========================================
-survivor                                                    answer
-=========================================================== =========================================
-``u_quant_mem.rw_rdata[31]`` stuck at 0                      caught now: the register case writes and
-                                                            reads back every bit of one table word
-``u_cur_in.square_frame_block[0]`` inverted                 none: it moves the sum and the sum of
-                                                            squares of a block pair together, so the
-                                                            least variance is unchanged
-``u_decide.frame_cost[25]`` stuck at 0                      none in a short run: it needs 2^25 bits
-                                                            of cost in one picture
-``u_refill`` width bit 3 stuck at 1                         none: it only holds the refill back
-                                                            further than needed
-inverted clock of one transpose clock-gate group            none in zero-delay simulation
-test-mode reset selection stuck at 1                        caught by the assertion in ``mdu_test``
-                                                            in the four-state runs (``make sim``);
-                                                            the bench build of the sign-off command
-                                                            leaves assertions out
-=========================================================== =========================================
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - answer
+   * - ``u_quant_mem.rw_rdata[31]`` stuck at 0
+     - caught now: the register case writes and reads back every bit of one table word
+   * - ``u_cur_in.square_frame_block[0]`` inverted
+     - none: it moves the sum and the sum of squares of a block pair together, so the least variance is unchanged
+   * - ``u_decide.frame_cost[25]`` stuck at 0
+     - none in a short run: it needs 2^25 bits of cost in one picture
+   * - ``u_refill`` width bit 3 stuck at 1
+     - none: it only holds the refill back further than needed
+   * - inverted clock of one transpose clock-gate group
+     - none in zero-delay simulation
+   * - test-mode reset selection stuck at 1
+     - caught by the assertion in ``mdu_test`` in the four-state runs (``make sim``); the bench build of the sign-off command leaves assertions out
 
 An intra picture with one flat block per macroblock was added as well (every
 act is 1), although it turned out not to reach the label survivor. The third

@@ -1,0 +1,65 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner
+(ss_100C_1v60) unless the row says otherwise; hold is at the fast corner for
+routed rows and at the slow corner with ideal clocks for placed rows. Each
+record in this folder gives the run's reports and what followed from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2, cells)
+   * - 01 first synthesis
+     - 5abf084
+     - synthesis at 2, 4, 8 lanes
+     - met by estimate
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 455,807 at 2 lanes
+   * - 02 placement, 4 lanes
+     - 39a4e10 and later edits
+     - detailed placement
+     - -0.01
+     - -0.01
+     - +0.14
+     - n/a
+     - n/a
+     - 519,568
+   * - 03 placement, 2 lanes
+     - 9e82dc7
+     - detailed placement
+     - +0.53
+     - 0
+     - +0.14
+     - n/a
+     - n/a
+     - 455,807 before placement
+   * - 04 testbench
+     - 04914cb, 83b6c1c
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 05 mutants
+     - 5abf084, 54fcac0
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
