@@ -31,6 +31,7 @@ help:
 	@echo "make synth-lanes   cell counts at 2, 4 and 8 lanes"
 	@echo "make place         synthesis and the layout stages through detailed placement"
 	@echo "make picture       picture of the placed layout"
+	@echo "make signoff       both revisions to GDS, the whole sign-off of each and the project's own checks"
 
 # Everything CI runs
 test: model-check functional sim ci-layout lanes
@@ -67,3 +68,30 @@ early:
 
 early-r2:
 	signoff run signoff/mdu_r2.toml --early build/mdu_r2/6_detail_place.def -j 2 --out $(SIGNOFF_OUT)/early_r2
+
+# Whole sign-off of both revisions, from a clean checkout to GDS, with the project's own checks
+# Every step runs even when an earlier one fails; the failed steps are listed at the end.
+.PHONY: signoff signoff-level compare-pins-final
+SIGNOFF_FAILED := $(SIGNOFF_OUT)/failed_steps.txt
+
+signoff:
+	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_FAILED)
+	-$(MAKE) signoff-level
+	-$(MAKE) signoff-level REVISION=r2 FLOW_OUT=build/mdu_r2
+	$(MAKE) compare-pins-final || echo "compare-pins-final" >> $(SIGNOFF_FAILED)
+	$(MAKE) sim || echo "sim" >> $(SIGNOFF_FAILED)
+	$(MAKE) lanes || echo "lanes" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed steps:"; cat $(SIGNOFF_FAILED); exit 1; fi
+	@echo "signoff: every step passed"
+
+signoff-level:
+	@mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) final gds views || { echo "$(notdir $(FLOW_OUT)): layout" >> $(SIGNOFF_FAILED); exit 1; }
+	signoff run signoff/$(notdir $(FLOW_OUT)).toml -j 8 --out $(SIGNOFF_OUT)/$(notdir $(FLOW_OUT)) \
+		|| echo "$(notdir $(FLOW_OUT)): signoff" >> $(SIGNOFF_FAILED)
+	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW_OUT)/final.v || echo "$(notdir $(FLOW_OUT)): scan-sim" >> $(SIGNOFF_FAILED)
+	$(MAKE) check-clocks || echo "$(notdir $(FLOW_OUT)): check-clocks" >> $(SIGNOFF_FAILED)
+	$(MAKE) check-utilization || echo "$(notdir $(FLOW_OUT)): check-utilization" >> $(SIGNOFF_FAILED)
+
+compare-pins-final:
+	$(MAKE) compare-pins PINS_FIRST=build/mdu/final.def PINS_SECOND=build/mdu_r2/final.def
