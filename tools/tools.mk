@@ -8,6 +8,10 @@ EQUIV := eqcheck
 # Runs a layout stage script and leaves; the stage scripts use OpenROAD's commands only
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
+# Options of the router's own, which the stages from the clock tree on take where given
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+export LAYOUT_HOOKS
+
 comma := ,
 empty :=
 space := $(empty) $(empty)
