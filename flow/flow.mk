@@ -1,4 +1,4 @@
-# Layout stages, from the synthesized netlist to the placed design
+# Layout stages, from the synthesized netlist to GDS and the hand-off views
 # Needs the tool variables of tools/tools.mk (PNR_RUN, SYNTH_OUT, TOP).
 
 REVISION ?= r1
@@ -20,11 +20,14 @@ export FLOW_OUT REVISION FLOW_THREADS FLOW_NETLIST FLOW_SDC MACRO_VIEWS
 FLOW_SCRIPTS := flow/common.tcl flow/settings.tcl
 MACRO_VIEW_FILES := $(foreach memory,$(MEMORIES),$(MACRO_VIEWS)/$(memory).lef $(MACRO_VIEWS)/$(memory).lib)
 
-.PHONY: floorplan place picture check-floorplan power-sources compare-pins
+.PHONY: floorplan place picture check-floorplan power-sources compare-pins route final gds views layout-picture
 
 floorplan: $(FLOW_OUT)/2_power.odb
 place: $(FLOW_OUT)/6_detail_place.odb
 picture: $(FLOW_OUT)/placed.png
+route: $(FLOW_OUT)/10_fill.odb
+final: $(FLOW_OUT)/final.def
+gds: $(FLOW_OUT)/final.gds
 
 # Run-time copies of the memory views
 # The LEF pins get an antenna gate area, which the kit's views lack, so that the router
@@ -56,6 +59,88 @@ $(eval $(call flow_stage,5_scan_stitch,scan_stitch,$(FLOW_OUT)/4_global_place.od
 $(eval $(call flow_stage,6_detail_place,detail_place,$(FLOW_OUT)/5_scan_stitch.odb))
 
 $(FLOW_OUT)/6_detail_place.v: $(FLOW_OUT)/6_detail_place.odb
+
+# Clock tree, routing and fill
+ROUTE_SCRIPTS := flow/routing.tcl $(LAYOUT_HOOKS)
+
+$(eval $(call flow_stage,7_clock_tree,clock_tree,$(FLOW_OUT)/6_detail_place.odb $(ROUTE_SCRIPTS) $(FLOW_SDC) constraints/mdu_common.sdc))
+$(eval $(call flow_stage,8_global_route,global_route,$(FLOW_OUT)/7_clock_tree.odb $(ROUTE_SCRIPTS)))
+$(eval $(call flow_stage,9_detail_route,detail_route,$(FLOW_OUT)/8_global_route.odb $(ROUTE_SCRIPTS)))
+$(eval $(call flow_stage,10_fill,fill,$(FLOW_OUT)/9_detail_route.odb $(ROUTE_SCRIPTS)))
+
+# Parasitics of a routed stage at the slow and fast corners, with its timing report
+$(FLOW_OUT)/%_slow.spef $(FLOW_OUT)/%_fast.spef &: $(FLOW_OUT)/%.odb flow/extract.tcl $(ROUTE_SCRIPTS)
+	@echo "layout: parasitics of $*, log in $(FLOW_OUT)/$*_extract.log"
+	@EXTRACT_STAGE=$* $(PNR_RUN) flow/extract.tcl > $(FLOW_OUT)/$*_extract.log 2>&1 \
+		|| { tail -30 $(FLOW_OUT)/$*_extract.log; exit 1; }
+	@grep -E "^flow:" $(FLOW_OUT)/$*_extract.log || true
+
+# Timing repair on the routed design, from its extracted parasitics
+$(eval $(call flow_stage,11_eco,eco,$(FLOW_OUT)/10_fill.odb $(FLOW_OUT)/10_fill_slow.spef $(FLOW_OUT)/10_fill_fast.spef $(ROUTE_SCRIPTS)))
+
+# Final database, DEF and netlist
+$(FLOW_OUT)/final.def: $(FLOW_OUT)/11_eco.odb
+	cp $(FLOW_OUT)/11_eco.odb $(FLOW_OUT)/final.odb
+	cp $(FLOW_OUT)/11_eco.v $(FLOW_OUT)/final.v
+	cp $(FLOW_OUT)/11_eco.def $@
+
+# GDS streamed from the final DEF with the cells' and memories' layouts
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(foreach memory,$(MEMORIES),$(SRAM_VIEWS)/gds/$(memory).gds)
+
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.def flow/stream_gds.py
+	@echo "layout: GDS of $(FLOW_DESIGN), log in $(FLOW_OUT)/gds.log"
+	@$(KLAYOUT_PYTHON) flow/stream_gds.py --def $(FLOW_OUT)/final.def --lyt $(PLATFORM_DIR)/sky130hd.lyt \
+		--lef $(TECH_LEF) $(CELL_LEF) $(foreach memory,$(MEMORIES),$(MACRO_VIEWS)/$(memory).lef) \
+		--gds $(CELL_GDS) $(SRAM_GDS) --out $@ > $(FLOW_OUT)/gds.log 2>&1 || { tail -20 $(FLOW_OUT)/gds.log; exit 1; }
+	@grep -E "^gds:" $(FLOW_OUT)/gds.log
+
+# Hand-off views: abstract, timing models by corner, netlist, parasitics, constraints and GDS
+VIEWS_DIR ?= $(FLOW_OUT)/views
+MODEL_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_FILES := $(VIEWS_DIR)/$(FLOW_DESIGN).lef $(VIEWS_DIR)/$(FLOW_DESIGN).v $(VIEWS_DIR)/$(FLOW_DESIGN).gds \
+	$(VIEWS_DIR)/$(FLOW_DESIGN)_slow.spef $(VIEWS_DIR)/$(FLOW_DESIGN)_fast.spef \
+	$(VIEWS_DIR)/$(FLOW_DESIGN)_func.sdc $(VIEWS_DIR)/$(FLOW_DESIGN)_shift.sdc \
+	$(foreach corner,$(MODEL_CORNERS),$(VIEWS_DIR)/$(FLOW_DESIGN)_$(corner).lib)
+
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/$(FLOW_DESIGN).lef: $(FLOW_OUT)/final.def flow/abstract.tcl
+	@mkdir -p $(@D)
+	@VIEW_FILE=$@ $(PNR_RUN) flow/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
+	@echo "views: $@"
+
+$(VIEWS_DIR)/$(FLOW_DESIGN)_%.lib: $(FLOW_OUT)/final.def flow/timing_model.tcl $(ROUTE_SCRIPTS) $(FLOW_SDC) constraints/mdu_common.sdc
+	@mkdir -p $(@D)
+	@MODEL_CORNER=$* VIEW_FILE=$@ $(PNR_RUN) flow/timing_model.tcl > $(VIEWS_DIR)/model_$*.log 2>&1 \
+		|| { tail -20 $(VIEWS_DIR)/model_$*.log; exit 1; }
+	@echo "views: $@"
+
+$(VIEWS_DIR)/$(FLOW_DESIGN).v: $(FLOW_OUT)/final.def
+	@mkdir -p $(@D)
+	cp $(FLOW_OUT)/final.v $@
+
+$(VIEWS_DIR)/$(FLOW_DESIGN).gds: $(FLOW_OUT)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(FLOW_DESIGN)_%.spef: $(FLOW_OUT)/11_eco_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(FLOW_DESIGN)_%.sdc: constraints/mdu_%.sdc constraints/mdu_common.sdc $(FLOW_OUT)/final.def flow/write_constraints.tcl $(ROUTE_SCRIPTS)
+	@mkdir -p $(@D)
+	@CONSTRAINTS=$< VIEW_FILE=$@ $(PNR_RUN) flow/write_constraints.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 \
+		|| { tail -20 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
+	@echo "views: $@"
+
+# Picture of the routed layout for the documents
+layout-picture: doc/$(FLOW_DESIGN)_layout.png
+
+doc/$(FLOW_DESIGN)_layout.png: $(FLOW_OUT)/final.gds flow/layout_picture.py
+	$(KLAYOUT_PYTHON) flow/layout_picture.py --gds $(FLOW_OUT)/final.gds --out $@
 
 # Picture of the placed layout
 $(FLOW_OUT)/placed.png: $(FLOW_OUT)/6_detail_place.odb flow/picture.tcl

@@ -63,3 +63,30 @@ record in this folder gives the run's reports and what followed from it.
      - n/a
      - n/a
      - n/a
+   * - 06 first route
+     - bf0c930 with the routing stages
+     - ECO, sign-off routing check
+     - +0.660 (flow's extraction)
+     - 0
+     - +0.108 (flow's extraction)
+     - 25
+     - 10
+     - 612,303
+   * - 07 both modes
+     - bf0c930 with the routing stages
+     - sign-off slack and electrical
+     - -0.050
+     - -0.050
+     - +0.099
+     - 7
+     - n/a
+     - 618,917
+   * - 08 whole sign-off
+     - e112d1d with the routing stages
+     - whole sign-off
+     - +0.680
+     - 0
+     - +0.101
+     - 1
+     - 0
+     - 618,678

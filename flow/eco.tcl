@@ -1,0 +1,69 @@
+# Timing repair on the routed design
+
+source [file join [file dirname [info script]] routing.tcl]
+load_corners 10_fill
+
+read_tree_constraints
+set_wire_values
+set_dont_use $dont_use_cells
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Time the routed design on its extracted parasitics
+read_parasitics 10_fill
+report_corner_timing 11_eco_before
+
+# Repair slew, load, setup and hold where they miss
+# The fill gives way for the new cells and returns afterwards. The global route follows the
+# changes, and the detailed router reroutes only what they touched.
+remove_fillers
+global_route -start_incremental
+repair_limits
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+if {[catch {check_placement -verbose} message]} {
+    stage_fail "placement is not legal: $message"
+}
+global_route -end_incremental
+
+# Mend the limits that the new cells' own wires break
+# The repair above places its buffers by estimate, and a wire that the route then leads round
+# the memories comes out longer, so the new nets are checked again on their global routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_limits
+detailed_placement
+global_route -end_incremental
+
+detailed_route -output_drc $out_dir/11_eco.drc.rpt \
+    -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 {*}[tool_options detail_route]
+
+# Repair the antenna violations of the rerouted wires
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+    set antennas [check_antennas]
+    puts "flow: antenna round $round, $antennas nets over the rule"
+    if {$antennas == 0} {
+        break
+    }
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    detailed_route -output_drc $out_dir/11_eco.drc.rpt \
+        -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 {*}[tool_options detail_route]
+}
+
+# Fill again; the tie cells' padding is for their logic neighbours alone
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+filler_placement $fill_cells
+global_connect
+if {[catch {check_placement -verbose} message]} {
+    stage_fail "placement is not legal after fill: $message"
+}
+
+# Count what the router left
+set report [open $out_dir/11_eco.drc.rpt]
+set markers [regexp -all -line {^\s*violation type} [read $report]]
+close $report
+set antennas [check_antennas -report_file $out_dir/11_eco.antenna.rpt]
+puts "flow: $markers routing violations and $antennas antenna violations left"
+
+save_stage 11_eco
+write_verilog -remove_cells $physical_cells $out_dir/11_eco.v
