@@ -142,7 +142,7 @@ Findings
 Found sound
 -----------
 
-The reviewers recomputed and accepted: the macro area (2.089 mm2) and the
+The design review checked these and found them sound: the macro area (2.089 mm2) and the
 outline at 45 %; the strip of the second revision (about 162 um) with every
 macro east of it; pins per edge against pitch; the port budgets inside the
 block; the half-cycle SRAM read; the 11-cycle loop; the window's range against
