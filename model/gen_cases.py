@@ -733,6 +733,12 @@ def edges_case():
     result = case.picture(settings, scene.frame(2, 2, 3), scene.frame(2, 2, 2), records,
                           title="dual-prime differential of -2")
     check_removed("edges", result, [{model.DUAL_PRIME}, {model.DUAL_PRIME}], vector_error=False)
+
+    # Narrow stripe of five rows, so the window's slots turn over at every row end
+    settings = PictureSettings(p_picture=1, width_mb=4, height_mb=5, row_count=5, rc_target=300, r_inv=6000,
+                               avg_act=400)
+    records = scene_records(scene, rng, settings, 5)
+    case.picture(settings, scene.frame(4, 5, 5), scene.frame(4, 5, 4), records, title="narrow stripe")
     return case
 
 
