@@ -600,8 +600,12 @@ and a P macroblock takes about 500 cycles in the workload, over its limit of
 
 The longest interval between two decision records of one picture, with every
 input offered without gaps and ``dec_ready`` high, must not exceed the limit.
-The workload run of the testbench measures it. At 2 and 4 lanes it comes out
-at exactly the streaming time plus the pause at the quantizer.
+This holds at every picture width, because the window rule lets the refill
+run ahead across row ends in a narrow stripe too. The workload run of the
+testbench measures the interval, and every run that offers its inputs
+without gaps and holds ``dec_ready`` high checks it against the limit. At 2
+and 4 lanes it comes out at exactly the streaming time plus the pause at the
+quantizer.
 
 Memories
 --------

@@ -212,6 +212,7 @@ module mdu_tb;
   bit        apb_reset_seen;
   bit        core_reset_settled;
   longint    presetn_release_pclk;
+  bit        interval_limited;
 
   // Requests to the APB master
   bit          apb_pending;
@@ -273,6 +274,8 @@ module mdu_tb;
     if (test_name == "workload") begin
       $display("FIGURE lanes %0d", lanes);
       $display("FIGURE mb_interval_cycles %0d", longest_interval);
+    end
+    if (interval_limited) begin
       if (lanes != 2 && lanes != 4 && lanes != 8) begin
         fail($sformatf("STATUS gives %0d lanes, so the interval limit is unknown", lanes));
       end else begin
@@ -494,6 +497,13 @@ module mdu_tb;
           output_pending_data = dec_data;
         end
       end
+    end
+
+    // Overdue record
+    if (!finished && interval_limited && lanes != 0 && previous_record_valid && received < expected_count
+        && !record_first[received] && clk_cycle - previous_record_cycle > 2560 / lanes + 80) begin
+      finish_run($sformatf("record %0d overdue: none for %0d cycles, over the limit of %0d at %0d lanes",
+                           received, clk_cycle - previous_record_cycle, 2560 / lanes + 80, lanes));
     end
 
     // Watchdog
@@ -1695,8 +1705,12 @@ module mdu_tb;
   task automatic configure_test();
     ready_mode = READY_ALWAYS;
     gap_percent = 7'd0;
+    interval_limited = 1'b0;
     case (test_name)
-      "workload", "modes", "ratecontrol", "edges", "registers", "core_reset": begin
+      "workload", "modes", "ratecontrol", "edges", "registers": begin
+        interval_limited = 1'b1;
+      end
+      "core_reset": begin
       end
       "backpressure": begin
         gap_percent = 7'd30;
@@ -1774,6 +1788,7 @@ module mdu_tb;
     apb_reset_seen = 1'b0;
     core_reset_settled = 1'b0;
     presetn_release_pclk = 0;
+    interval_limited = 1'b0;
     lanes = 0;
     irq_known = 2'b11;
     irq_value = 2'b00;
