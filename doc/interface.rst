@@ -281,9 +281,11 @@ record not yet taken is lost. Senders discard a transfer cut by the reset and
 start again at the first word of that picture. While ``rst_n`` is held, the
 APB side answers every core-register access at once with ``pslverr``, the
 interrupt registers work as usual, and an access that was waiting for the
-core ends with ``pslverr`` at the next ``pclk`` edge. A core-register access
-within two ``clk`` and two ``pclk`` cycles after ``rst_n`` is released may
-still be answered with ``pslverr``, and a later one completes normally.
+core ends with ``pslverr`` at the next ``pclk`` edge. The core leaves reset
+at the second rising edge of ``clk`` after ``rst_n`` rises, and the APB side
+sees it out of reset at the second rising edge of ``pclk`` after that. A
+core-register access whose setup phase ends at or before that ``pclk`` edge
+is answered at once with ``pslverr``, and a later one completes normally.
 
 ``QTABLE`` is in memory and is not reset. A table write cut by a core reset
 may or may not have reached the memory, so firmware rewrites the tables after

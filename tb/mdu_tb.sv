@@ -212,6 +212,7 @@ module mdu_tb;
   bit        apb_reset_seen;
   bit        core_reset_settled;
   longint    presetn_release_pclk;
+  int        core_release_count;
   bit        interval_limited;
 
   // Requests to the APB master
@@ -1508,17 +1509,69 @@ module mdu_tb;
     core_reset_settled = 1'b0;
   endtask
 
+  // Distance from a time to the nearest rising edge of pclk
+  function automatic real pclk_edge_distance(input real time_ns);
+    real offset;
+    offset = time_ns - pclk_phase_ns - 10.0;
+    offset = offset - 20.0 * $floor(offset / 20.0);
+    return (offset < 10.0) ? offset : 20.0 - offset;
+  endfunction
+
+  // Release rst_n 1 ns after a clk edge whose second successor, where the core leaves reset,
+  // lies at least 2 ns from a pclk edge, so that each probe below has one right answer
   task automatic release_core_reset();
     logic [31:0] data;
     bit          error_response;
     int          waits;
+    int          probe;
 
-    // Access in the first pclk cycle
-    @(posedge pclk);
-    #(random_offset_ns(20.0) * 1ns);
+    forever begin
+      @(posedge clk);
+      if (pclk_edge_distance($realtime + 2.0 * clk_period_ns) >= 2.0) begin
+        break;
+      end
+    end
+    #(1ns);
     rst_n = 1'b1;
-    apb_access(1'b0, ID_ADDR, 32'd0, data, error_response, waits);
-    note($sformatf("first access after rst_n release: %s", choose(error_response, "pslverr", "OKAY")));
+    probe = (seed + core_release_count) % 3;
+    core_release_count = core_release_count + 1;
+
+    // Probe the first pclk cycles
+    case (probe)
+      0: begin
+        apb_access(1'b0, ID_ADDR, 32'd0, data, error_response, waits);
+        note($sformatf("read in the first pclk cycle after rst_n release: %s after %0d wait states",
+                       choose(error_response, "pslverr", "OKAY"), waits));
+        if (!error_response || waits != 0) begin
+          fail("read in the first pclk cycle after rst_n release not answered with pslverr at once");
+        end
+      end
+      1: begin
+        repeat (2) begin
+          @(posedge clk);
+        end
+        apb_access(1'b1, PIC_SIZE_ADDR, 32'h0000_2211, data, error_response, waits);
+        note($sformatf("write sampled at the second pclk edge after the core left reset: %s after %0d wait states",
+                       choose(error_response, "pslverr", "OKAY"), waits));
+        if (!error_response || waits != 0) begin
+          fail("write sampled at the second pclk edge after the core left reset not answered with pslverr at once");
+        end
+      end
+      default: begin
+        repeat (2) begin
+          @(posedge clk);
+        end
+        @(posedge pclk);
+        apb_access(1'b0, ID_ADDR, 32'd0, data, error_response, waits);
+        note($sformatf("read sampled at the third pclk edge after the core left reset: %s after %0d wait states",
+                       choose(error_response, "pslverr", "OKAY"), waits));
+        if (error_response) begin
+          fail("read sampled at the third pclk edge after the core left reset answered with pslverr");
+        end else if (data !== ID_VALUE) begin
+          fail($sformatf("read sampled at the third pclk edge after the core left reset gives %08h", data));
+        end
+      end
+    endcase
     wait_core_up("after rst_n release");
     expect_read(ID_ADDR, ID_VALUE, "after rst_n release");
   endtask
@@ -1788,6 +1841,7 @@ module mdu_tb;
     apb_reset_seen = 1'b0;
     core_reset_settled = 1'b0;
     presetn_release_pclk = 0;
+    core_release_count = 0;
     interval_limited = 1'b0;
     lanes = 0;
     irq_known = 2'b11;
