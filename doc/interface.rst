@@ -83,7 +83,8 @@ Current pels
 Each macroblock is 96 words on ``cur_data``: 64 luma words (lines 0 to 15,
 four words a line, left to right), then 16 Cb words (lines 0 to 7, two words
 a line), then 16 Cr words. The unit takes the next macroblock's pels while it
-works on the current one.
+works on the current one. A macroblock starts only when all 96 of its words
+have been taken, so the sender may pause anywhere inside a macroblock.
 
 Motion-vector record
 --------------------

@@ -55,6 +55,7 @@ module mdu_tb;
   localparam int STALL_LIMIT      = 200000;
   localparam int APB_WAIT_LIMIT   = 2000;
   localparam int PRINT_LIMIT      = 30;
+  localparam int CHROMA_HOLD      = 5000;
 
   // Ports of the unit
   reg         clk;
@@ -122,12 +123,14 @@ module mdu_tb;
   // Stream senders
   reg       rewind;
   reg [6:0] gap_percent;
+  reg       cur_hold;
 
   mdu_tb_source #(.WIDTH(32), .DEPTH(CUR_DEPTH)) cur_source (
     .clk         (clk),
     .ready       (cur_ready),
     .rewind      (rewind),
     .gap_percent (gap_percent),
+    .hold        (cur_hold),
     .valid       (cur_valid),
     .data        (cur_data)
   );
@@ -137,6 +140,7 @@ module mdu_tb;
     .ready       (mv_ready),
     .rewind      (rewind),
     .gap_percent (gap_percent),
+    .hold        (1'b0),
     .valid       (mv_valid),
     .data        (mv_data)
   );
@@ -146,6 +150,7 @@ module mdu_tb;
     .ready       (ref_ready),
     .rewind      (rewind),
     .gap_percent (gap_percent),
+    .hold        (1'b0),
     .valid       (ref_valid),
     .data        (ref_data)
   );
@@ -214,6 +219,8 @@ module mdu_tb;
   longint    presetn_release_pclk;
   int        core_release_count;
   bit        interval_limited;
+  longint    late_chroma_word;
+  int        late_chroma_left;
 
   // Requests to the APB master
   bit          apb_pending;
@@ -1785,6 +1792,37 @@ module mdu_tb;
     end
   end
 
+  // Hold back the chroma of one macroblock
+  always @(posedge clk) begin
+    if (test_name == "backpressure" && !finished) begin
+      if (late_chroma_left > 0) begin
+        late_chroma_left = late_chroma_left - 1;
+        if (late_chroma_left == 0) begin
+          cur_hold <= 1'b0;
+          note("cur_data offered again");
+        end
+      end else if (late_chroma_word >= 0 && cur_moved >= late_chroma_word) begin
+        cur_hold <= 1'b1;
+        late_chroma_left = CHROMA_HOLD;
+        late_chroma_word = -1;
+        note($sformatf("cur_data held after %0d words, between the luma and chroma of a macroblock", cur_moved));
+      end
+    end
+  end
+
+  // Hold the chroma of the hook picture's third macroblock for longer than a macroblock takes,
+  // so that the unit finishes the one before it while these pels are still incomplete
+  task automatic place_late_chroma();
+    if (test_name != "backpressure") begin
+      return;
+    end
+    if (picture_size[hook_picture] < 3) begin
+      fail("the case has no picture of three macroblocks for the late chroma");
+      return;
+    end
+    late_chroma_word = (hook_picture > 0 ? cur_through[hook_picture - 1] : 0) + 96 * 2 + 64;
+  endtask
+
   task automatic drain_and_check();
     int wait_cycles;
     wait_cycles = 0;
@@ -1843,6 +1881,9 @@ module mdu_tb;
     presetn_release_pclk = 0;
     core_release_count = 0;
     interval_limited = 1'b0;
+    late_chroma_word = -1;
+    late_chroma_left = 0;
+    cur_hold = 1'b0;
     lanes = 0;
     irq_known = 2'b11;
     irq_value = 2'b00;
@@ -1884,6 +1925,9 @@ module mdu_tb;
     configure_test();
     if (!abort_run) begin
       load_case();
+    end
+    if (!abort_run) begin
+      place_late_chroma();
     end
     if (max_cycles == 0) begin
       max_cycles = 400000 + 2 * longint'(expected_count) * (2560 / 2 + 80) * 2;

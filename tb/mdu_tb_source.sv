@@ -8,6 +8,7 @@ module mdu_tb_source #(
   input  wire             ready,
   input  wire             rewind,
   input  wire [6:0]       gap_percent,
+  input  wire             hold,
   output reg              valid,
   output reg [WIDTH-1:0]  data
 );
@@ -89,6 +90,9 @@ module mdu_tb_source #(
         valid <= 1'b1;
       end else if (gap > 0) begin
         gap = gap - 1;
+        valid <= 1'b0;
+        data <= junk();
+      end else if (hold) begin
         valid <= 1'b0;
         data <= junk();
       end else if (next < count) begin
