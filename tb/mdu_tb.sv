@@ -507,9 +507,10 @@ module mdu_tb;
       end
     end
 
-    // Overdue record
-    if (!finished && interval_limited && lanes != 0 && previous_record_valid && received < expected_count
-        && !record_first[received] && clk_cycle - previous_record_cycle > 2560 / lanes + 80) begin
+    // Overdue record, except in the workload run, whose figure takes every interval to the end
+    if (!finished && interval_limited && test_name != "workload" && lanes != 0 && previous_record_valid
+        && received < expected_count && !record_first[received]
+        && clk_cycle - previous_record_cycle > 2560 / lanes + 80) begin
       finish_run($sformatf("record %0d overdue: none for %0d cycles, over the limit of %0d at %0d lanes",
                            received, clk_cycle - previous_record_cycle, 2560 / lanes + 80, lanes));
     end
