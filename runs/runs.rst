@@ -90,3 +90,12 @@ record in this folder gives the run's reports and what followed from it.
      - 1
      - 0
      - 618,678
+   * - 09 mutants
+     - 01a359b
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
