@@ -604,8 +604,8 @@ This holds at every picture width, because the window rule lets the refill
 run ahead across row ends in a narrow stripe too. The workload run of the
 testbench measures the interval, and every run that offers its inputs
 without gaps and holds ``dec_ready`` high checks it against the limit. At 2
-and 4 lanes it comes out at exactly the streaming time plus the pause at the
-quantizer.
+and 4 lanes the interval comes out at exactly the streaming time plus the
+pause at the quantizer.
 
 Memories
 --------

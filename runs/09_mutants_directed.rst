@@ -15,8 +15,15 @@ the same as in run 05.
    control  90 % (at least 70), 18 of 20 caught
 
 The only failing item was the open row in ``signoff/pending``, which has been
-removed. The bench, coverage and four-state runs pass with the new checks,
-and the twelve runs take 8.3 s together, against 7.5 s before.
+removed. The same check at commit fa43858, with the row gone, passes:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 473 s
+
+The bench, coverage and four-state runs pass with the new checks. The twelve
+runs took 8.3 s and 7.5 s together in two bench checks, about what they took
+before (7.5 s).
 
 .. list-table::
    :header-rows: 1
