@@ -32,7 +32,8 @@ Findings
        corner, with rows on both data edges.
      - floorplan check in CI: pass (run 03, every keep-out and the 60 um
        rule); routing and antenna of the first full layout: pass after the
-       grid straps over ``u_quant_mem``'s pins were moved (run 06)
+       grid straps over ``u_quant_mem``'s pins were moved (run 06); routing,
+       DRC and LVS of the whole sign-off: pass (run 10)
    * - R2
      - At 8 lanes one read port of ``u_cur_mem`` gives 4 pels a cycle and the
        two ports of ``u_quant_mem`` give 4 reciprocals, against 8 needed, so a
@@ -96,7 +97,8 @@ Findings
      - costs margin
      - Not changed. It is stricter than the requirement, and the estimated
        drop on met5 leaves room within 3 %.
-     - static IR drop of the whole sign-off run (``runs/``)
+     - static drop of the whole sign-off run: VGND 0.371 %, VPWR 0.344 %,
+       within 3 % (run 10)
    * - F1
      - Registering ``dec_ready`` before use makes the output stage learn of a
        transfer one cycle late, so a record moves twice while the receiver

@@ -2,7 +2,7 @@ Run 09: mutants after the directed checks
 =========================================
 
 The sign-off command's mutant check (``signoff run signoff/mdu.toml --only
-mutants``) at commit 01a359b, after three survivors of run 05 were answered
+mutants``) at commit 43aa26d, after three survivors of run 05 were answered
 with directed checks in the testbench. The RTL is unchanged, so the draw is
 the same as in run 05.
 
@@ -15,7 +15,7 @@ the same as in run 05.
    control  90 % (at least 70), 18 of 20 caught
 
 The only failing item was the open row in ``signoff/pending``, which has been
-removed. The same check at commit fa43858, with the row gone, passes:
+removed. The same check at commit d8cbb63, with the row gone, passes:
 
 .. code-block:: text
 

@@ -91,7 +91,7 @@ record in this folder gives the run's reports and what followed from it.
      - 0
      - 618,678
    * - 09 mutants
-     - 01a359b
+     - 43aa26d
      - RTL simulation
      - n/a
      - n/a
@@ -99,3 +99,12 @@ record in this folder gives the run's reports and what followed from it.
      - n/a
      - n/a
      - n/a
+   * - 10 rebuilt, whole sign-off
+     - 60adfe6
+     - whole sign-off
+     - +0.291
+     - 0
+     - +0.101
+     - 1
+     - 0
+     - 619,500
