@@ -108,3 +108,12 @@ record in this folder gives the run's reports and what followed from it.
      - 1
      - 0
      - 619,500
+   * - 11 whole sign-off, pass
+     - 173589e
+     - whole sign-off
+     - +0.291
+     - 0
+     - +0.101
+     - 1
+     - 0
+     - 619,500

@@ -10,36 +10,49 @@ L-shaped outline whose north-east notch holds the motion estimator. Two
 layouts ship from one netlist: `mdu`, and `mdu_r2`, which gives up a west
 strip to its neighbour.
 
-![Placed layout of mdu: memories in red, the notch at the north-east](doc/mdu_layout.png)
+![Routed layout of mdu: the eight memories, the notch at the north-east and the met4/met5 grid](doc/mdu_layout.png)
 
-**The block is not signed off yet.** The RTL, the testbench and the flow
-through placement are complete for both revisions; clock tree, routing and
-the whole sign-off run are in progress. Open items are listed in
-[signoff/pending](signoff/pending) and below.
+**Status.** The first revision `mdu` is signed off: it is routed, streamed
+to GDS, and the whole sign-off run ends with SIGNOFF PASS (run 11, commit
+173589e). The second revision `mdu_r2` is placed on its narrowed outline
+with the pin comparison passing; its clock tree, routing and sign-off are
+not done yet. The 8-lane throughput is missed
+and listed in [signoff/pending](signoff/pending).
 
 ## Targets
 
+Figures of the routed `mdu` come from the sign-off command unless the row
+names one of the project's own checks. Runs are recorded in [runs/](runs/).
+
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 75 MHz at ss, 1.60 V, 100 C, 5 % OCV, 0.4 ns uncertainty | placed, ideal clocks: worst setup slack +0.53 ns | run 03, 9e82dc7 |
-| hold | at ff, n40 C, 1.95 V, 0.05 ns uncertainty | placed: +0.14 ns; fast corner not yet timed on the routed layout | run 03, 9e82dc7 |
-| APB clock | 50 MHz, asynchronous | crossings bounded by one core period; early sign-off passes | run 02 |
-| throughput at the laid-out 2 lanes | at most 2,560/2 + 80 = 1,360 cycles per macroblock | 1,294 | run 04, 83b6c1c |
-| throughput at 4 lanes | at most 720 | 654 | run 04 |
-| throughput at 8 lanes | at most 400 | 847, **missed** (listed) | run 04 |
-| rate-control loop | at most 11 cycles | 9, asserted on every macroblock | run 04 |
-| size | about 37,000 cells | 39,751 at 2 lanes | run 01, 5abf084 |
-| starting utilization | 45 % (`mdu`), 48 % (`mdu_r2`) | 44.97 %, 47.95 % | run 03; run 02 |
-| routing layers | signals met1 to met4, grid met4 and met5 | held by the floorplan check | run 03 |
-| static IR drop | within 3 % per rail, 4 mW per SRAM | not yet measured on a routed layout | |
-| kept pins between revisions | no difference | no difference at placement (322 kept, 190 moved with the west edge) | run 02 |
-| sign-off | SIGNOFF PASS on both revisions | not run on a routed layout | |
+| core clock | 75 MHz at ss, 1.60 V, 100 C, 5 % OCV, 0.4 ns uncertainty | worst setup slack +0.291 ns (func, ss, extracted) | run 10, 60adfe6 |
+| hold | at ff, n40 C, 1.95 V, 0.05 ns uncertainty | worst hold slack +0.101 ns | run 10, 60adfe6 |
+| APB clock | 50 MHz, asynchronous | timed, crossings bounded by one core period; `crossings`, `constrained` pass | run 10, 60adfe6 |
+| scan shift | 25 MHz, 8 chains | slack +13.6 ns setup, +0.101 ns hold; 8 chains of 1,420 to 1,421 flops shift through the final netlist (own check) | run 10, 60adfe6 |
+| clock tree | skew and port arrivals within the sign-off clock check | `clocks` passes; clk skew 0.446 ns at ss, memory clock pins 0.156 ns from the register mean (own check) | run 10, 60adfe6 |
+| throughput at the laid-out 2 lanes | at most 2,560/2 + 80 = 1,360 cycles per macroblock | 1,294 (margin 66) | run 10, 60adfe6 |
+| throughput at 4 lanes | at most 720 | 654 | run 04, 83b6c1c |
+| throughput at 8 lanes | at most 400 | 847, **missed** (listed) | run 04, 83b6c1c |
+| rate-control loop | at most 11 cycles | 9, asserted on every macroblock | run 04, 83b6c1c |
+| size | about 37,000 cells | 39,743 at synthesis, 2 lanes | run 10, 60adfe6 |
+| starting utilization | 45 % (`mdu`), 48 % (`mdu_r2`) | 44.97 %, 47.95 % | run 10; run 03 |
+| final utilization | | 48.90 % over the L-shaped core (own check) | run 10, 60adfe6 |
+| routing layers | signals met1 to met4, grid met4 and met5 | 0 nets above met4, 0 routing violations, 0 antenna nets | run 10, 60adfe6 |
+| static IR drop | within 3 % per rail, 4 mW per SRAM | VGND 0.371 %, VPWR 0.344 % (115.2 mW on the workload, tt) | run 10, 60adfe6 |
+| DRC and LVS | clean | both pass | run 10, 60adfe6 |
+| coverage | 90 % of lines and branches | 98.6 %, 97.5 % | run 10, 60adfe6 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 | run 11, 173589e |
+| kept pins between revisions | no difference | no difference at placement (own check) | run 03 |
+| sign-off of `mdu` | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed, none open | run 11, 173589e |
+| sign-off of `mdu_r2` | SIGNOFF PASS | not run on a routed layout | |
 
 ## Using it
 
 You need the machine's sign-off command `signoff`, and the synthesis, layout,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
-with the sky130A kit under `$PDK_ROOT` and OpenROAD.
+with the sky130A kit under `$PDK_ROOT` and OpenROAD. A level is signed off
+only when `signoff run` ends with SIGNOFF PASS.
 
 ```
 make test           # what CI runs
@@ -47,6 +60,9 @@ make bench          # the testbench runs on the RTL
 make sim            # the same runs in the four-state simulator, with assertions
 make place          # synthesis and layout through detailed placement (build/mdu)
 make place REVISION=r2
+make final gds      # clock tree, routing, ECO and GDS of mdu
+make views          # hand-off views: LEF, Liberty at three corners, netlist, SPEF, SDC, GDS
+make signoff        # both revisions to GDS, the whole sign-off and the own checks
 make cases          # regenerate tests/cases from the reference model
 ```
 
@@ -76,11 +92,14 @@ the checkout if you want results to survive a fresh clone.
 
 ## Status
 
-The RTL is frozen at commit 5abf084 (see the specification, RTL freeze).
+The RTL is frozen at commit 5abf084 (see the specification, RTL freeze), and
+has not changed since.
 
 Closed: the specification and interface, the reference model, every RTL unit
-at full size, the testbench with twelve runs, coverage, the constraints, the
-floorplan, power grid, scan insertion and placement of both revisions.
+at full size, the testbench with twelve runs, coverage and mutants, the
+constraints, the floorplan, power grid, scan insertion and placement of both
+revisions, and the clock tree, routing, GDS, hand-off views and whole
+sign-off of `mdu`.
 
-Open: clock trees, routing, GDS, the whole sign-off run and the hand-off
-views; the 8-lane throughput (listed in `signoff/pending`).
+Open: the 8-lane throughput (listed in `signoff/pending`), and the clock
+tree, routing and sign-off of `mdu_r2`.
