@@ -59,10 +59,10 @@ Supplies
 The block has one supply pair, ``VPWR`` and ``VGND``, at 1.8 V. It has no
 ring: the met5 straps end in supply pins at the west, east and notch-west
 edges, and the chip's grid must join them there on met5. Sign-off feeds the
-block at exactly those points. The static drop inside the block uses part of
-the 3 % budget of each rail, as the sign-off record in ``runs/`` gives it;
-the chip's grid up to these pins must stay within the rest, because the two
-drops add.
+block at exactly those points. The static drop inside the block is 0.37 % on
+``VGND`` and 0.34 % on ``VPWR`` at 115 mW (run 11), so the chip's grid up to
+these pins has the rest of the 3 % budget of each rail, because the two drops
+add.
 
 Clocks and resets
 -----------------
