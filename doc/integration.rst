@@ -48,7 +48,9 @@ the west edge, south part. ``clk`` and ``rst_n`` enter on the south edge near
 the middle.
 
 In the second revision the west edge moves east by the strip width and its
-pins keep their order. Every other pin keeps its exact position in the chip's
+pins keep their order. Its abstract is 3,327.64 um wide and has its origin
+at its own west edge (``ORIGIN -162.840 0``), so you place it 162.84 um east
+of where the first revision's origin would lie. Every other pin keeps its exact position in the chip's
 coordinates, so both revisions can share the chip's routing to the notch,
 south and east pins. ``make compare-pins`` checks this between the two
 revisions' layouts.

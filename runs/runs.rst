@@ -117,3 +117,12 @@ record in this folder gives the run's reports and what followed from it.
      - 1
      - 0
      - 619,500
+   * - 12 second revision, trial route
+     - 9e546e1
+     - whole sign-off of ``mdu_r2``
+     - +0.751
+     - 0
+     - +0.076
+     - 92
+     - 0
+     - 619,120

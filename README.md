@@ -15,8 +15,8 @@ strip to its neighbour.
 **Status.** The first revision `mdu` is signed off: it is routed, streamed
 to GDS, and the whole sign-off run ends with SIGNOFF PASS (run 11, commit
 173589e). The second revision `mdu_r2` is placed on its narrowed outline
-with the pin comparison passing; its clock tree, routing and sign-off are
-not done yet. The 8-lane throughput is missed
+with the pin comparison passing, and a trial route of it passed every
+sign-off check but one antenna net (run 12); it is not signed off yet. The 8-lane throughput is missed
 and listed in [signoff/pending](signoff/pending).
 
 ## Targets
@@ -45,7 +45,7 @@ names one of the project's own checks. Runs are recorded in [runs/](runs/).
 | mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 | run 11, 173589e |
 | kept pins between revisions | no difference | no difference at placement (own check) | run 03 |
 | sign-off of `mdu` | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed, none open | run 11, 173589e |
-| sign-off of `mdu_r2` | SIGNOFF PASS | not run on a routed layout | |
+| sign-off of `mdu_r2` | SIGNOFF PASS | trial route: SIGNOFF FAIL, 28 checks passed, 1 antenna net over the rule and no recorded figures (listed); clk skew 0.516 ns against the own check's 0.5 | run 12, 9e546e1 |
 
 ## Using it
 
@@ -101,5 +101,6 @@ constraints, the floorplan, power grid, scan insertion and placement of both
 revisions, and the clock tree, routing, GDS, hand-off views and whole
 sign-off of `mdu`.
 
-Open: the 8-lane throughput (listed in `signoff/pending`), and the clock
-tree, routing and sign-off of `mdu_r2`.
+Open: the 8-lane throughput (listed in `signoff/pending`); for `mdu_r2`,
+the antenna net and the clock skew of its trial route (run 12) and its
+sign-off.
