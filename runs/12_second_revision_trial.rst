@@ -23,7 +23,12 @@ revision), so the narrower outline is tighter to route. The antenna miss
 is a met4 wire of about 375 um that runs straight onto the memory's read
 address pin. The router's own antenna check passes the same net: it reads a
 side-area ratio of 2,479 there and allows 3,313, where sign-off reads 10,570
-against 400, so the flow's repair rounds never acted on it. The first
+against 400, so the flow's repair rounds never acted on it. The net carries
+a load gate that the router's antenna repair added (``antload44``, a
+``buf_1``): the router counts its gate toward the memory pin's met4 segment,
+and sign-off does not. Repair with diodes alone (``repair_antennas
+-diode_only``) is the next step to try; it changes the first revision's
+layout too, which then needs its whole sign-off again. The first
 revision has no such net (run 11). The record error only says that this
 level has no recorded figures yet.
 
