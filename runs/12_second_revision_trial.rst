@@ -26,9 +26,11 @@ side-area ratio of 2,479 there and allows 3,313, where sign-off reads 10,570
 against 400, so the flow's repair rounds never acted on it. The net carries
 a load gate that the router's antenna repair added (``antload44``, a
 ``buf_1``): the router counts its gate toward the memory pin's met4 segment,
-and sign-off does not. Repair with diodes alone (``repair_antennas
--diode_only``) is the next step to try; it changes the first revision's
-layout too, which then needs its whole sign-off again. The first
+and sign-off does not. A second trial with every antenna repair restricted
+to diodes (``repair_antennas -diode_only``, 8 threads, not committed) left
+the same met4 wire on the same pin, with the same ratio in the sign-off
+check, so the cure has to come from the route itself: a diode placed at the
+memory pin, or a route that reaches the pin from a lower layer. The first
 revision has no such net (run 11). The record error only says that this
 level has no recorded figures yet.
 
