@@ -15,9 +15,10 @@ strip to its neighbour.
 **Status.** The first revision `mdu` is signed off: it is routed, streamed
 to GDS, and the whole sign-off run ends with SIGNOFF PASS (run 11, commit
 173589e). The second revision `mdu_r2` is placed on its narrowed outline
-with the pin comparison passing, and a trial route of it passed every
-sign-off check but one antenna net (run 12); it is not signed off yet. The 8-lane throughput is missed
-and listed in [signoff/pending](signoff/pending).
+with the pin comparison passing, and a trial route of it passed 28 sign-off
+checks with one antenna net over the rule (run 12); it is not signed off
+yet. The 8-lane throughput is missed and listed in
+[signoff/pending](signoff/pending).
 
 ## Targets
 
@@ -43,7 +44,7 @@ names one of the project's own checks. Runs are recorded in [runs/](runs/).
 | DRC and LVS | clean | both pass | run 10, 60adfe6 |
 | coverage | 90 % of lines and branches | 98.6 %, 97.5 % | run 10, 60adfe6 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 | run 11, 173589e |
-| kept pins between revisions | no difference | no difference at placement (own check) | run 03 |
+| kept pins between revisions | no difference | no difference at placement and on the routed trial: 320 pin shapes kept, 189 moved with the west edge (own check) | run 03; run 12 |
 | sign-off of `mdu` | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed, none open | run 11, 173589e |
 | sign-off of `mdu_r2` | SIGNOFF PASS | trial route: SIGNOFF FAIL, 28 checks passed, 1 antenna net over the rule and no recorded figures (listed); clk skew 0.516 ns against the own check's 0.5 | run 12, 9e546e1 |
 
