@@ -68,6 +68,11 @@ module mdu #(
     wire [2:0] win_wr_mem;
     wire [8:0] win_wr_addr;
     wire [31:0] win_wr_data;
+    wire win_wr_odd_valid;
+    wire win_wr_odd_ready;
+    wire [2:0] win_wr_odd_mem;
+    wire [8:0] win_wr_odd_addr;
+    wire [31:0] win_wr_odd_data;
     wire [12:0] refill_cols;
     wire cur_rw_en;
     wire cur_rw_we;
@@ -313,6 +318,11 @@ module mdu #(
         .win_wr_mem (win_wr_mem),
         .win_wr_addr (win_wr_addr),
         .win_wr_data (win_wr_data),
+        .win_wr_odd_valid (win_wr_odd_valid),
+        .win_wr_odd_ready (win_wr_odd_ready),
+        .win_wr_odd_mem (win_wr_odd_mem),
+        .win_wr_odd_addr (win_wr_odd_addr),
+        .win_wr_odd_data (win_wr_odd_data),
         .refill_cols (refill_cols)
     );
 
@@ -413,6 +423,11 @@ module mdu #(
         .win_wr_mem (win_wr_mem),
         .win_wr_addr (win_wr_addr),
         .win_wr_data (win_wr_data),
+        .win_wr_odd_valid (win_wr_odd_valid),
+        .win_wr_odd_ready (win_wr_odd_ready),
+        .win_wr_odd_mem (win_wr_odd_mem),
+        .win_wr_odd_addr (win_wr_odd_addr),
+        .win_wr_odd_data (win_wr_odd_data),
         .luma0_rw_en (luma0_rw_en),
         .luma0_rw_we (luma0_rw_we),
         .luma0_rw_mask (luma0_rw_mask),

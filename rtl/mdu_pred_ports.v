@@ -1,6 +1,7 @@
 // Prediction former window ports
 module mdu_pred_ports #(
-    parameter FREE_BITS = 5
+    parameter FREE_BITS = 5,
+    parameter WRITE_CHANNELS = 1
 ) (
     input  wire                 clk,
     input  wire                 rst_n,
@@ -35,6 +36,11 @@ module mdu_pred_ports #(
     input  wire [2:0]           win_wr_mem,
     input  wire [8:0]           win_wr_addr,
     input  wire [31:0]          win_wr_data,
+    input  wire                 win_wr_odd_valid,
+    output wire                 win_wr_odd_ready,
+    input  wire [2:0]           win_wr_odd_mem,
+    input  wire [8:0]           win_wr_odd_addr,
+    input  wire [31:0]          win_wr_odd_data,
 
     output wire [5:0]           mem_r_en,
     output wire [53:0]          mem_r_addr,
@@ -55,7 +61,8 @@ module mdu_pred_ports #(
 
     // Grant a refill word when no read addresses its memory's read-write port in the next
     // cycle, and never in reset. The ready follows win_wr_mem combinationally because the
-    // grant is for the word presented in this cycle.
+    // grant is for the word presented in this cycle. With two channels the odd one writes
+    // memories 1, 3 and 5 and the other 0, 2 and 4, so both can be granted in one cycle.
     reg running;
 
     always @(posedge clk or negedge rst_n) begin
@@ -68,6 +75,16 @@ module mdu_pred_ports #(
 
     assign win_wr_ready = running && rw_idle[win_wr_mem];
     wire grant = win_wr_valid && win_wr_ready;
+
+    generate
+        if (WRITE_CHANNELS == 2) begin : g_odd
+            assign win_wr_odd_ready = running && rw_idle[win_wr_odd_mem];
+        end else begin : g_even
+            assign win_wr_odd_ready = 1'b0;
+        end
+    endgenerate
+
+    wire grant_odd = win_wr_odd_valid && win_wr_odd_ready;
 
     // Place the unit's lines on free ports, read ports first to leave the read-write ports to
     // refill. Two lines in one memory take both of its ports.
@@ -145,6 +162,7 @@ module mdu_pred_ports #(
             wire from1_r = load1 && !use1_rw;
             wire from1_rw = load1 && use1_rw;
             wire write = grant && (win_wr_mem == m) && (rw_left == 2'd0);
+            wire write_odd = grant_odd && (win_wr_odd_mem == m) && (rw_left == 2'd0);
 
             wire [8:0] r_address;
             wire [8:0] rw_address;
@@ -213,12 +231,14 @@ module mdu_pred_ports #(
                     end
 
                     // Read-write port, reads first and refill writes in the cycles left
-                    rw_en <= (rw_left != 2'd0) || write;
-                    rw_we <= write;
+                    rw_en <= (rw_left != 2'd0) || write || write_odd;
+                    rw_we <= write || write_odd;
                     if (rw_left != 2'd0) begin
                         rw_addr <= rw_address;
                     end else if (write) begin
                         rw_addr <= win_wr_addr;
+                    end else if (write_odd) begin
+                        rw_addr <= win_wr_odd_addr;
                     end
                     if (load_rw) begin
                         rw_left <= 2'd3;
@@ -235,6 +255,8 @@ module mdu_pred_ports #(
             always @(posedge clk) begin
                 if (write) begin
                     rw_wdata <= win_wr_data;
+                end else if (write_odd) begin
+                    rw_wdata <= win_wr_odd_data;
                 end
             end
         end

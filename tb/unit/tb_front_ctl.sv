@@ -145,22 +145,27 @@ module tb_front_ctl;
     );
 
     mdu_refill u_refill (
-        .clk           (clk),
-        .rst_n         (rst_n),
-        .ref_valid     (ref_valid),
-        .ref_ready     (ref_ready),
-        .ref_data      (ref_data),
-        .seq_start     (seq_start),
-        .seq_mb_total  (seq_mb_total),
-        .cfg_p_picture (cfg_p_picture),
-        .cfg_width_mb  (cfg_width_mb),
-        .front_done    (front_done),
-        .win_wr_valid  (win_wr_valid),
-        .win_wr_ready  (win_wr_ready),
-        .win_wr_mem    (win_wr_mem),
-        .win_wr_addr   (win_wr_addr),
-        .win_wr_data   (win_wr_data),
-        .refill_cols   (refill_cols)
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .ref_valid        (ref_valid),
+        .ref_ready        (ref_ready),
+        .ref_data         (ref_data),
+        .seq_start        (seq_start),
+        .seq_mb_total     (seq_mb_total),
+        .cfg_p_picture    (cfg_p_picture),
+        .cfg_width_mb     (cfg_width_mb),
+        .front_done       (front_done),
+        .win_wr_valid     (win_wr_valid),
+        .win_wr_ready     (win_wr_ready),
+        .win_wr_mem       (win_wr_mem),
+        .win_wr_addr      (win_wr_addr),
+        .win_wr_data      (win_wr_data),
+        .win_wr_odd_valid (),
+        .win_wr_odd_ready (1'b0),
+        .win_wr_odd_mem   (),
+        .win_wr_odd_addr  (),
+        .win_wr_odd_data  (),
+        .refill_cols      (refill_cols)
     );
 
     mdu_sram_256x32 u_cur_mem (
