@@ -259,6 +259,8 @@ module mdu_pred_ports #(
                     rw_wdata <= win_wr_odd_data;
                 end
             end
+
+            assert property (@(posedge clk) disable iff (!rst_n) !(write && write_odd));
         end
     endgenerate
 
