@@ -97,3 +97,29 @@ equiv: $(EQUIV_NETLIST)
 	  echo "threads: $(SYNTH_THREADS)"; } > $(EQUIV_DIR)/job.yaml
 	@echo "equivalence: $(EQUIV_NETLIST) against the RTL"
 	cd $$(readlink -f $(EQUIV_DIR)) && $(EQUIV) --config job.yaml
+
+# Equivalence of two synthesized netlists register by register, such as the frozen netlist and one
+# synthesized from changed RTL. Both are copied below the resolved folder, as for equiv.
+EQUIV_GOLDEN ?= build/synth_old/$(TOP).v
+EQUIV_CANDIDATE ?= $(SYNTH_OUT)/$(TOP).v
+EQUIV_PAIR_DIR ?= build/equiv_netlists
+
+.PHONY: equiv-netlists
+
+equiv-netlists: $(EQUIV_GOLDEN) $(EQUIV_CANDIDATE)
+	@mkdir -p $(EQUIV_PAIR_DIR)/in
+	cp $(EQUIV_GOLDEN) $(EQUIV_PAIR_DIR)/in/golden.v
+	cp $(EQUIV_CANDIDATE) $(EQUIV_PAIR_DIR)/in/candidate.v
+	{ echo "input_paths: ['in/golden.v', 'in/candidate.v']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIB) $(MACRO_LIBS),'$(lib)'))]"; \
+	  echo "registers: paired"; \
+	  echo "clock: ['clk', 'pclk']"; \
+	  echo "control_rule: off"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'equiv.log'"; \
+	  echo "budget_wall_s: $(EQUIV_WALL)"; \
+	  echo "threads: $(SYNTH_THREADS)"; } > $(EQUIV_PAIR_DIR)/job.yaml
+	@echo "equivalence: $(EQUIV_CANDIDATE) against $(EQUIV_GOLDEN), register by register"
+	cd $$(readlink -f $(EQUIV_PAIR_DIR)) && $(EQUIV) --config job.yaml
