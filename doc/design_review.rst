@@ -41,10 +41,11 @@ Findings
      - breaks function
      - ``LANES = 8`` adds a register copy of the current macroblock and of the
        picture's two active reciprocal tables, and reads the window through
-       both ports.
+       both ports. Its refill writes a beat a cycle over two write channels,
+       one for each line parity (run 13).
      - workload at the lane counts not laid out (``make lanes``): 654 of 720
-       cycles at 4 lanes; 847 against 400 at 8 lanes, a listed miss, because
-       the one-word refill path starves the front end (run 04)
+       cycles at 4 lanes; at 8 lanes 847 against 400 while the refill wrote
+       one word a cycle (run 04), 384 of 400 with the two channels (run 13)
    * - R3
      - The cycle table counted 27 words where field prediction with both field
        selects on one parity needs 30 from one chroma memory in a 16-cycle

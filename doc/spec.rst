@@ -29,6 +29,13 @@ reason from a report, a design-review finding or a failing test, and the
 commit message names it. The layout's outline is frozen with it (the cell
 area of that netlist sizes the floorplan).
 
+One change has been made since. The 8-lane workload missed its limit (847
+cycles against 400, run 04), so the refill at 8 lanes now writes two window
+words a cycle (commit 4af2fee, run 13). The new logic is generated only at
+``LANES = 8``. The 2-lane netlist that synthesis writes from the changed RTL
+is byte for byte the frozen one, and the equivalence checker proves the two
+equal register by register, so the layout is not touched.
+
 Parameters
 ----------
 
@@ -41,16 +48,16 @@ LANES  cells       limit, cycles workload, longest     decisions
 ====== =========== ============= ===================== ==========
 2      39,642      1,360         1,294                 58,000
 4      46,000      720           654                   115,000
-8      80,874      400           847 (misses)          88,500
+8      83,392      400           384                   195,000
 ====== =========== ============= ===================== ==========
 
 The cell counts are those of the synthesis runs that chose the lane count,
-and the planned size is about 37,000 cells. The layout uses the count nearest
-that size, ``LANES = 2``, which is the default of the top module. Decisions per second follow from the measured
-interval at 75 MHz. The other two lane counts are simulated on the same
-workload against their own limits (``make lanes``). At 8 lanes the refill
-writes one window word a cycle, 384 words a column, so a P macroblock takes
-about 500 cycles on average and the limit of 400 cycles is missed.
+except at 8 lanes, whose count includes the refill's second write channel
+(run 13). The planned size is about 37,000 cells. The layout uses the count
+nearest that size, ``LANES = 2``, which is the default of the top module.
+Decisions per second follow from the measured interval at 75 MHz. The other
+two lane counts are simulated on the same workload against their own limits
+(``make lanes``).
 
 A 1080i frame has 120 x 68 macroblocks, so the chip must decide 244,800
 macroblocks a second. At 2 lanes a chip therefore carries five units instead
@@ -575,7 +582,7 @@ item, cycles                                 L = 2   L = 4   L = 8
 ============================================ ======= ======= =======
 streaming, four passes                       1,280   640     320
 pause at the quantizer between macroblocks   14      14      14
-window reads, worst case                     0       0       0
+window reads, worst case                     0       0       50
 pass and block changes                       0       0       0
 limit, 2,560/L + 80                          1,360   720     400
 ============================================ ======= ======= =======
@@ -591,12 +598,15 @@ The prediction former fills its copy by watching the whole-word writes of
 ``u_cur_in`` to ``u_cur_mem``, both halves, and the quantizer loads the two
 tables (32 words each) when ``busy`` rises.
 
-The refill writes at most one window word a cycle, and only into a memory
-whose read-write port the prediction former leaves free in that cycle. A
-column of 192 beats is 384 words, so a P macroblock takes at least 384 cycles
-at any lane count. At 8 lanes the prediction former leaves fewer cycles free,
-and a P macroblock takes about 500 cycles in the workload, over its limit of
-400.
+The refill writes only into a memory whose read-write port the prediction
+former leaves free in that cycle. Up to 4 lanes it writes one window word a
+cycle, so a column of 192 beats, 384 words, takes at least 384 cycles, well
+within a macroblock's streaming time. At 8 lanes a macroblock streams in 320
+cycles, so the refill takes a beat a cycle and hands it to one of two write
+channels: the beats of even window lines go to memories 0, 2 and 4, those of
+odd lines to memories 1, 3 and 5, and each channel writes one word a cycle.
+A column then takes at least 192 cycles, the rate of ``ref_data``. A column
+counts as written once both channels have written their last word of it.
 
 The longest interval between two decision records of one picture, with every
 input offered without gaps and ``dec_ready`` high, must not exceed the limit.
@@ -605,7 +615,10 @@ run ahead across row ends in a narrow stripe too. The workload run of the
 testbench measures the interval, and every run that offers its inputs
 without gaps and holds ``dec_ready`` high checks it against the limit. At 2
 and 4 lanes the interval comes out at exactly the streaming time plus the
-pause at the quantizer.
+pause at the quantizer. At 8 lanes no P macroblock of the workload waits for
+the refill, and the plan's worst window reads (macroblocks (2, 2) and (5, 2)
+of both P pictures) hold the prediction former for up to 50 cycles, so the
+longest interval is 384 cycles.
 
 Memories
 --------
@@ -675,7 +688,8 @@ refill writes the read-write port in the cycles that the prediction former
 leaves free. Because of the rule above, a write never meets a read of the
 same word. A window memory receives 64 writes per macroblock, and at 4 lanes
 the busiest memory is read at most 30 words in a 16-cycle chroma block, which
-the two ports give with no stall.
+the two ports give with no stall. At 8 lanes the same block lasts 8 cycles,
+so the worst blocks stall the prediction former (see Macroblock schedule).
 
 Quantizer memory
 ~~~~~~~~~~~~~~~~
@@ -952,6 +966,8 @@ net                width  driver      meaning
 ``win_wr_mem``     3      u_refill    0 to 3 luma memories, 4 and 5 chroma
 ``win_wr_addr``    9      u_refill    word address
 ``win_wr_data``    32     u_refill    four pels, low pel first
+``win_wr_odd_*``          u_refill,   second write channel, the same five
+                          u_pred      nets, used at 8 lanes only
 ================== ====== =========== ========================================
 
 ``front_done`` rises in the cycle in which the macroblock's last read is on
@@ -961,6 +977,13 @@ a register of its own: it is decoded from the prediction former's port
 registers and picked by ``win_wr_mem``. It is high in every cycle in which
 the prediction former does not read through the read-write port of that
 memory, and low in reset.
+
+Up to 4 lanes ``win_wr_*`` carries every refill word and the second channel
+is held idle, with ``win_wr_odd_valid`` and ``win_wr_odd_ready`` low. At 8
+lanes ``win_wr_*`` carries the words of even window lines (memories 0, 2 and
+4) and ``win_wr_odd_*`` those of odd lines (memories 1, 3 and 5).
+``win_wr_odd_ready`` is decoded the same way from ``win_wr_odd_mem``. The two
+channels never name one memory, so both can be written in one cycle.
 
 Macroblock context, ``u_seq`` to ``u_decide``, one word per macroblock in
 macroblock order, pushed before the macroblock's first residual beat:

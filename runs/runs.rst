@@ -126,3 +126,12 @@ record in this folder gives the run's reports and what followed from it.
      - 92
      - 0
      - 619,120
+   * - 13 refill at eight lanes
+     - 4af2fee, 1e6e8c9
+     - RTL simulation, synthesis at 2 and 8 lanes
+     - met by estimate at 8 lanes
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 455,807 at 2 lanes, netlist unchanged; 746,431 at 8 lanes

@@ -17,8 +17,9 @@ to GDS, and the whole sign-off run ends with SIGNOFF PASS (run 11, commit
 173589e). The second revision `mdu_r2` is placed on its narrowed outline
 with the pin comparison passing, and a trial route of it passed 28 sign-off
 checks with one antenna net over the rule (run 12); it is not signed off
-yet. The 8-lane throughput is missed and listed in
-[signoff/pending](signoff/pending).
+yet. The 8-lane throughput meets its limit since the refill writes two
+window words a cycle at 8 lanes (run 13); the laid-out 2-lane netlist is
+unchanged by that.
 
 ## Targets
 
@@ -32,9 +33,9 @@ names one of the project's own checks. Runs are recorded in [runs/](runs/).
 | APB clock | 50 MHz, asynchronous | timed, crossings bounded by one core period; `crossings`, `constrained` pass | run 10, 60adfe6 |
 | scan shift | 25 MHz, 8 chains | slack +13.6 ns setup, +0.101 ns hold; 8 chains of 1,420 to 1,421 flops shift through the final netlist (own check) | run 10, 60adfe6 |
 | clock tree | skew and port arrivals within the sign-off clock check | `clocks` passes; clk skew 0.446 ns at ss, memory clock pins 0.156 ns from the register mean (own check) | run 10, 60adfe6 |
-| throughput at the laid-out 2 lanes | at most 2,560/2 + 80 = 1,360 cycles per macroblock | 1,294 (margin 66) | run 10, 60adfe6 |
-| throughput at 4 lanes | at most 720 | 654 | run 04, 83b6c1c |
-| throughput at 8 lanes | at most 400 | 847, **missed** (listed) | run 04, 83b6c1c |
+| throughput at the laid-out 2 lanes | at most 2,560/2 + 80 = 1,360 cycles per macroblock | 1,294 (margin 66) | run 13, 1e6e8c9 |
+| throughput at 4 lanes | at most 720 | 654 (margin 66) | run 13, 1e6e8c9 |
+| throughput at 8 lanes | at most 400 | 384 (margin 16) | run 13, 1e6e8c9 |
 | rate-control loop | at most 11 cycles | 9, asserted on every macroblock | run 04, 83b6c1c |
 | size | about 37,000 cells | 39,743 at synthesis, 2 lanes | run 10, 60adfe6 |
 | starting utilization | 45 % (`mdu`), 48 % (`mdu_r2`) | 44.97 %, 47.95 % | run 10; run 03 |
@@ -42,8 +43,8 @@ names one of the project's own checks. Runs are recorded in [runs/](runs/).
 | routing layers | signals met1 to met4, grid met4 and met5 | 0 nets above met4, 0 routing violations, 0 antenna nets | run 10, 60adfe6 |
 | static IR drop | within 3 % per rail, 4 mW per SRAM | VGND 0.371 %, VPWR 0.344 % (115.2 mW on the workload, tt) | run 10, 60adfe6 |
 | DRC and LVS | clean | both pass | run 10, 60adfe6 |
-| coverage | 90 % of lines and branches | 98.6 %, 97.5 % | run 10, 60adfe6 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 | run 11, 173589e |
+| coverage | 90 % of lines and branches | 98.6 %, 97.5 % | run 13, 4af2fee |
+| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 | run 13, 4af2fee |
 | kept pins between revisions | no difference | no difference at placement and on the routed trial: 320 pin shapes kept, 189 moved with the west edge (own check) | run 03; run 12 |
 | sign-off of `mdu` | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed, none open | run 11, 173589e |
 | sign-off of `mdu_r2` | SIGNOFF PASS | trial route: SIGNOFF FAIL, 28 checks passed, 1 antenna net over the rule and no recorded figures (listed); clk skew 0.516 ns against the own check's 0.5 | run 12, 9e546e1 |
@@ -93,15 +94,16 @@ the checkout if you want results to survive a fresh clone.
 
 ## Status
 
-The RTL is frozen at commit 5abf084 (see the specification, RTL freeze), and
-has not changed since.
+The RTL is frozen at commit 5abf084 (see the specification, RTL freeze). It
+has changed since only in the refill at 8 lanes (commit 4af2fee, run 13),
+and the 2-lane netlist that synthesis writes from it is byte for byte the
+frozen one, which the equivalence checker also proves.
 
 Closed: the specification and interface, the reference model, every RTL unit
 at full size, the testbench with twelve runs, coverage and mutants, the
 constraints, the floorplan, power grid, scan insertion and placement of both
 revisions, and the clock tree, routing, GDS, hand-off views and whole
-sign-off of `mdu`.
+sign-off of `mdu`, and the throughput at all three lane counts.
 
-Open: the 8-lane throughput (listed in `signoff/pending`); for `mdu_r2`,
-the antenna net and the clock skew of its trial route (run 12) and its
-sign-off.
+Open: for `mdu_r2`, the antenna net and the clock skew of its trial route
+(run 12) and its sign-off.
