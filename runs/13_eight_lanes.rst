@@ -108,29 +108,24 @@ whose RTL is that of the freeze:
 
    $ cmp build/synth_new/mdu.v build/synth_old/mdu.v && echo IDENTICAL
    IDENTICAL
+   $ sha256sum build/synth_new/mdu.v build/synth_old/mdu.v
    3fd50aea0c1d846e6dc78d29e989a6ec8e144bf49c6a978f5efa06ad8e8f5e6c  build/synth_new/mdu.v
    3fd50aea0c1d846e6dc78d29e989a6ec8e144bf49c6a978f5efa06ad8e8f5e6c  build/synth_old/mdu.v
-   39751 cells, 11363 of them registers, area 2544463.1
+
+Both have 39,751 cells, 11,363 of them registers, as in run 01.
 
 The equivalence checker proves the two netlists equal register by register
-(``make equiv-netlists``), and proves the frozen netlist equal to the
-changed RTL at 2 lanes (``make equiv EQUIV_NETLIST=build/synth_old/mdu.v
-SYNTH_OUT=build/synth_old``):
-
-.. code-block:: text
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict,
-     register by register, assuming control_rule: off (glitches on clocks and resets are
-     not looked for); boxes, compared at their pins alone: 8
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
-     with registers free (not paired one to one), assuming inputs held at constants:
-     scan_en=0; the golden powers up in whatever state serves; control_rule: off (glitches
-     on clocks and resets are not looked for); boxes, compared at their pins alone: 8
+(``make equiv-netlists``, exit 0, with its check for pulses on clocks and
+resets off, since both clocks are listed). It also proves the frozen netlist
+equal to the changed RTL at 2 lanes (``make equiv
+EQUIV_NETLIST=build/synth_old/mdu.v SYNTH_OUT=build/synth_old``, exit 0,
+``scan_en`` held at 0). Its verdict lines are kept in
+``tools/excerpts/13_equivalence.txt``.
 
 The netlist comparison was seen to fail once: with one ``and2`` cell of the
 new netlist turned into an ``or2``, ``cmp`` reports the first differing line
-(102554) and the checker ends with ``NOT-EQUIVALENT (exit 1)``, naming that
-cell.
+(102554), and the checker finds the two not equivalent (exit 1) and names
+that cell.
 
 Not checked
 -----------
