@@ -95,7 +95,10 @@ only by the assertion:
 The survivors are those of run 09. ``make sim`` passes its 12 runs at 2
 lanes. In the four-state simulator the 12 bench runs at 8 lanes and at 4
 lanes pass, except the two ``registers`` runs, whose only errors are the
-``STATUS`` lane field (the case expects 2 lanes).
+``STATUS`` lane field (the case expects 2 lanes). Under line coverage the
+same 12 runs at 8 lanes reach every line of ``mdu_refill_pair``. The unit
+testbenches of the prediction former and the front end, which instantiate
+the changed modules, pass at their 4 lanes.
 
 Netlist at 2 lanes
 ------------------
