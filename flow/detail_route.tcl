@@ -22,6 +22,9 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
         -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 {*}[tool_options detail_route]
 }
 
+# Repair what sign-off's reading of the antenna rule still finds
+repair_signoff_antennas 9_detail_route
+
 # Count what the router left
 set report [open $out_dir/9_detail_route.drc.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $report]]

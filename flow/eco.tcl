@@ -50,6 +50,9 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
         -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 {*}[tool_options detail_route]
 }
 
+# Repair what sign-off's reading of the antenna rule still finds
+repair_signoff_antennas 11_eco
+
 # Fill again; the tie cells' padding is for their logic neighbours alone
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 filler_placement $fill_cells

@@ -1,6 +1,7 @@
 # Settings and procedures of the stages from the clock tree on
 
 source [file join [file dirname [info script]] common.tcl]
+set flow_dir [file dirname [info script]]
 
 # Corners
 # Setup is repaired at the slow corner and hold at the fast one. The memories have a
@@ -48,6 +49,8 @@ set congestion_iterations 100
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set antenna_rounds 3
+set antenna_buffer sky130_fd_sc_hd__buf_2
+set antenna_buffers 0
 
 # Fill
 set fill_cells {
@@ -159,4 +162,127 @@ proc report_corner_timing {name} {
     report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $::out_dir/$name.setup.rpt
     report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 3 > $::out_dir/$name.hold.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $::out_dir/$name.limits.rpt
+}
+
+# Antenna violations as sign-off reads them, as a list of net and pin pairs
+# The routed layout is written as DEF and checked in a session of the open timer, whose
+# report gives each pin over the rule as "inst/pin (master)" with a VIOLATED line below it.
+proc signoff_antenna_violations {name} {
+    set def $::out_dir/${name}_antenna.def
+    set report $::out_dir/${name}_antenna_signoff.rpt
+    write_def $def
+    set macro_lefs [lmap memory $::memories { file normalize $::macro_view_dir/$memory.lef }]
+    set ::env(ANTENNA_TECH_LEF) $::tech_lef
+    set ::env(ANTENNA_CELL_LEF) $::cell_lef
+    set ::env(ANTENNA_MACRO_LEFS) $macro_lefs
+    set ::env(ANTENNA_DEF) $def
+    set ::env(ANTENNA_REPORT) $report
+    file delete $report
+    if {[catch {exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit \
+            [file join $::flow_dir antenna_check.tcl] > $::out_dir/${name}_antenna_signoff.log 2>@1} message]} {
+        stage_fail "the antenna check of $name did not run: $message"
+    }
+    if {![file exists $report]} {
+        stage_fail "the antenna check of $name wrote no report"
+    }
+    file delete $def
+
+    set violations {}
+    set net ""
+    set pin ""
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+            set pin ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)\s+\(} $line -> pin]} {
+        } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
+            if {[list $net $pin] ni $violations} {
+                lappend violations [list $net $pin]
+            }
+        }
+    }
+    close $file
+    return $violations
+}
+
+# A point just outside a memory, beyond the edge nearest to one of its pins
+proc location_outside {inst x y} {
+    set box [$inst getBBox]
+    set step [expr {round(($::macro_halo_y + 2 * $::row_height) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set edges [list \
+        [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $step}] $y] \
+        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step}] $y] \
+        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $step}]] \
+        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step}]]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+    return [list $x $y]
+}
+
+# Repair the antenna violations that sign-off reads
+# Each pin over the rule gets a buffer of its own beside it, which leaves the pin on a short
+# net and puts the long wire on the buffer's input, a cell gate that both readings agree on.
+# Only the new buffers move in legalisation, and only the split nets are routed again.
+proc repair_signoff_antennas {name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    for {set round 1} {$round <= $::antenna_rounds} {incr round} {
+        set violations [signoff_antenna_violations $name]
+        puts "flow: sign-off antenna reading of $name, round $round, [llength $violations] pins over the rule"
+        if {![llength $violations]} {
+            return
+        }
+
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] ni $::fill_cells} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        global_route -start_incremental
+        foreach violation $violations {
+            lassign $violation net_name pin_name
+            set iterm [$block findITerm $pin_name]
+            if {$iterm eq "NULL"} {
+                stage_fail "antenna pin $pin_name is not in the design"
+            }
+            lassign [$iterm getAvgXY] found x y
+            lassign [location_outside [$iterm getInst] $x $y] x y
+            set index [incr ::antenna_buffers]
+            set buffer_name ${name}_antenna_buffer_$index
+            insert_buffer -buffer_cell $::antenna_buffer -load_pins [list $pin_name] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name $buffer_name -net_name ${name}_antenna_net_$index
+            set buffer ""
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal] && [[$other getInst] getMaster] eq [[ord::get_db] findMaster $::antenna_buffer]} {
+                    set buffer [$other getInst]
+                }
+            }
+            if {$buffer eq ""} {
+                stage_fail "no antenna buffer was inserted at $pin_name"
+            }
+            set buffer_name [$buffer getName]
+            foreach net [list [[$buffer findITerm A] getNet] [[$buffer findITerm X] getNet]] {
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+            puts "flow: $pin_name gets $buffer_name"
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        if {[catch {check_placement -verbose} message]} {
+            stage_fail "placement is not legal after the antenna buffers: $message"
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $::out_dir/${name}.drc.rpt \
+            -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 {*}[tool_options detail_route]
+    }
+    set violations [signoff_antenna_violations $name]
+    if {[llength $violations]} {
+        stage_fail "[llength $violations] pins still over the antenna rule as sign-off reads it: $violations"
+    }
 }
