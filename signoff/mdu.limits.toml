@@ -1,6 +1,6 @@
 # Macroblock mode decision unit, first revision: limits of the specification.
 # Corners are the kit's defaults: ss_100C_1v60 (setup), tt_025C_1v80 (power, drop) and ff_n40C_1v95 (hold).
-# The outline joins these limits as a goal on die_area_um2 at RTL freeze.
+# The outline, frozen with the RTL, is a goal on the die's bounding box below.
 
 kind = "block"
 kit = "sky130hd"
@@ -111,3 +111,10 @@ load_ff = 20
 figure = "mb_cycle_margin"
 value = "2560 / bench_lanes + 80 - bench_mb_interval_cycles"
 min = 0
+
+# Outline frozen with the RTL: the bounding box of the L whose core the frozen netlist's cells and
+# eight SRAMs fill to 45 %, 3490.48 x 2181.44 um with its north-east quarter notched.
+[[goal]]
+figure = "die_area_um2"
+min = 7590000
+max = 7615000

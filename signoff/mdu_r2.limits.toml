@@ -1,6 +1,6 @@
 # Macroblock mode decision unit, second revision (west strip ceded): limits of the specification.
 # Corners are the kit's defaults: ss_100C_1v60 (setup), tt_025C_1v80 (power, drop) and ff_n40C_1v95 (hold).
-# The outline joins these limits as a goal on die_area_um2 at RTL freeze.
+# The outline, frozen with the RTL, is a goal on the die's bounding box below.
 
 kind = "block"
 kit = "sky130hd"
@@ -111,3 +111,10 @@ load_ff = 20
 figure = "mb_cycle_margin"
 value = "2560 / bench_lanes + 80 - bench_mb_interval_cycles"
 min = 0
+
+# Outline frozen with the RTL: the first revision's L less the full-height west strip that takes
+# starting utilization from 45 % to 48 %, 3327.64 x 2181.44 um.
+[[goal]]
+figure = "die_area_um2"
+min = 7235000
+max = 7260000
