@@ -71,13 +71,14 @@ early-r2:
 
 # Whole sign-off of both revisions, from a clean checkout to GDS, with the project's own checks
 # Every step runs even when an earlier one fails; the failed steps are listed at the end.
+# RECORD=r1 or RECORD=r2 records that level's figures in runs/signoff.csv.
 .PHONY: signoff signoff-level compare-pins-final
 SIGNOFF_FAILED := $(SIGNOFF_OUT)/failed_steps.txt
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_FAILED)
-	-$(MAKE) signoff-level
-	-$(MAKE) signoff-level REVISION=r2 FLOW_OUT=build/mdu_r2
+	-$(MAKE) signoff-level SIGNOFF_RECORD=$(if $(filter r1,$(RECORD)),--record)
+	-$(MAKE) signoff-level REVISION=r2 FLOW_OUT=build/mdu_r2 SIGNOFF_RECORD=$(if $(filter r2,$(RECORD)),--record)
 	$(MAKE) compare-pins-final || echo "compare-pins-final" >> $(SIGNOFF_FAILED)
 	$(MAKE) sim || echo "sim" >> $(SIGNOFF_FAILED)
 	$(MAKE) lanes || echo "lanes" >> $(SIGNOFF_FAILED)
@@ -87,11 +88,12 @@ signoff:
 signoff-level:
 	@mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) final gds views || { echo "$(notdir $(FLOW_OUT)): layout" >> $(SIGNOFF_FAILED); exit 1; }
-	signoff run signoff/$(notdir $(FLOW_OUT)).toml -j 8 --out $(SIGNOFF_OUT)/$(notdir $(FLOW_OUT)) \
+	signoff run signoff/$(notdir $(FLOW_OUT)).toml -j 8 $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(notdir $(FLOW_OUT)) \
 		|| echo "$(notdir $(FLOW_OUT)): signoff" >> $(SIGNOFF_FAILED)
 	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW_OUT)/final.v || echo "$(notdir $(FLOW_OUT)): scan-sim" >> $(SIGNOFF_FAILED)
 	$(MAKE) check-clocks || echo "$(notdir $(FLOW_OUT)): check-clocks" >> $(SIGNOFF_FAILED)
 	$(MAKE) check-utilization || echo "$(notdir $(FLOW_OUT)): check-utilization" >> $(SIGNOFF_FAILED)
+	$(MAKE) check-floorplan-final || echo "$(notdir $(FLOW_OUT)): check-floorplan-final" >> $(SIGNOFF_FAILED)
 
 compare-pins-final:
 	$(MAKE) compare-pins PINS_FIRST=build/mdu/final.def PINS_SECOND=build/mdu_r2/final.def

@@ -221,41 +221,76 @@ if {$notch_y - $quant_top < $quant_notch_strip} {
 # Cut the rows around the memories
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
-# Keep logic out of the channels between neighbouring memories
+# Keep logic out of the channels between neighbouring memories and out of their mouths
+# The pins of both memories' facing edges leave through the channel's ends. Cells at the inner
+# mouth and over the memories' corners beside it, and in the refill strip below the channel,
+# left tracks over capacity in the global route. The inner mouth is kept free as wide as the
+# channel and the mouth's depth on either side, and the channel runs on to the core's edge.
+set core_middle [expr {round($die_height / 2 * $dbu)}]
+set core_south [expr {round($core_margin_y * $dbu)}]
+set core_north [expr {round(($die_height - $core_margin_y) * $dbu)}]
 foreach {west_unit east_unit} {u_luma_mem0 u_luma_mem1 u_luma_mem1 u_luma_mem2 u_luma_mem2 u_luma_mem3 u_chroma_mem0 u_chroma_mem1} {
     set left [[dict get $macros $west_unit] getBBox]
     set right [[dict get $macros $east_unit] getBBox]
     set channel [odb::dbBlockage_create $block [$left xMax] [$left yMin] [$right xMin] [$left yMax]]
     $channel setSoft
+    set mouth [expr {round($channel_mouth * $dbu)}]
+    if {[$left yMin] < $core_middle} {
+        set inner [odb::dbBlockage_create $block [expr {[$left xMax] - $mouth}] [$left yMax] \
+            [expr {[$right xMin] + $mouth}] [expr {[$left yMax] + $mouth}]]
+        set outer [odb::dbBlockage_create $block [$left xMax] $core_south [$right xMin] [$left yMin]]
+    } else {
+        set inner [odb::dbBlockage_create $block [expr {[$left xMax] - $mouth}] [expr {[$left yMin] - $mouth}] \
+            [expr {[$right xMin] + $mouth}] [$left yMin]]
+        set outer [odb::dbBlockage_create $block [$left xMax] [$left yMax] [$right xMin] $core_north]
+    }
+    $inner setSoft
+    $outer setSoft
 }
 
-# Block the notch for placement and on every routing layer, where the outline has not already
+# Keep logic out of the channel between the window memories and the quantizer memory
+# Its read-write pins face the channel, and every wire between the band's west and east parts
+# passes under it. Cells placed there in the narrowed outline overflowed the global route.
+set quant_box [[dict get $macros u_quant_mem] getBBox]
+set channel [odb::dbBlockage_create $block [$quant_box xMin] [expr {round($luma_top * $dbu)}] \
+    [$quant_box xMax] [$quant_box yMin]]
+$channel setSoft
+
+# Keep a margin free of logic on the quantizer memory's other edges
+# Its read port's address pins on the east edge and data pins on the north edge meet at the
+# north-east corner, where the global route was a track over capacity.
+set margin [expr {round($quant_margin * $dbu)}]
+set channel [odb::dbBlockage_create $block [expr {[$quant_box xMin] - $margin}] [$quant_box yMin] \
+    [expr {[$quant_box xMax] + $margin}] [expr {[$quant_box yMax] + $margin}]]
+$channel setSoft
+
+# Pull the notch's routing obstructions back from its edges
+# The L-shaped outline blocks the notch on every layer right up to its edges, where the pins
+# for the neighbour sit, and the router counts each such pin as touching the obstruction.
+# Each obstruction is replaced by one that stands back by the layer's spacing to a wide shape.
 set notch [lmap value [list $notch_x $notch_y $die_width $die_height] { expr {round($value * $dbu)} }]
-proc covers_notch {box} {
-    lassign $::notch x0 y0 x1 y1
-    expr {[$box xMin] <= $x0 && [$box yMin] <= $y0 && [$box xMax] >= $x1 && [$box yMax] >= $y1}
+set pulled 0
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne $notch} {
+        continue
+    }
+    set layer [$box getTechLayer]
+    set clearance [expr {[dict exists $notch_clearance [$layer getName]] ? [dict get $notch_clearance [$layer getName]] : $notch_default_clearance}]
+    lassign $notch x0 y0 x1 y1
+    set offset [expr {round($clearance * $dbu)}]
+    odb::dbObstruction_destroy $obstruction
+    odb::dbObstruction_create $block $layer [expr {$x0 + $offset}] [expr {$y0 + $offset}] $x1 $y1
+    incr pulled
 }
-set blocked 0
-foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft] && [covers_notch [$blockage getBBox]]} {
-        set blocked 1
+if {$pulled == 0} {
+    foreach {layer clearance} $notch_clearance {
+        set offset [expr {round($clearance * $dbu)}]
+        lassign $notch x0 y0 x1 y1
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [expr {$x0 + $offset}] [expr {$y0 + $offset}] $x1 $y1
     }
 }
-if {!$blocked} {
-    odb::dbBlockage_create $block {*}$notch
-}
-foreach layer {met1 met2 met3 met4 met5} {
-    set blocked 0
-    foreach obstruction [$block getObstructions] {
-        set box [$obstruction getBBox]
-        if {[[$box getTechLayer] getName] eq $layer && [covers_notch $box]} {
-            set blocked 1
-        }
-    }
-    if {!$blocked} {
-        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$notch
-    }
-}
+puts "floorplan: $pulled notch obstructions pulled back from the notch edges"
 
 # Pins
 # Each interface sits on its own edge, on every second track of its layer.

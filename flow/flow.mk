@@ -20,7 +20,7 @@ export FLOW_OUT REVISION FLOW_THREADS FLOW_NETLIST FLOW_SDC MACRO_VIEWS
 FLOW_SCRIPTS := flow/common.tcl flow/settings.tcl
 MACRO_VIEW_FILES := $(foreach memory,$(MEMORIES),$(MACRO_VIEWS)/$(memory).lef $(MACRO_VIEWS)/$(memory).lib)
 
-.PHONY: floorplan place picture check-floorplan power-sources compare-pins route final gds views layout-picture
+.PHONY: floorplan place picture check-floorplan check-floorplan-final power-sources compare-pins route final gds views layout-picture
 
 floorplan: $(FLOW_OUT)/2_power.odb
 place: $(FLOW_OUT)/6_detail_place.odb
@@ -61,7 +61,7 @@ $(eval $(call flow_stage,6_detail_place,detail_place,$(FLOW_OUT)/5_scan_stitch.o
 $(FLOW_OUT)/6_detail_place.v: $(FLOW_OUT)/6_detail_place.odb
 
 # Clock tree, routing and fill
-ROUTE_SCRIPTS := flow/routing.tcl $(LAYOUT_HOOKS)
+ROUTE_SCRIPTS := flow/routing.tcl flow/antenna_check.tcl $(LAYOUT_HOOKS)
 
 $(eval $(call flow_stage,7_clock_tree,clock_tree,$(FLOW_OUT)/6_detail_place.odb $(ROUTE_SCRIPTS) $(FLOW_SDC) constraints/mdu_common.sdc))
 $(eval $(call flow_stage,8_global_route,global_route,$(FLOW_OUT)/7_clock_tree.odb $(ROUTE_SCRIPTS)))
@@ -152,6 +152,11 @@ $(FLOW_OUT)/placed.png: $(FLOW_OUT)/6_detail_place.odb flow/picture.tcl
 # Floorplan and scan targets held against the placed design
 check-floorplan: $(FLOW_OUT)/6_detail_place.odb
 	CHECK_FLOORPLAN_DEF=$(FLOW_OUT)/1_floorplan.def CHECK_DEF=$(FLOW_OUT)/6_detail_place.def \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The same targets held against the final layout
+check-floorplan-final: $(FLOW_OUT)/final.def
+	CHECK_FLOORPLAN_DEF=$(FLOW_OUT)/1_floorplan.def CHECK_DEF=$(FLOW_OUT)/final.def \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Feed points of the drop analysis, from the strap ends of the power stage

@@ -42,8 +42,14 @@ set refill_strip 60.0
 set quant_channel 80.0
 set quant_notch_strip 100.0
 set quant_corner_offset 120.0
+set channel_mouth 20.0
+set quant_margin 20.0
 set macro_halo_x 2.76
 set macro_halo_y 2.72
+
+# Spacing of each routing layer to a shape wider than 3 um, from the technology LEF
+set notch_clearance {met1 0.28 met2 0.28 met3 0.4 met4 0.4 met5 1.6}
+set notch_default_clearance 0.4
 
 # Pins
 set pin_layer_vertical met4
