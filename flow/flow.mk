@@ -97,13 +97,14 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.def flow/stream_gds.py
 		--gds $(CELL_GDS) $(SRAM_GDS) --out $@ > $(FLOW_OUT)/gds.log 2>&1 || { tail -20 $(FLOW_OUT)/gds.log; exit 1; }
 	@grep -E "^gds:" $(FLOW_OUT)/gds.log
 
-# Hand-off views: abstract, timing models by corner, netlist, parasitics, constraints and GDS
+# Hand-off views: abstract, timing models and parasitics by corner, netlists, constraints and GDS
 VIEWS_DIR ?= $(FLOW_OUT)/views
 MODEL_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-VIEW_FILES := $(VIEWS_DIR)/$(FLOW_DESIGN).lef $(VIEWS_DIR)/$(FLOW_DESIGN).v $(VIEWS_DIR)/$(FLOW_DESIGN).gds \
-	$(VIEWS_DIR)/$(FLOW_DESIGN)_slow.spef $(VIEWS_DIR)/$(FLOW_DESIGN)_fast.spef \
+VIEW_FILES := $(VIEWS_DIR)/$(FLOW_DESIGN).lef $(VIEWS_DIR)/$(FLOW_DESIGN).gds \
+	$(VIEWS_DIR)/$(FLOW_DESIGN).v $(VIEWS_DIR)/$(FLOW_DESIGN)_pg.v \
 	$(VIEWS_DIR)/$(FLOW_DESIGN)_func.sdc $(VIEWS_DIR)/$(FLOW_DESIGN)_shift.sdc \
-	$(foreach corner,$(MODEL_CORNERS),$(VIEWS_DIR)/$(FLOW_DESIGN)_$(corner).lib)
+	$(foreach corner,$(MODEL_CORNERS),$(VIEWS_DIR)/$(FLOW_DESIGN)_$(corner).lib) \
+	$(foreach parasitics,slow typical fast,$(VIEWS_DIR)/$(FLOW_DESIGN)_$(parasitics).spef)
 
 views: $(VIEW_FILES)
 
@@ -112,21 +113,29 @@ $(VIEWS_DIR)/$(FLOW_DESIGN).lef: $(FLOW_OUT)/final.def flow/abstract.tcl
 	@VIEW_FILE=$@ $(PNR_RUN) flow/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
 	@echo "views: $@"
 
-$(VIEWS_DIR)/$(FLOW_DESIGN)_%.lib: $(FLOW_OUT)/final.def flow/timing_model.tcl $(ROUTE_SCRIPTS) $(FLOW_SDC) constraints/mdu_common.sdc
-	@mkdir -p $(@D)
-	@MODEL_CORNER=$* VIEW_FILE=$@ $(PNR_RUN) flow/timing_model.tcl > $(VIEWS_DIR)/model_$*.log 2>&1 \
-		|| { tail -20 $(VIEWS_DIR)/model_$*.log; exit 1; }
-	@echo "views: $@"
+# Timing model of one corner and the parasitics it was written from
+define view_model
+$(VIEWS_DIR)/$(FLOW_DESIGN)_$(1).lib $(VIEWS_DIR)/$(FLOW_DESIGN)_$(2).spef &: $(FLOW_OUT)/final.def flow/timing_model.tcl \
+		$(ROUTE_SCRIPTS) $(FLOW_SDC) constraints/mdu_common.sdc
+	@mkdir -p $(VIEWS_DIR)
+	@MODEL_CORNER=$(1) VIEW_FILE=$(VIEWS_DIR)/$(FLOW_DESIGN)_$(1).lib VIEW_SPEF=$(VIEWS_DIR)/$(FLOW_DESIGN)_$(2).spef \
+		$(PNR_RUN) flow/timing_model.tcl > $(VIEWS_DIR)/model_$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/model_$(1).log; exit 1; }
+	@echo "views: $(VIEWS_DIR)/$(FLOW_DESIGN)_$(1).lib, $(VIEWS_DIR)/$(FLOW_DESIGN)_$(2).spef"
+endef
+$(eval $(call view_model,ss_100C_1v60,slow))
+$(eval $(call view_model,tt_025C_1v80,typical))
+$(eval $(call view_model,ff_n40C_1v95,fast))
 
 $(VIEWS_DIR)/$(FLOW_DESIGN).v: $(FLOW_OUT)/final.def
 	@mkdir -p $(@D)
 	cp $(FLOW_OUT)/final.v $@
 
-$(VIEWS_DIR)/$(FLOW_DESIGN).gds: $(FLOW_OUT)/final.gds
+$(VIEWS_DIR)/$(FLOW_DESIGN)_pg.v: $(FLOW_OUT)/final.def flow/netlist.tcl
 	@mkdir -p $(@D)
-	cp $< $@
+	@VIEW_FILE=$@ $(PNR_RUN) flow/netlist.tcl > $(VIEWS_DIR)/netlist.log 2>&1 || { tail -20 $(VIEWS_DIR)/netlist.log; exit 1; }
+	@echo "views: $@"
 
-$(VIEWS_DIR)/$(FLOW_DESIGN)_%.spef: $(FLOW_OUT)/11_eco_%.spef
+$(VIEWS_DIR)/$(FLOW_DESIGN).gds: $(FLOW_OUT)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -17,9 +17,9 @@ foreach memory $memories {
 }
 read_db $out_dir/final.odb
 
-# Read the constraints without their port drivers
-# The design that places the block drives its ports, and a driving cell here would be counted
-# into every arc of the model.
+# Read the constraints without their port drivers, clock ports included
+# The design that places the block drives its ports. Some model writers count a driving cell into
+# every arc, the clock port's into every setup, hold and clock-to-output arc.
 rename set_driving_cell flow_set_driving_cell
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
@@ -28,12 +28,11 @@ set_propagated_clock [all_clocks]
 rename set_driving_cell {}
 rename flow_set_driving_cell set_driving_cell
 
-# Time the extracted wires at this corner's rules
+# Extract the wires at this corner's rules and keep them as the corner's parasitics view
 set_wire_values
 extract_parasitics -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.$rules.calibre
-set spef [file rootname $::env(VIEW_FILE)].spef
+set spef $::env(VIEW_SPEF)
 write_spef $spef
 read_spef $spef
-file delete $spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIEW_FILE)
