@@ -35,7 +35,9 @@ if {$cut == 0} {
 
 # Shift the second revision's origin to its own west edge
 # The pins keep their die coordinates, so a block placed at the first revision's place plus the
-# strip width has every kept pin where the first revision has it.
+# strip width has every kept pin where the first revision has it. The GDS also keeps the die's
+# coordinates, so its FOREIGN offset is the west edge with a positive sign: the GDS merge places
+# the layout at the placement point less that offset.
 if {$west > 0} {
     set width [format %.3f [expr {$die_width - $west}]]
     set shifted {}
@@ -46,7 +48,7 @@ if {$west > 0} {
             lappend shifted "${indent}SIZE $width BY $height ;"
             incr sized
         } elseif {[regexp {^(\s*)FOREIGN\s+(\S+)\s+0\s+0\s*;} $line -> indent cell]} {
-            lappend shifted "${indent}FOREIGN $cell -$west_edge 0 ;"
+            lappend shifted "${indent}FOREIGN $cell $west_edge 0 ;"
         } else {
             lappend shifted $line
         }
