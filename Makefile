@@ -31,6 +31,8 @@ help:
 	@echo "make synth-lanes   cell counts at 2, 4 and 8 lanes"
 	@echo "make place         synthesis and the layout stages through detailed placement"
 	@echo "make picture       picture of the placed layout"
+	@echo "make views         hand-off views of the final layout (REVISION=r2 for the second revision)"
+	@echo "make check-views   the abstract against the layout, and each timing model against flat timing"
 	@echo "make signoff       both revisions to GDS, the whole sign-off of each and the project's own checks"
 
 # Everything CI runs
@@ -92,6 +94,7 @@ signoff-level:
 	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW_OUT)/final.v || echo "$(notdir $(FLOW_OUT)): scan-sim" >> $(SIGNOFF_FAILED)
 	$(MAKE) check-clocks || echo "$(notdir $(FLOW_OUT)): check-clocks" >> $(SIGNOFF_FAILED)
 	$(MAKE) check-utilization || echo "$(notdir $(FLOW_OUT)): check-utilization" >> $(SIGNOFF_FAILED)
+	$(MAKE) check-views || echo "$(notdir $(FLOW_OUT)): check-views" >> $(SIGNOFF_FAILED)
 
 compare-pins-final:
 	$(MAKE) compare-pins PINS_FIRST=build/mdu/final.def PINS_SECOND=build/mdu_r2/final.def
