@@ -9,3 +9,54 @@ build = "build/mdu"
 synth = "$build/synth/mdu.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
+
+# Faults of the project's own checks
+# Each plants one bad input in the built files of a copy and runs the check that must catch it.
+# The make calls name the layout files that they read as old, so that nothing is rebuilt.
+[[fault]]
+name = "memory_turned"
+build = "tclsh tests/cases/faults/plant.tcl turn_macro build/mdu/6_detail_place.def"
+command = "make -o build/mdu/6_detail_place.odb check-floorplan"
+says = "FAIL, 1 misses"
+needs = ["build/mdu/6_detail_place.def", "build/mdu/1_floorplan.def"]
+release = true
+
+[[fault]]
+name = "kept_pin_moved"
+build = "tclsh tests/cases/faults/plant.tcl move_pin build/mdu_r2/final.def"
+command = "make compare-pins PINS_FIRST=build/mdu/final.def PINS_SECOND=build/mdu_r2/final.def"
+says = "dec_valid differs"
+needs = ["build/mdu/final.def", "build/mdu_r2/final.def"]
+release = true
+
+[[fault]]
+name = "outline_shrunk"
+build = "tclsh tests/cases/faults/plant.tcl shrink_outline build/mdu/final.def"
+command = "make -o build/mdu/final.def check-utilization"
+says = "FAIL, 1 misses"
+needs = ["build/mdu/final.def", "build/mdu/1_floorplan.def"]
+release = true
+
+[[fault]]
+name = "leaf_clock_buffer_shrunk"
+build = "tclsh tests/cases/faults/plant.tcl shrink_leaf_buffer build/mdu/final.def"
+command = "make -o build/mdu/final.def -o build/mdu/11_eco_slow.spef -o build/mdu/11_eco_fast.spef check-clocks"
+says = "check: FAIL"
+needs = ["build/mdu/final.def", "build/mdu/11_eco_slow.spef", "build/mdu/11_eco_fast.spef"]
+release = true
+
+[[fault]]
+name = "scan_chain_cut"
+build = "tclsh tests/cases/faults/plant.tcl cut_chain build/mdu/final.v"
+command = "make scan-sim SCAN_NETLIST=build/mdu/final.v"
+says = "SCAN FAIL"
+needs = ["build/mdu/final.v"]
+release = true
+
+[[fault]]
+name = "model_arc_shifted"
+build = "tclsh tests/cases/faults/plant.tcl shift_arc build/mdu/views/mdu_ss_100C_1v60.lib"
+command = "make check-views"
+says = "MISS dec_valid clock_to_output_max"
+needs = ["build/mdu/final.def", "build/mdu/views/mdu_slow.spef", "build/mdu/views/mdu_typical.spef", "build/mdu/views/mdu_fast.spef"]
+release = true
