@@ -305,8 +305,7 @@ if {$side eq "model"} {
 }
 
 # Flat side: the routed layout at the same corner, on the parasitics that the model was written from
-# The tolerance covers the model's interpolation between its table points and the clock-to-output
-# arcs, which the model gives underated and the session derates as a whole.
+# The tolerance is the one that the integration notes give.
 set tolerance 0.010
 if {[info exists ::env(CHECK_TOLERANCE)] && $::env(CHECK_TOLERANCE) ne ""} {
     set tolerance $::env(CHECK_TOLERANCE)
