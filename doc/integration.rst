@@ -1,70 +1,153 @@
 Integration notes
 =================
 
-This note is for you if you place the MDU in the encoder chip. It covers the
-views the block is handed off with, and what the chip must provide at the
-outline: supplies, clocks, resets, test access and the timing at the pins.
-Ports and registers are specified in :doc:`interface`, the function in
-:doc:`spec` and the layout in :doc:`floorplan`.
+The MDU is a hard block on an L-shaped outline whose notch holds the motion
+estimator. It ships in two revisions laid out from one netlist: ``mdu``, and
+``mdu_r2``, which cedes a full-height strip at the west edge to the
+pre-analysis block. This note is for you if you place either revision in the
+encoder chip. It covers the views, the outline and pins, and what the chip
+must provide at the outline: supplies, clocks, resets, test access and the
+timing at the pins. Ports and registers are specified in :doc:`interface`,
+the function in :doc:`spec` and the layout in :doc:`floorplan`.
+
+Figures below come from the signed-off layout of ``mdu`` (run 11, commit
+173589e), the trial route of ``mdu_r2`` (run 12, the layout of 173589e), and
+the views built from both (run 14, commit 0b34f77). The second revision is
+not signed off yet: run 12 lists its misses.
 
 Views
 -----
 
-``make views`` builds the hand-off views of the first revision from the final
-database into ``build/mdu/views``; ``make views REVISION=r2`` does the same
-for the second revision into ``build/mdu_r2/views``.
+``make views`` builds the hand-off views of the first revision from its final
+database into ``build/mdu/views``; ``make views REVISION=r2`` does the same for
+the second revision into ``build/mdu_r2/views``, with ``mdu_r2`` in place of
+``mdu`` in every file name. Both describe one cell, ``mdu``.
 
-==================== ==========================================================
-file                 contents
-==================== ==========================================================
-``mdu.lef``          abstract of the L-shaped outline, pins and obstructions
-``mdu_<corner>.lib`` timing model at ``ss_100C_1v60``, ``tt_025C_1v80`` and
-                     ``ff_n40C_1v95``, each written with only its own corner
-                     loaded
-``mdu.v``            netlist of the final layout, scan chains included
-``mdu_slow.spef``,   parasitics at maximum and minimum RC
-``mdu_fast.spef``
-``mdu_func.sdc``,    constraints of the functional and scan-shift modes
-``mdu_shift.sdc``
-``mdu.gds``          layout, with the cells and the memories merged
-==================== ==========================================================
+========================== =====================================================
+file                       contents
+========================== =====================================================
+``mdu.lef``                abstract of the L-shaped outline, pins and obstructions
+``mdu.gds``                layout, with the cells and the memories merged and
+                           the pin shapes on the drawing datatype too
+``mdu_<corner>.lib``       timing model at ``ss_100C_1v60``, ``tt_025C_1v80`` and
+                           ``ff_n40C_1v95``
+``mdu_slow.spef``,         parasitics at maximum, nominal and minimum RC, each
+``mdu_typical.spef``,      the extraction that its corner's model was written
+``mdu_fast.spef``          from
+``mdu.v``                  netlist of the final layout without supply pins and
+                           without physical cells, scan chains included
+``mdu_pg.v``               netlist with supply pins and every cell, taps, fill,
+                           decaps and antenna diodes included, for the chip's LVS
+``mdu_func.sdc``,          constraints of the functional and scan-shift modes,
+``mdu_shift.sdc``          with the port budgets resolved against the built tree
+========================== =====================================================
 
-The timing models are written from constraints without the driving cells
-that name the slow library, so that the chip's own drivers are not counted
-twice. Paths through the SRAM macros rest on the kit's typical view alone,
-with a 10 % derate, and are estimates.
+Use the views at these corners:
 
-Placement
----------
+============== ================ ====================== ====================
+analysis       Liberty          parasitics             constraints
+============== ================ ====================== ====================
+setup          ``ss_100C_1v60`` ``mdu_slow.spef``      ``mdu_func.sdc``
+hold           ``ff_n40C_1v95`` ``mdu_fast.spef``      ``mdu_func.sdc``
+power and drop ``tt_025C_1v80`` ``mdu_typical.spef``   ``mdu_func.sdc``
+scan shift     each            as above               ``mdu_shift.sdc``
+============== ================ ====================== ====================
 
-The outline is a box of about 1.6:1 with its north-east quarter notched. The
-notch has no rows, supply straps or block wiring, and is blocked on met1 to
-met5 in the abstract, so the motion estimator can be placed there. The
-motion-vector record enters on the notch's south edge and the current pels on
-its west edge, both at the inner corner. The refill enters on the south edge,
-east of the westmost 15 % of both revisions, and the decision record leaves
-on the east edge. APB is on the west edge, north part, and the test ports on
-the west edge, south part. ``clk`` and ``rst_n`` enter on the south edge near
-the middle.
+The timing models cover the functional mode only. Time scan shift flat, from
+``mdu.v``, the SPEF of the corner and ``mdu_shift.sdc``.
 
-In the second revision the west edge moves east by the strip width and its
-pins keep their order. Its abstract is 3,327.64 um wide and has its origin
-at its own west edge (``ORIGIN -162.840 0``), so you place it 162.84 um east
-of where the first revision's origin would lie. Every other pin keeps its exact position in the chip's
-coordinates, so both revisions can share the chip's routing to the notch,
-south and east pins. ``make compare-pins`` checks this between the two
-revisions' layouts.
+Each model is written in a session with only its own corner loaded, from the
+functional constraints without their driving cells, clock ports included, so
+the chip's own drivers are not counted twice. The setup and hold arcs already
+contain the block's derates (5 % on cells and wires, 10 % on the memories).
+The clock-to-output arcs are written without them, so apply your chip's
+derate to the model as to any other cell. Do not add a derate on check arcs
+(``-cell_check``) for the model.
+
+``make check-views`` (``REVISION=r2`` for the second revision) holds the views
+to the final layout. It checks the abstract's size, origin, FOREIGN offset and
+pin shapes against the layout, and that the notch holds no pin or obstruction.
+At each corner it reads the model alone in a wrapper, reads the flat layout
+with the same constraints and parasitics, and compares the setup and hold arcs
+of every input and the early and late clock-to-output of every output. Every
+arc must agree within 10 ps. In run 14 the largest difference was 8.3 ps, on
+the late clock-to-output of ``cur_ready`` of ``mdu_r2`` at
+``ss_100C_1v60``. Some ports carry no arc in either view: the clocks,
+``test_mode`` and ``scan_en`` (held by case analysis), ``mv_data[63]`` (not
+read), and ``rst_n``, ``presetn`` and ``scan_in[0]``, whose paths are bounded
+by a maximum delay alone. The only functional path of ``scan_in[0]`` is its
+chain's entry into a ``pclk`` register, a crossing under that bound.
+
+Outline and placement
+---------------------
+
+The outline of ``mdu`` is a box of 3,490.48 by 2,181.44 um with its north-east
+quarter notched. In the block's coordinates the notch covers x from 1,745.24
+um and y from 1,096.16 um, so it is 1,745.24 by 1,085.28 um. The notch has no
+rows, supply straps or block wiring. The kit's technology has no OVERLAP
+layer, so the abstract gives the L by obstructions: every layer from nwell to
+met5 is blocked over the L and nowhere in the notch, and no pin shape lies in
+the notch. Its SIZE is the bounding box, so you must let the motion estimator
+overlap that box in the notch.
+
+``mdu_r2`` loses a full-height strip of 162.84 um at the west edge. Its
+abstract is 3,327.64 um wide, with its origin at its own west edge (``ORIGIN
+-162.840 0``). The layout keeps the first revision's coordinates, so the GDS
+offset is ``FOREIGN mdu 162.840 0``: the GDS merge then puts each pin shape of
+the GDS on the abstract's pin. Place ``mdu_r2`` 162.84 um east of where you
+would place ``mdu``. Every pin but the west ones then lies exactly where it
+lies in ``mdu``, and both revisions can share the chip's routing to the
+notch, south and east pins. ``make compare-pins-final`` compares the two
+final layouts: 320 pin shapes kept in place, 189 moved with the west edge and
+no difference (run 12).
+
+Pins
+----
+
+Signal pins are 1.6 um deep. The table gives pin centres in the first
+revision's coordinates, on the edge named.
+
+======================== ============ ===== ===== ============================= ==================
+interface                edge         layer pins  centres (um)                  in ``mdu_r2``
+======================== ============ ===== ===== ============================= ==================
+``mv_*``                 notch south  met4  66    x 1,761.34 to 1,880.94        kept
+``cur_*``                notch west   met3  34    y 1,112.14 to 1,157.02        kept
+``ref_*``                south        met4  66    x 682.18 to 801.78            kept
+``dec_*``                east         met3  66    y 745.62 to 834.02            kept
+``clk``, ``rst_n``       south        met4  2     x 1,684.06 and 1,685.90       kept
+APB and ``irq``          west         met3  84    y 1,582.02 to 1,694.90        162.84 um east
+``test_mode``,           west         met3  18    y 230.18 to 253.30            162.84 um east
+``scan_en``,
+``scan_*[7:0]``
+======================== ============ ===== ===== ============================= ==================
+
+The west pins keep their order and their y positions when they move. The
+refill pins lie east of the westmost 15 % of both outlines (523.57 um in
+``mdu`` and 661.99 um in ``mdu_r2``).
 
 Supplies
 --------
 
 The block has one supply pair, ``VPWR`` and ``VGND``, at 1.8 V. It has no
-ring: the met5 straps end in supply pins at the west, east and notch-west
-edges, and the chip's grid must join them there on met5. Sign-off feeds the
-block at exactly those points. The static drop inside the block is 0.37 % on
-``VGND`` and 0.34 % on ``VPWR`` at 115 mW (run 11), so the chip's grid up to
-these pins has the rest of the 3 % budget of each rail, because the two drops
-add.
+ring. The met5 straps end in supply pins of 4 by 4 um at the west, east and
+notch-west edges, and the chip's grid must join them there on met5:
+
+========= ====== ========== ======
+net       west   notch west east
+========= ====== ========== ======
+``VPWR``  44     22         22
+``VGND``  43     21         21
+========= ====== ========== ======
+
+Sign-off feeds the block at exactly these points. The two drops add, so the
+chip's grid up to these pins has the rest of the 3 % budget of each rail:
+
+=========== ============ =========== ============= ============
+revision    power        ``VPWR``    ``VGND``      source
+=========== ============ =========== ============= ============
+``mdu``     115.2 mW     0.344 %     0.371 %       run 11
+``mdu_r2``  115.8 mW     0.325 %     0.353 %       run 12
+=========== ============ =========== ============= ============
 
 Clocks and resets
 -----------------
@@ -73,17 +156,22 @@ Clocks and resets
 port      period    notes
 ========= ========= ==========================================================
 ``clk``   13.333 ns core clock; its tree starts at the south pin. The register
-                    clock pins see it 3.9 to 4.3 ns after the pin at the slow
-                    corner (``make check-clocks``); balance the chip's tree to
-                    that insertion delay.
+                    clock pins of ``mdu`` see it 3.89 to 4.33 ns after the pin
+                    at the slow corner (run 10, the layout of run 11); balance
+                    the chip's tree to that insertion delay.
 ``pclk``  20 ns     APB clock, asynchronous to ``clk``. The crossing needs a
                     ``pclk`` period of at least half the ``clk`` period.
 ========= ========= ==========================================================
 
-``rst_n`` and ``presetn`` may be asserted at any time and released without
-regard to their clocks; each domain releases its own reset through a
-synchronizer. What a reset of one domain alone does is given in
-:doc:`interface`.
+``rst_n`` and ``presetn`` may be asserted at any time and released in either
+order, without regard to their clocks, and each domain releases its own reset
+through a synchronizer. Both clocks must run while a reset is released. The
+core leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises,
+and the APB side sees it two ``pclk`` edges later. Until then a core-register
+access ends with ``pslverr``, so firmware waits for that time, or retries,
+before its first access. What a reset of one domain alone does is given in
+:doc:`interface`. Time both reset inputs as the block's constraints do: each
+path from them is bounded by one core period (13.333 ns), with no hold check.
 
 Test
 ----
@@ -91,28 +179,40 @@ Test
 ``test_mode`` must be tied or driven low in functional operation; it is
 static on the tester. In scan shift both clock ports carry the one tester
 clock at 25 MHz, ``test_mode`` and ``scan_en`` are high, and ``scan_in[k]``
-reaches ``scan_out[k]`` through chain ``k`` of 1,420 or 1,421 flip-flops. The
-chains and their lengths are written by the layout flow to
-``build/mdu/scan_chains.txt``, and ``make scan-sim`` shifts through every
-chain of a netlist.
+reaches ``scan_out[k]`` through chain ``k`` of 1,420 or 1,421 flip-flops. A
+chain that passes from the ``pclk`` tree to the ``clk`` tree does so once,
+through a lockup latch. The layout flow writes the chains and their lengths
+to ``scan_chains.txt`` beside the final database, and ``make scan-sim`` shifts
+through every chain of a netlist.
 
 Timing at the pins
 ------------------
 
 The port budgets count from the mean clock arrival at the block's registers.
+In ``mdu_func.sdc`` and ``mdu_shift.sdc`` they are written against a register
+clock pin at that mean arrival.
 
 ================================== ============= ============================
-ports                              outside delay  note
+ports                              outside delay note
 ================================== ============= ============================
-``mv_*``, ``cur_*``                4.7 ns         notch edges
-``ref_*``                          7.3 ns         south edge
-``dec_*``                          6.0 ns         east edge
-APB and ``irq``                    9.0 ns         on ``pclk``
+``mv_*``, ``cur_*``                4.7 ns        notch edges
+``ref_*``                          7.3 ns        south edge
+``dec_*``                          6.0 ns        east edge
+APB and ``irq``                    9.0 ns        on ``pclk``
 others, functional                 4.0 ns
-every port, scan shift             10.0 ns        on the tester clock
+every port, scan shift             10.0 ns       on the tester clock
 ================================== ============= ============================
 
 Every output leaves from a register. Every input goes first into a register,
 except ``dec_ready``, which steers the output register of ``u_out`` in the
 same cycle, and the APB address and control, which are decoded before their
 registers as APB3 allows.
+
+Estimates
+---------
+
+The memories have a typical Liberty view only. It stands in for them at all
+three corners, with a 10 % derate, so every path into or out of a memory, and
+every model arc that such a path sets, is an estimate. Power and static drop
+take each memory's typical power plus 4 mW. The ``mdu_r2`` figures come from a
+trial route that is not signed off.
