@@ -23,24 +23,26 @@ database into ``build/mdu/views``; ``make views REVISION=r2`` does the same for
 the second revision into ``build/mdu_r2/views``, with ``mdu_r2`` in place of
 ``mdu`` in every file name. Both describe one cell, ``mdu``.
 
-========================== =====================================================
-file                       contents
-========================== =====================================================
-``mdu.lef``                abstract of the L-shaped outline, pins and obstructions
-``mdu.gds``                layout, with the cells and the memories merged and
-                           the pin shapes on the drawing datatype too
-``mdu_<corner>.lib``       timing model at ``ss_100C_1v60``, ``tt_025C_1v80`` and
-                           ``ff_n40C_1v95``
-``mdu_slow.spef``,         parasitics at maximum, nominal and minimum RC, each
-``mdu_typical.spef``,      the extraction that its corner's model was written
-``mdu_fast.spef``          from
-``mdu.v``                  netlist of the final layout without supply pins and
-                           without physical cells, scan chains included
-``mdu_pg.v``               netlist with supply pins and every cell, taps, fill,
-                           decaps and antenna diodes included, for the chip's LVS
-``mdu_func.sdc``,          constraints of the functional and scan-shift modes,
-``mdu_shift.sdc``          with the port budgets resolved against the built tree
-========================== =====================================================
+======================== =======================================================
+file                     contents
+======================== =======================================================
+``mdu.lef``              abstract of the L-shaped outline, pins and obstructions
+``mdu.gds``              layout, with the cells and the memories merged and the
+                         pin shapes on the drawing datatype too
+``mdu_<corner>.lib``     timing model at ``ss_100C_1v60``, ``tt_025C_1v80`` and
+                         ``ff_n40C_1v95``
+``mdu_slow.spef``        parasitics at maximum RC, from which the
+                         ``ss_100C_1v60`` model was written
+``mdu_typical.spef``     parasitics at nominal RC, for ``tt_025C_1v80``
+``mdu_fast.spef``        parasitics at minimum RC, for ``ff_n40C_1v95``
+``mdu.v``                netlist of the final layout without supply pins and
+                         without physical cells, scan chains included
+``mdu_pg.v``             netlist with supply pins and every cell, taps, fill,
+                         decaps and antenna diodes included, for the chip's LVS
+``mdu_func.sdc``         constraints of the functional mode, with the port
+                         budgets resolved against the built tree
+``mdu_shift.sdc``        constraints of scan shift, resolved alike
+======================== =======================================================
 
 Use the views at these corners:
 
@@ -50,7 +52,7 @@ analysis       Liberty          parasitics             constraints
 setup          ``ss_100C_1v60`` ``mdu_slow.spef``      ``mdu_func.sdc``
 hold           ``ff_n40C_1v95`` ``mdu_fast.spef``      ``mdu_func.sdc``
 power and drop ``tt_025C_1v80`` ``mdu_typical.spef``   ``mdu_func.sdc``
-scan shift     each            as above               ``mdu_shift.sdc``
+scan shift     each corner      as above               ``mdu_shift.sdc``
 ============== ================ ====================== ====================
 
 The timing models cover the functional mode only. Time scan shift flat, from
@@ -107,23 +109,22 @@ Pins
 Signal pins are 1.6 um deep. The table gives pin centres in the first
 revision's coordinates, on the edge named.
 
-======================== ============ ===== ===== ============================= ==================
-interface                edge         layer pins  centres (um)                  in ``mdu_r2``
-======================== ============ ===== ===== ============================= ==================
-``mv_*``                 notch south  met4  66    x 1,761.34 to 1,880.94        kept
-``cur_*``                notch west   met3  34    y 1,112.14 to 1,157.02        kept
-``ref_*``                south        met4  66    x 682.18 to 801.78            kept
-``dec_*``                east         met3  66    y 745.62 to 834.02            kept
-``clk``, ``rst_n``       south        met4  2     x 1,684.06 and 1,685.90       kept
-APB and ``irq``          west         met3  84    y 1,582.02 to 1,694.90        162.84 um east
-``test_mode``,           west         met3  18    y 230.18 to 253.30            162.84 um east
-``scan_en``,
-``scan_*[7:0]``
-======================== ============ ===== ===== ============================= ==================
+================== =========== ===== ==== ======================= ==============
+interface          edge        layer pins centres (um)            in ``mdu_r2``
+================== =========== ===== ==== ======================= ==============
+``mv_*``           notch south met4  66   x 1,761.34 to 1,880.94  kept
+``cur_*``          notch west  met3  34   y 1,112.14 to 1,157.02  kept
+``ref_*``          south       met4  66   x 682.18 to 801.78      kept
+``dec_*``          east        met3  66   y 745.62 to 834.02      kept
+``clk``, ``rst_n`` south       met4  2    x 1,684.06 and 1,685.90 kept
+APB and ``irq``    west        met3  84   y 1,582.02 to 1,694.90  162.84 um east
+test and scan      west        met3  18   y 230.18 to 253.30      162.84 um east
+================== =========== ===== ==== ======================= ==============
 
-The west pins keep their order and their y positions when they move. The
-refill pins lie east of the westmost 15 % of both outlines (523.57 um in
-``mdu`` and 661.99 um in ``mdu_r2``).
+The test and scan pins are ``test_mode``, ``scan_en``, ``scan_in[7:0]`` and
+``scan_out[7:0]``. The west pins keep their order and their y positions when
+they move. The refill pins lie east of the westmost 15 % of both outlines
+(523.57 um in ``mdu`` and 661.99 um in ``mdu_r2``).
 
 Supplies
 --------
