@@ -126,3 +126,12 @@ record in this folder gives the run's reports and what followed from it.
      - 92
      - 0
      - 619,120
+   * - 14 hand-off views
+     - 0b34f77, layouts of runs 11 and 12
+     - views and their checks, both revisions
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
