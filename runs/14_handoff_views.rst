@@ -123,7 +123,7 @@ fault, so the faults were run from an uncommitted copy of
 ``signoff/mdu.toml`` without its ``release`` lines (``signoff run COPY --only
 faults -j 1 --out build/signoff/views_faults``)::
 
-   PASS  faults       6 of 6 items passed, 313 s
+   PASS  faults       6 of 6 items passed, 369 s
    SIGNOFF PARTIAL mdu (not signed off): 1 passed; not run: lock, design, ...
 
 Every fault's command passed on the clean copy and failed on the planted

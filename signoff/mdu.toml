@@ -58,5 +58,9 @@ name = "model_arc_shifted"
 build = "tclsh tests/cases/faults/plant.tcl shift_arc build/mdu/views/mdu_ss_100C_1v60.lib"
 command = "make check-views"
 says = "MISS dec_valid clock_to_output_max"
-needs = ["build/mdu/final.def", "build/mdu/views/mdu_slow.spef", "build/mdu/views/mdu_typical.spef", "build/mdu/views/mdu_fast.spef"]
+needs = [
+    "build/mdu/final.def", "build/mdu/views/mdu.lef",
+    "build/mdu/views/mdu_ss_100C_1v60.lib", "build/mdu/views/mdu_tt_025C_1v80.lib", "build/mdu/views/mdu_ff_n40C_1v95.lib",
+    "build/mdu/views/mdu_slow.spef", "build/mdu/views/mdu_typical.spef", "build/mdu/views/mdu_fast.spef",
+]
 release = true
