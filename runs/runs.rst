@@ -135,3 +135,12 @@ record in this folder gives the run's reports and what followed from it.
      - n/a
      - n/a
      - 455,807 at 2 lanes, netlist unchanged; 746,431 at 8 lanes
+   * - 14 hand-off views
+     - 0b34f77, layouts of runs 11 and 12
+     - views and their checks, both revisions
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
