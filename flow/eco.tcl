@@ -16,6 +16,11 @@ report_corner_timing 11_eco_before
 # The fill gives way for the new cells and returns afterwards. The global route follows the
 # changes, and the detailed router reroutes only what they touched.
 remove_fillers
+set block [ord::get_db_block]
+set earlier [dict create]
+foreach inst [$block getInsts] {
+    dict set earlier [$inst getName] 1
+}
 global_route -start_incremental
 repair_limits
 repair_timing -setup -setup_margin $eco_setup_margin
@@ -29,11 +34,42 @@ global_route -end_incremental
 # Mend the limits that the new cells' own wires break
 # The repair above places its buffers by estimate, and a wire that the route then leads round
 # the memories comes out longer, so the new nets are checked again on their global routes.
+# Every other net and cell is held: their global routes are only estimates of the routed wires
+# that the repair above was timed on, and they read hundreds of false slew misses.
+set new_nets [dict create]
+foreach inst [$block getInsts] {
+    if {[dict exists $earlier [$inst getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set new_nets [$net getName] 1
+        }
+    }
+}
+set held {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![dict exists $new_nets [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $earlier [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+puts "flow: [dict size $new_nets] nets of new cells checked again, [llength $held] nets and cells held"
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_limits
 detailed_placement
 global_route -end_incremental
+foreach object $held {
+    $object setDoNotTouch 0
+}
 
 detailed_route -output_drc $out_dir/11_eco.drc.rpt \
     -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 {*}[tool_options detail_route]

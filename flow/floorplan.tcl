@@ -224,8 +224,8 @@ cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 # Keep logic out of the channels between neighbouring memories and out of their mouths
 # The pins of both memories' facing edges leave through the channel's ends. Cells at the inner
 # mouth and over the memories' corners beside it, and in the refill strip below the channel,
-# left tracks over capacity in the global route. The inner mouth is kept free as wide as the
-# channel and the mouth's depth on either side, and the channel runs on to the core's edge.
+# left tracks over capacity in the global route. Both mouths are kept free as wide as the
+# channel and the mouth's depth on either side, the outer one on to the core's edge.
 set core_middle [expr {round($die_height / 2 * $dbu)}]
 set core_south [expr {round($core_margin_y * $dbu)}]
 set core_north [expr {round(($die_height - $core_margin_y) * $dbu)}]
@@ -238,14 +238,27 @@ foreach {west_unit east_unit} {u_luma_mem0 u_luma_mem1 u_luma_mem1 u_luma_mem2 u
     if {[$left yMin] < $core_middle} {
         set inner [odb::dbBlockage_create $block [expr {[$left xMax] - $mouth}] [$left yMax] \
             [expr {[$right xMin] + $mouth}] [expr {[$left yMax] + $mouth}]]
-        set outer [odb::dbBlockage_create $block [$left xMax] $core_south [$right xMin] [$left yMin]]
+        set outer [odb::dbBlockage_create $block [expr {[$left xMax] - $mouth}] $core_south \
+            [expr {[$right xMin] + $mouth}] [$left yMin]]
     } else {
         set inner [odb::dbBlockage_create $block [expr {[$left xMax] - $mouth}] [expr {[$left yMin] - $mouth}] \
             [expr {[$right xMin] + $mouth}] [$left yMin]]
-        set outer [odb::dbBlockage_create $block [$left xMax] [$left yMax] [$right xMin] $core_north]
+        set outer [odb::dbBlockage_create $block [expr {[$left xMax] - $mouth}] [$left yMax] \
+            [expr {[$right xMin] + $mouth}] $core_north]
     }
     $inner setSoft
     $outer setSoft
+}
+
+# Keep a margin free of logic round every memory
+# Wires into the pins along each edge bend round the corners, where cells up to the halo left
+# single tracks over capacity in the global route.
+set margin [expr {round($macro_margin * $dbu)}]
+dict for {unit inst} $macros {
+    set box [$inst getBBox]
+    set ring [odb::dbBlockage_create $block [expr {max([$box xMin] - $margin, round(($west + $core_margin_x) * $dbu))}] \
+        [expr {max([$box yMin] - $margin, $core_south)}] [expr {[$box xMax] + $margin}] [expr {min([$box yMax] + $margin, $core_north)}]]
+    $ring setSoft
 }
 
 # Keep logic out of the channel between the window memories and the quantizer memory

@@ -129,7 +129,7 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-global_route -congestion_iterations $congestion_iterations -verbose {*}[tool_options global_route]
+global_route -congestion_iterations $congestion_iterations -critical_nets_percentage $critical_nets_percentage -verbose {*}[tool_options global_route]
 
 # Repair timing on the routed wires, rerouting what the repair touched
 estimate_parasitics -global_routing
@@ -144,7 +144,7 @@ global_route -end_incremental
 # Route the repaired netlist again from the start
 # The incremental pass fits the new cells around the old routes and leaves a few gcell edges
 # in the channels over capacity, which a full route clears.
-global_route -congestion_iterations $congestion_iterations -congestion_report_file $out_dir/8_global_route.congestion.rpt \
+global_route -congestion_iterations $congestion_iterations -critical_nets_percentage $critical_nets_percentage -congestion_report_file $out_dir/8_global_route.congestion.rpt \
     -verbose {*}[tool_options global_route]
 
 # Protect long nets into gates with diodes, below the rule by a margin

@@ -46,6 +46,9 @@ set layer_adjustments {met1 0.3 met2 0.0 met3 0.1 met4 0.0}
 # The router ends early once rounds gain little, which left single tracks over near the
 # memories' pin rows; a fixed count of rounds clears them.
 set congestion_iterations 100
+# Timing weights keep critical nets on their shortest routes, which left single tracks over at
+# memory corners; with none, every net can give way to clear them.
+set critical_nets_percentage 0
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set antenna_rounds 3

@@ -43,6 +43,7 @@ set quant_channel 80.0
 set quant_notch_strip 100.0
 set quant_corner_offset 120.0
 set channel_mouth 20.0
+set macro_margin 10.0
 set quant_margin 20.0
 set macro_halo_x 2.76
 set macro_halo_y 2.72
