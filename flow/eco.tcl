@@ -31,7 +31,7 @@ if {[catch {check_placement -verbose} message]} {
 }
 global_route -end_incremental
 
-# Mend the limits that the new cells' own wires break
+# Mend the limits and setup that the new cells' own wires break
 # The repair above places its buffers by estimate, and a wire that the route then leads round
 # the memories comes out longer, so the new nets are checked again on their global routes.
 # Every other net and cell is held: their global routes are only estimates of the routed wires
@@ -65,6 +65,7 @@ puts "flow: [dict size $new_nets] nets of new cells checked again, [llength $hel
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_limits
+repair_timing -setup -setup_margin $eco_setup_margin
 detailed_placement
 global_route -end_incremental
 foreach object $held {

@@ -277,33 +277,24 @@ set channel [odb::dbBlockage_create $block [expr {[$quant_box xMin] - $margin}] 
     [expr {[$quant_box xMax] + $margin}] [expr {[$quant_box yMax] + $margin}]]
 $channel setSoft
 
-# Pull the notch's routing obstructions back from its edges
-# The L-shaped outline blocks the notch on every layer right up to its edges, where the pins
-# for the neighbour sit, and the router counts each such pin as touching the obstruction.
-# Each obstruction is replaced by one that stands back by the layer's spacing to a wide shape.
+# Keep the notch's routing obstructions at its edges
+# Reading the L-shaped outline blocks the notch on every layer up to its edges. Obstructions
+# pulled back from the pins there let the router draw wires within a spacing of the notch edge,
+# which sign-off, reading the outline afresh, counts against the outline's own obstructions.
 set notch [lmap value [list $notch_x $notch_y $die_width $die_height] { expr {round($value * $dbu)} }]
-set pulled 0
+set exact 0
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne $notch} {
-        continue
-    }
-    set layer [$box getTechLayer]
-    set clearance [expr {[dict exists $notch_clearance [$layer getName]] ? [dict get $notch_clearance [$layer getName]] : $notch_default_clearance}]
-    lassign $notch x0 y0 x1 y1
-    set offset [expr {round($clearance * $dbu)}]
-    odb::dbObstruction_destroy $obstruction
-    odb::dbObstruction_create $block $layer [expr {$x0 + $offset}] [expr {$y0 + $offset}] $x1 $y1
-    incr pulled
-}
-if {$pulled == 0} {
-    foreach {layer clearance} $notch_clearance {
-        set offset [expr {round($clearance * $dbu)}]
-        lassign $notch x0 y0 x1 y1
-        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [expr {$x0 + $offset}] [expr {$y0 + $offset}] $x1 $y1
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $notch} {
+        incr exact
     }
 }
-puts "floorplan: $pulled notch obstructions pulled back from the notch edges"
+if {$exact == 0} {
+    foreach layer {met1 met2 met3 met4 met5} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$notch
+    }
+}
+puts "floorplan: $exact obstructions over the notch from the outline"
 
 # Pins
 # Each interface sits on its own edge, on every second track of its layer.

@@ -48,10 +48,6 @@ set quant_margin 20.0
 set macro_halo_x 2.76
 set macro_halo_y 2.72
 
-# Spacing of each routing layer to a shape wider than 3 um, from the technology LEF
-set notch_clearance {met1 0.28 met2 0.28 met3 0.4 met4 0.4 met5 1.6}
-set notch_default_clearance 0.4
-
 # Pins
 set pin_layer_vertical met4
 set pin_layer_horizontal met3
