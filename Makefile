@@ -79,6 +79,8 @@ SIGNOFF_FAILED := $(SIGNOFF_OUT)/failed_steps.txt
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_FAILED)
+	$(MAKE) synth
+	-$(MAKE) -j 2 signoff-layout-r1 signoff-layout-r2
 	-$(MAKE) signoff-level SIGNOFF_RECORD=$(if $(filter r1,$(RECORD)),--record)
 	-$(MAKE) signoff-level REVISION=r2 FLOW_OUT=build/mdu_r2 SIGNOFF_RECORD=$(if $(filter r2,$(RECORD)),--record)
 	$(MAKE) compare-pins-final || echo "compare-pins-final" >> $(SIGNOFF_FAILED)
@@ -86,6 +88,14 @@ signoff:
 	$(MAKE) lanes || echo "lanes" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed steps:"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: every step passed"
+
+# Both layouts side by side, ahead of the sign-off runs, which go one at a time
+.PHONY: signoff-layout-r1 signoff-layout-r2
+signoff-layout-r1:
+	$(MAKE) final gds views || echo "mdu: layout" >> $(SIGNOFF_FAILED)
+
+signoff-layout-r2:
+	$(MAKE) final gds views REVISION=r2 FLOW_OUT=build/mdu_r2 || echo "mdu_r2: layout" >> $(SIGNOFF_FAILED)
 
 signoff-level:
 	@mkdir -p $(SIGNOFF_OUT)
