@@ -80,9 +80,20 @@ and the quantizer memory has rows on both data edges.
 
 Rows are cut 2.76 um from the sides and 2.72 um from the top and bottom of
 every macro, close enough for the read-data registers to sit at the data
-edge. The channels between neighbouring window memories and between the two
-chroma memories carry soft placement blockages, so that the placer leaves
-them to routing.
+edge. Soft placement blockages leave these places to routing:
+
+- the channels between neighbouring window memories and between the two
+  chroma memories, on to the core's edge at their outer end;
+- the mouth of each such channel at its inner end, 20 um deep and 20 um
+  wider than the channel on either side;
+- a margin of 10 um round every memory, and of 20 um round ``u_quant_mem``
+  on its east, west and north edges;
+- the 85 um channel between the window memories and ``u_quant_mem``, whose
+  read-write pins face it.
+
+The second revision needs them most: with less room west of ``u_luma_mem0``
+the placer filled the channel below ``u_quant_mem`` and the refill strip
+below the first channel, and global routing overflowed there (run 16).
 
 The notch has no rows, a hard placement blockage, and routing blockages on
 met1 to met5.
