@@ -1,7 +1,11 @@
 # Timing repair on the routed design
 
 source [file join [file dirname [info script]] routing.tcl]
-load_corners 10_fill
+
+# Each round starts from the routed stage before it and its extracted parasitics
+set eco_from $::env(ECO_FROM)
+set eco_stage $::env(ECO_STAGE)
+load_corners $eco_from
 
 read_tree_constraints
 set_wire_values
@@ -9,8 +13,8 @@ set_dont_use $dont_use_cells
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Time the routed design on its extracted parasitics
-read_parasitics 10_fill
-report_corner_timing 11_eco_before
+read_parasitics $eco_from
+report_corner_timing ${eco_stage}_before
 
 # Repair slew, load, setup and hold where they miss
 # The fill gives way for the new cells and returns afterwards. The global route follows the
@@ -72,7 +76,7 @@ foreach object $held {
     $object setDoNotTouch 0
 }
 
-detailed_route -output_drc $out_dir/11_eco.drc.rpt \
+detailed_route -output_drc $out_dir/$eco_stage.drc.rpt \
     -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 {*}[tool_options detail_route]
 
 # Repair the antenna violations of the rerouted wires
@@ -83,12 +87,12 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
         break
     }
     repair_antennas $antenna_diode -ratio_margin $antenna_margin
-    detailed_route -output_drc $out_dir/11_eco.drc.rpt \
+    detailed_route -output_drc $out_dir/$eco_stage.drc.rpt \
         -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 {*}[tool_options detail_route]
 }
 
 # Repair what sign-off's reading of the antenna rule still finds
-repair_signoff_antennas 11_eco
+repair_signoff_antennas $eco_stage
 
 # Fill again; the tie cells' padding is for their logic neighbours alone
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
@@ -99,11 +103,11 @@ if {[catch {check_placement -verbose} message]} {
 }
 
 # Count what the router left
-set report [open $out_dir/11_eco.drc.rpt]
+set report [open $out_dir/$eco_stage.drc.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $report]]
 close $report
-set antennas [check_antennas -report_file $out_dir/11_eco.antenna.rpt]
+set antennas [check_antennas -report_file $out_dir/$eco_stage.antenna.rpt]
 puts "flow: $markers routing violations and $antennas antenna violations left"
 
-save_stage 11_eco
-write_verilog -remove_cells $physical_cells $out_dir/11_eco.v
+save_stage $eco_stage
+write_verilog -remove_cells $physical_cells $out_dir/$eco_stage.v

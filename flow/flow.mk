@@ -76,13 +76,20 @@ $(FLOW_OUT)/%_slow.spef $(FLOW_OUT)/%_fast.spef &: $(FLOW_OUT)/%.odb flow/extrac
 	@grep -E "^flow:" $(FLOW_OUT)/$*_extract.log || true
 
 # Timing repair on the routed design, from its extracted parasitics
+# A second round mends what the first one's new wires break, from their own extracted parasitics
+$(FLOW_OUT)/11_eco.odb: export ECO_FROM = 10_fill
+$(FLOW_OUT)/11_eco.odb: export ECO_STAGE = 11_eco
 $(eval $(call flow_stage,11_eco,eco,$(FLOW_OUT)/10_fill.odb $(FLOW_OUT)/10_fill_slow.spef $(FLOW_OUT)/10_fill_fast.spef $(ROUTE_SCRIPTS)))
+$(FLOW_OUT)/12_eco.odb: export ECO_FROM = 11_eco
+$(FLOW_OUT)/12_eco.odb: export ECO_STAGE = 12_eco
+$(eval $(call flow_stage,12_eco,eco,$(FLOW_OUT)/11_eco.odb $(FLOW_OUT)/11_eco_slow.spef $(FLOW_OUT)/11_eco_fast.spef $(ROUTE_SCRIPTS)))
 
 # Final database, DEF and netlist
-$(FLOW_OUT)/final.def: $(FLOW_OUT)/11_eco.odb
-	cp $(FLOW_OUT)/11_eco.odb $(FLOW_OUT)/final.odb
-	cp $(FLOW_OUT)/11_eco.v $(FLOW_OUT)/final.v
-	cp $(FLOW_OUT)/11_eco.def $@
+FINAL_STAGE := 12_eco
+$(FLOW_OUT)/final.def: $(FLOW_OUT)/$(FINAL_STAGE).odb
+	cp $(FLOW_OUT)/$(FINAL_STAGE).odb $(FLOW_OUT)/final.odb
+	cp $(FLOW_OUT)/$(FINAL_STAGE).v $(FLOW_OUT)/final.v
+	cp $(FLOW_OUT)/$(FINAL_STAGE).def $@
 
 # GDS streamed from the final DEF with the cells' and memories' layouts
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)

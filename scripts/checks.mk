@@ -9,8 +9,8 @@
 CHECK_LAYOUT ?= $(FLOW_OUT)/final.def
 CHECK_FLOORPLAN ?= $(FLOW_OUT)/1_floorplan.def
 ifeq ($(CHECK_LAYOUT),$(FLOW_OUT)/final.def)
-CHECK_SPEF_SLOW ?= $(FLOW_OUT)/11_eco_slow.spef
-CHECK_SPEF_FAST ?= $(FLOW_OUT)/11_eco_fast.spef
+CHECK_SPEF_SLOW ?= $(FLOW_OUT)/$(FINAL_STAGE)_slow.spef
+CHECK_SPEF_FAST ?= $(FLOW_OUT)/$(FINAL_STAGE)_fast.spef
 endif
 CHECK_SPEF_SLOW ?=
 CHECK_SPEF_FAST ?=

@@ -40,9 +40,9 @@ release = true
 [[fault]]
 name = "leaf_clock_buffer_shrunk"
 build = "tclsh tests/cases/faults/plant.tcl shrink_leaf_buffer build/mdu/final.def"
-command = "make -o build/mdu/final.def -o build/mdu/11_eco_slow.spef -o build/mdu/11_eco_fast.spef check-clocks"
+command = "make -o build/mdu/final.def -o build/mdu/12_eco_slow.spef -o build/mdu/12_eco_fast.spef check-clocks"
 says = "check: FAIL"
-needs = ["build/mdu/final.def", "build/mdu/11_eco_slow.spef", "build/mdu/11_eco_fast.spef"]
+needs = ["build/mdu/final.def", "build/mdu/12_eco_slow.spef", "build/mdu/12_eco_fast.spef"]
 release = true
 
 [[fault]]
