@@ -144,3 +144,21 @@ record in this folder gives the run's reports and what followed from it.
      - n/a
      - n/a
      - n/a
+   * - 15 antenna readings
+     - 173589e layout of run 12, repair at 1dae762
+     - antenna check of ``mdu_r2`` in both readings, repair on its ECO database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 after the repair
+     - n/a
+   * - 16 routing closure trials
+     - 0e420d0 to 09188a2
+     - global route of both revisions in ten trials; ECO, clock check and sign-off of routing, antenna, slack and electrical
+     - +0.722 (``mdu_r2``)
+     - 0
+     - +0.094 (``mdu_r2``)
+     - ``mdu`` 1, ``mdu_r2`` 0 to 3
+     - 0
+     - n/a
