@@ -11,7 +11,9 @@ FLOW_OUT ?= build/$(FLOW_DESIGN)
 FLOW_THREADS ?= 4
 FLOW_NETLIST ?= $(SYNTH_OUT)/$(TOP).v
 FLOW_SDC ?= constraints/mdu_func.sdc
-MACRO_VIEWS ?= $(FLOW_OUT)/macros
+# Set here, not taken from the environment: a nested make for the other revision would
+# otherwise inherit the first revision's folder, which the sign-off configuration does not name.
+MACRO_VIEWS := $(FLOW_OUT)/macros
 SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 MEMORIES := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 

@@ -322,6 +322,7 @@ proc is_scan_flop {inst} {
 }
 
 # Next element of a chain: the SCD pin, latch or scan output that a net reaches through buffers
+# Timing repair on the routed layout puts delay cells, buffers and inverter pairs into the chains.
 proc chain_next {net} {
     set found {}
     set nets [list $net]
@@ -344,7 +345,7 @@ proc chain_next {net} {
                 lappend found [list flop $inst]
             } elseif {$pin eq "D" && [string match *dlxtn* $master]} {
                 lappend found [list latch $inst]
-            } elseif {[regexp {__(buf|clkbuf|dlygate|dlymetal)[0-9s]*_[0-9]+$} $master]} {
+            } elseif {[regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf|inv|clkinv)[0-9a-z]*_[0-9]+$} $master]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                         lappend nets [$out getNet]
