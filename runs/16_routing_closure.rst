@@ -4,26 +4,29 @@ Run 16: global route, notch and clock tree of both revisions
 A series of layouts of both revisions, each judged at global route (stage
 ``8_global_route``, the last full global route before detailed routing) and
 the last ones taken to GDS, on 4 threads each. Every trial changed one cause
-that the congestion report of the one before showed. Figures are the
+that the congestion report of the one before showed. Trial 11 is the layout
+of runs 17 and 18. Figures are the
 router's final overflow in tracks, with the place it named.
 
 Overflow by trial
 -----------------
 
-============================================  ===================================  ===================================
-trial                                         ``mdu``                              ``mdu_r2``
-============================================  ===================================  ===================================
-run 12 layouts                                1                                    92, channel below ``u_quant_mem``
-1 quantizer channel kept free, notch pulled   1, ``u_quant_mem`` north-east corner  4, refill strip and channel mouth
-2 channel mouths, 20 um, channel width        1, above ``u_quant_mem``             1, above ``u_quant_mem``
-3 margin of 20 um round ``u_quant_mem``       0                                    4, channel mouth and ``u_quant_mem``
-4 mouths widened by 20 um each side           1                                    8, refill strip below the channel
-5 inner mouths only                           1, channel mouth                     73, refill strip below the channel
-6 channel continued to the core's south edge  1, above ``u_quant_mem``             7, refill strip
-7 outer mouth widened as the inner            2, corner of ``u_cur_mem``           5, memory corners
-8 margin of 10 um round every memory          2, band above ``u_quant_mem``        1, inner corner of the notch
-9 no timing weights in global routing         1, west end of the ``ref_*`` pins    0
-============================================  ===================================  ===================================
+============================================  =================================  ====================================
+trial                                         ``mdu``                            ``mdu_r2``
+============================================  =================================  ====================================
+run 12 layouts                                1                                  92, channel below ``u_quant_mem``
+1 quantizer channel kept free, notch pulled   1, ``u_quant_mem``'s north-east    4, refill strip and channel mouth
+2 channel mouths, 20 um, channel width        1, above ``u_quant_mem``           1, above ``u_quant_mem``
+3 margin of 20 um round ``u_quant_mem``       0                                  4, channel mouth and ``u_quant_mem``
+4 mouths widened by 20 um each side           1                                  8, refill strip below the channel
+5 inner mouths only                           1, channel mouth                   73, refill strip below the channel
+6 channel continued to the core's south edge  1, above ``u_quant_mem``           7, refill strip
+7 outer mouth widened as the inner            2, corner of ``u_cur_mem``         5, memory corners
+8 margin of 10 um round every memory          2, band above ``u_quant_mem``      1, inner corner of the notch
+9 no timing weights in global routing         1, west end of the ``ref_*`` pins  0
+10 strip kept free before each pin row        2, mouth of the first channel      1, mouth of the first channel
+11 notch obstructions back at the edges       1                                  3
+============================================  =================================  ====================================
 
 The second revision's 92 tracks came from the placer, which filled the
 80 um channel between the window memories and ``u_quant_mem`` with logic

@@ -162,3 +162,21 @@ record in this folder gives the run's reports and what followed from it.
      - ``mdu`` 1, ``mdu_r2`` 0 to 3
      - 0
      - n/a
+   * - 17 clean sign-off of both revisions
+     - 2edfe1e
+     - ``make signoff`` from an empty ``build/``; whole sign-off of ``mdu``, ``mdu_r2`` stopped by a make fault
+     - +0.653 (``mdu``)
+     - 0
+     - +0.096 (``mdu``)
+     - ``mdu`` 1, ``mdu_r2`` 3
+     - 0
+     - 614,033
+   * - 18 whole sign-off of the second revision
+     - 1c25800, layout of run 17
+     - whole sign-off of ``mdu_r2``
+     - +0.722
+     - 0
+     - +0.094
+     - 3
+     - 0
+     - 614,100
