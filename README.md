@@ -12,42 +12,57 @@ strip to its neighbour.
 
 ![Routed layout of mdu: the eight memories, the notch at the north-east and the met4/met5 grid](doc/mdu_layout.png)
 
-**Status.** The first revision `mdu` is signed off: it is routed, streamed
-to GDS, and the whole sign-off run ends with SIGNOFF PASS (run 11, commit
-173589e). The second revision `mdu_r2` is placed on its narrowed outline
-with the pin comparison passing, and a trial route of it passed 28 sign-off
-checks with one antenna net over the rule (run 12); it is not signed off
-yet. The 8-lane throughput meets its limit since the refill writes two
+**Status.** Both revisions are laid out from one netlist by the committed
+flow, and the first clean `make signoff` of both ran on commit 2edfe1e (run
+17). The first revision `mdu` passed 28 of its 29 sign-off checks and failed
+`electrical`: 8 pins over the slew limit on repair buffers in the crowded
+channel between the first two window memories, so it is **not signed off**
+at that commit (it was at commit 173589e, run 11, on the layout before this
+closure). The second revision `mdu_r2` is **signed off**: its whole sign-off
+on the layout of that run ended with SIGNOFF PASS, 29 checks passed (run
+18). The 8-lane throughput meets its limit since the refill writes two
 window words a cycle at 8 lanes (run 13); the laid-out 2-lane netlist is
 unchanged by that.
 
 ## Targets
 
-Figures of the routed `mdu` come from the sign-off command unless the row
-names one of the project's own checks. Runs are recorded in [runs/](runs/).
+Figures come from the sign-off command unless the row names one of the
+project's own checks. `mdu` figures are from run 17 (commit 2edfe1e),
+`mdu_r2` figures from run 18 (its whole sign-off on the same layout, commit
+1c25800). Runs are recorded in [runs/](runs/).
+
+| target | specification | `mdu` | `mdu_r2` |
+|---|---|---|---|
+| core clock | 75 MHz at ss, 1.60 V, 100 C, 5 % OCV, 0.4 ns uncertainty | setup slack +0.653 ns (func, ss, extracted) | +0.722 ns |
+| hold | at ff, n40 C, 1.95 V, 0.05 ns uncertainty | +0.096 ns | +0.094 ns |
+| APB clock | 50 MHz, asynchronous | `crossings`, `constrained` pass | `crossings`, `constrained` pass |
+| scan shift | 25 MHz, 8 chains | +16.7 ns setup, +0.096 ns hold; 8 chains of 1,420 to 1,421 flops shift through the final netlist (own check) | +16.4 ns setup, +0.094 ns hold; 8 chains shift (own check) |
+| clock tree | within the sign-off clock check; clk register skew at ss at most 0.5 ns (own check) | `clocks` passes; 0.443 ns, memory clock pins 0.271 ns from the register mean | `clocks` passes; 0.400 ns, memory clock pins 0.170 ns from the register mean |
+| electrical | slew 0.75 ns, load and fanout limits | **8 pins over the slew limit** (worst 1.544 ns at ss) | all 19 items pass |
+| routing layers | signals met1 to met4, grid met4 and met5 | 0 violations in sign-off; global route 1 track over; router's own count 100 (notch pins, run 16) | 0 violations in sign-off; global route 3 tracks over; router's own count 100 |
+| antenna | no net over the rule | 0 nets | 0 nets |
+| static IR drop | within 3 % per rail, 4 mW per SRAM | VGND 0.367 %, VPWR 0.339 % | VGND 0.342 %, VPWR 0.320 % |
+| power | reported | 115.2 mW (workload, tt) | 116.1 mW (workload, tt) |
+| DRC and LVS | clean | both pass | both pass |
+| outline | die area 7,590,000 to 7,615,000 um2 (`mdu`), 7,235,000 to 7,260,000 um2 (`mdu_r2`) | 7,614,273 um2 | 7,259,047 um2 |
+| utilization | starting 45 % (`mdu`), 48 % (`mdu_r2`) | 44.97 % starting, 48.81 % final (own check) | 47.97 % starting, 51.95 % final (own check) |
+| kept pins between revisions | no difference | 320 pin shapes kept, 189 moved with the west edge, no difference (own check, final layouts) | same comparison |
+| hand-off views | models within 10 ps of flat timing | every arc within 0.010 ns at ss, tt and ff (own check) | same, largest 9.2 ps at ss |
+| sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 28 passed, `electrical` failed (run 17) | **SIGNOFF PASS**, 29 passed (run 18) |
+
+![Routed layout of mdu_r2, drawn by make layout-picture: the ceded west strip, the crowded first channel in orange](doc/mdu_r2_layout.png)
+
+Figures that do not depend on the layout:
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 75 MHz at ss, 1.60 V, 100 C, 5 % OCV, 0.4 ns uncertainty | worst setup slack +0.291 ns (func, ss, extracted) | run 10, 60adfe6 |
-| hold | at ff, n40 C, 1.95 V, 0.05 ns uncertainty | worst hold slack +0.101 ns | run 10, 60adfe6 |
-| APB clock | 50 MHz, asynchronous | timed, crossings bounded by one core period; `crossings`, `constrained` pass | run 10, 60adfe6 |
-| scan shift | 25 MHz, 8 chains | slack +13.6 ns setup, +0.101 ns hold; 8 chains of 1,420 to 1,421 flops shift through the final netlist (own check) | run 10, 60adfe6 |
-| clock tree | skew and port arrivals within the sign-off clock check | `clocks` passes; clk skew 0.446 ns at ss, memory clock pins 0.156 ns from the register mean (own check) | run 10, 60adfe6 |
-| throughput at the laid-out 2 lanes | at most 2,560/2 + 80 = 1,360 cycles per macroblock | 1,294 (margin 66) | run 13, 1e6e8c9 |
+| throughput at the laid-out 2 lanes | at most 2,560/2 + 80 = 1,360 cycles per macroblock | 1,294 (margin 66) | run 17, 2edfe1e |
 | throughput at 4 lanes | at most 720 | 654 (margin 66) | run 13, 1e6e8c9 |
 | throughput at 8 lanes | at most 400 | 384 (margin 16) | run 13, 1e6e8c9 |
 | rate-control loop | at most 11 cycles | 9, asserted on every macroblock | run 04, 83b6c1c |
-| size | about 37,000 cells | 39,743 at synthesis, 2 lanes | run 10, 60adfe6 |
-| starting utilization | 45 % (`mdu`), 48 % (`mdu_r2`) | 44.97 %, 47.95 % | run 10; run 03 |
-| final utilization | | 48.90 % over the L-shaped core (own check) | run 10, 60adfe6 |
-| routing layers | signals met1 to met4, grid met4 and met5 | 0 nets above met4, 0 routing violations, 0 antenna nets | run 10, 60adfe6 |
-| static IR drop | within 3 % per rail, 4 mW per SRAM | VGND 0.371 %, VPWR 0.344 % (115.2 mW on the workload, tt) | run 10, 60adfe6 |
-| DRC and LVS | clean | both pass | run 10, 60adfe6 |
-| coverage | 90 % of lines and branches | 98.6 %, 97.5 % | run 13, 4af2fee |
-| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 | run 13, 4af2fee |
-| kept pins between revisions | no difference | no difference at placement and on the routed trial: 320 pin shapes kept, 189 moved with the west edge (own check) | run 03; run 12 |
-| sign-off of `mdu` | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed, none open | run 11, 173589e |
-| sign-off of `mdu_r2` | SIGNOFF PASS | trial route: SIGNOFF FAIL, 28 checks passed, 1 antenna net over the rule and no recorded figures (listed); clk skew 0.516 ns against the own check's 0.5 | run 12, 9e546e1 |
+| size | about 37,000 cells | 39,743 at synthesis, 2 lanes | run 17, 2edfe1e |
+| coverage | 90 % of lines and branches | 98.6 %, 97.5 % | run 17, 2edfe1e |
+| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 | run 17, 2edfe1e |
 
 ## Using it
 
@@ -102,8 +117,24 @@ frozen one, which the equivalence checker also proves.
 Closed: the specification and interface, the reference model, every RTL unit
 at full size, the testbench with twelve runs, coverage and mutants, the
 constraints, the floorplan, power grid, scan insertion and placement of both
-revisions, and the clock tree, routing, GDS, hand-off views and whole
-sign-off of `mdu`, and the throughput at all three lane counts.
+revisions, the throughput at all three lane counts, the hand-off views of
+both revisions with their comparison against flat timing, and the antenna
+repair on memory pins as sign-off reads them (run 15). The second revision `mdu_r2` is signed off (run 18).
 
-Open: for `mdu_r2`, the antenna net and the clock skew of its trial route
-(run 12) and its sign-off.
+Open:
+
+- `mdu` fails sign-off's `electrical` check at commit 2edfe1e (run 17): the
+  routed-design repair's buffers on refill nets through the 60 um channel
+  between `u_luma_mem0` and `u_luma_mem1` see slews of up to 1.544 ns
+  against 0.75. A trial with 80 um channels passed `electrical` and `slack`
+  (run 17) and is the next step.
+- Global routing ends with 1 track over capacity in `mdu` and 3 in `mdu_r2`
+  (runs 16 and 17); detailed routing closes them.
+- The router's own count shows 100 markers where the notch-edge pins touch
+  the obstruction that the L-shaped outline puts over the notch; pulling the
+  obstruction back made sign-off find 41 wire spacing faults at the notch
+  edges (run 16), so it stays at the edges.
+- One `make signoff` that passes both revisions: run 17 failed `mdu` and,
+  through a make fault since mended, could not judge `mdu_r2`, which was
+  signed off on its own run (run 18).
+- Release 1.0 and the release sign-off runs.
