@@ -80,6 +80,9 @@ make place REVISION=r2
 make final gds      # clock tree, routing, ECO and GDS of mdu
 make views          # hand-off views: LEF, Liberty at three corners, netlist, SPEF, SDC, GDS
 make signoff        # both revisions to GDS, the whole sign-off and the own checks
+make signoff RECORD="r1 r2"   # the same, recording both levels' figures in runs/signoff.csv
+make check-clocks check-utilization check-floorplan-final check-views   # own checks of the final layout
+make layout-picture # picture of the routed layout for doc/
 make cases          # regenerate tests/cases from the reference model
 ```
 
