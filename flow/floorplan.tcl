@@ -163,7 +163,7 @@ set luma_y [expr {$luma_top - $window_height}]
 set x $macro_west
 foreach unit {u_luma_mem0 u_luma_mem1 u_luma_mem2 u_luma_mem3} {
     place_macro $unit $x $luma_y
-    set x [snap_up [expr {$x + $window_width + $macro_gap}] $site_width]
+    set x [snap_up [expr {$x + $window_width + $channel_gap}] $site_width]
 }
 
 # Chroma memories in the north row of the north-west block, read ports south
@@ -172,7 +172,7 @@ set chroma_y [expr {$chroma_top - $window_height}]
 set x $macro_west
 foreach unit {u_chroma_mem0 u_chroma_mem1} {
     place_macro $unit $x $chroma_y
-    set x [snap_up [expr {$x + $window_width + $macro_gap}] $site_width]
+    set x [snap_up [expr {$x + $window_width + $channel_gap}] $site_width]
 }
 
 # Current-macroblock memory at the inner corner, read port south, rows to the notch

@@ -37,6 +37,8 @@ set macro_orient {
 set macro_top_pitch 6.9
 set macro_top_offset 0.8
 set macro_gap 60.0
+# Width of the channels between neighbouring memories; CHANNEL_GAP widens them for a trial
+set channel_gap [expr {[info exists ::env(CHANNEL_GAP)] && $::env(CHANNEL_GAP) ne "" ? $::env(CHANNEL_GAP) : $macro_gap}]
 set notch_keepout 60.0
 set refill_strip 60.0
 set quant_channel 80.0
