@@ -93,4 +93,4 @@ With the channels between neighbouring memories widened from 60 to 80 um
 notch), the same flow gave the first revision no slew miss and positive
 slack in sign-off (``--only electrical,slack``: 19 of 19 and 48 of 48,
 setup +0.625 ns, hold +0.064 ns), but 6 tracks of global-route overflow, and
-1 track in the second revision. This was a trial outside the committed flow.
+1 track in the second revision. Its whole sign-off is run 19.

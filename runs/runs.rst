@@ -180,3 +180,12 @@ record in this folder gives the run's reports and what followed from it.
      - 3
      - 0
      - 614,100
+   * - 19 trial, 80 um channels
+     - 2edfe1e with ``CHANNEL_GAP=80`` (setting at 195596b)
+     - whole sign-off of ``mdu`` without GDS; routing, antenna, slack, electrical of ``mdu_r2``
+     - +0.625 (``mdu``)
+     - 0
+     - +0.064 (``mdu``)
+     - ``mdu`` 6, ``mdu_r2`` 1
+     - not judged
+     - 610,780

@@ -129,8 +129,9 @@ Open:
 - `mdu` fails sign-off's `electrical` check at commit 2edfe1e (run 17): the
   routed-design repair's buffers on refill nets through the 60 um channel
   between `u_luma_mem0` and `u_luma_mem1` see slews of up to 1.544 ns
-  against 0.75. A trial with 80 um channels passed `electrical` and `slack`
-  (run 17) and is the next step.
+  against 0.75. A trial with 80 um channels (`CHANNEL_GAP=80`) passed
+  `electrical` and `slack` but missed the clock slew limit at tt on 14
+  register clock pins of `u_refill` (161.8 ps against 150, run 19).
 - Global routing ends with 1 track over capacity in `mdu` and 3 in `mdu_r2`
   (runs 16 and 17); detailed routing closes them.
 - The router's own count shows 100 markers where the notch-edge pins touch
