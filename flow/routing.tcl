@@ -36,7 +36,9 @@ set strap_pin_clearance 1.0
 
 # Timing repair on the routed design
 set eco_setup_margin 0.15
-set eco_hold_margin 0.05
+# Hold is repaired to 0.1 ns, as before the routing, so that sign-off's extraction keeps the
+# fast-corner margin near 0.1 ns (0.05 left +0.064 ns in run 19).
+set eco_hold_margin 0.10
 
 # Global route
 # met5 carries only the grid. Every wire between the refill strip and the band above the window

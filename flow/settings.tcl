@@ -37,8 +37,12 @@ set macro_orient {
 set macro_top_pitch 6.9
 set macro_top_offset 0.8
 set macro_gap 60.0
-# Width of the channels between neighbouring memories; CHANNEL_GAP widens them for a trial
-set channel_gap [expr {[info exists ::env(CHANNEL_GAP)] && $::env(CHANNEL_GAP) ne "" ? $::env(CHANNEL_GAP) : $macro_gap}]
+# Width of the channels between neighbouring memories
+# Each channel carries a memory's read data from its far edge to the capture registers and the
+# refill nets between the strip below and the band above. At 60 um the router led refill nets up
+# and down the channel between u_luma_mem0 and u_luma_mem1 and their buffers broke the slew limit
+# (run 17); at 80 um they did not (run 19). CHANNEL_GAP sets another width for a trial.
+set channel_gap [expr {[info exists ::env(CHANNEL_GAP)] && $::env(CHANNEL_GAP) ne "" ? $::env(CHANNEL_GAP) : 80.0}]
 set notch_keepout 60.0
 set refill_strip 60.0
 set quant_channel 80.0
