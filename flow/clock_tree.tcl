@@ -113,6 +113,16 @@ foreach iterm $memory_clock_pins {
     insert_buffer -buffer_cell $memory_clock_buffer -load_pins [list "[$inst getName]/$pin"] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name ${name}_clock_buffer -net_name ${name}_clock
+    # The branch now reaches on to the memory's pin, which can lie at the far corner of the
+    # memory from its capture registers: 570 um on u_luma_mem3's clk1, where the tree's
+    # clkbuf_4 gave 0.77 ns of slew at the slow corner (run 20). The branch's driver takes the
+    # largest clock buffer.
+    set branch_driver [net_driver $branch]
+    set master [$branch_driver getMaster]
+    if {[$master getName] in $clock_buffers && [$master getName] ne [lindex $clock_buffers end]} {
+        $branch_driver swapMaster [[ord::get_db] findMaster [lindex $clock_buffers end]]
+        puts "flow: [$branch_driver getName] sized from [$master getName] to [lindex $clock_buffers end] for the branch to [$inst getName]/$pin"
+    }
     puts "flow: [$inst getName]/$pin beside [$leaf_buffer getName], which clocks [$nearest getName]"
 }
 detailed_placement
