@@ -10,6 +10,7 @@ load_corners $eco_from
 read_tree_constraints
 set_wire_values
 set_dont_use $dont_use_cells
+close_notch_obstructions
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Time the routed design on its extracted parasitics
@@ -102,7 +103,10 @@ if {[catch {check_placement -verbose} message]} {
     stage_fail "placement is not legal after fill: $message"
 }
 
-# Count what the router left
+# Count what the router left, with the notch's obstructions stood back from its pins
+open_notch_obstructions
+detailed_route -check_only -output_drc $out_dir/$eco_stage.drc.rpt \
+    -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 set report [open $out_dir/$eco_stage.drc.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $report]]
 close $report

@@ -291,3 +291,134 @@ proc repair_signoff_antennas {name} {
         stage_fail "[llength $violations] pins still over the antenna rule as sign-off reads it: $violations"
     }
 }
+
+# Routing obstructions over the notch
+# The L-shaped outline puts an obstruction over the notch on every layer, up to its edges. The
+# router routes against it, so that no wire comes within a spacing of the notch edge, where the
+# neighbour in the notch may draw metal and where sign-off, reading the outline afresh, looks for
+# it. The pins on the notch edges touch that obstruction, and the router counts each touch as a
+# short. Once routing is done, the obstruction on each pin layer stands back from every such pin
+# by the layer's spacing to a wide shape, and nowhere else.
+proc notch_box {} {
+    source $::out_dir/outline.tcl
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [lmap value [list $notch_x $notch_y $die_width $die_height] { expr {round($value * $dbu)} }]
+}
+
+proc notch_pin_layers {} {
+    set tech [ord::get_db_tech]
+    lassign [split $::signal_layers -] bottom top
+    set low [[$tech findLayer $bottom] getRoutingLevel]
+    set high [[$tech findLayer $top] getRoutingLevel]
+    set layers {}
+    foreach layer [$tech getLayers] {
+        set level [$layer getRoutingLevel]
+        if {$level >= $low && $level <= $high && $level > 0} {
+            lappend layers $layer
+        }
+    }
+    return $layers
+}
+
+# Put back one obstruction over the whole notch on each signal layer
+proc close_notch_obstructions {} {
+    set block [ord::get_db_block]
+    lassign [notch_box] nx ny nx1 ny1
+    set layers [notch_pin_layers]
+    set removed 0
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] in $layers && [$box xMin] >= $nx && [$box yMin] >= $ny
+                && [$box xMax] <= $nx1 && [$box yMax] <= $ny1} {
+            odb::dbObstruction_destroy $obstruction
+            incr removed
+        }
+    }
+    foreach layer $layers {
+        odb::dbObstruction_create $block $layer $nx $ny $nx1 $ny1
+    }
+    puts "flow: $removed notch obstructions replaced by one on each of [llength $layers] layers"
+}
+
+# Parts of a span left between windows, each window widened by a clearance
+proc spans_between {low high windows clearance} {
+    set spans {}
+    set from $low
+    foreach window [lsort -integer -index 0 $windows] {
+        lassign $window start end
+        if {$start - $clearance > $from} {
+            lappend spans [list $from [expr {$start - $clearance}]]
+        }
+        set from [expr {max($from, $end + $clearance)}]
+    }
+    if {$from < $high} {
+        lappend spans [list $from $high]
+    }
+    return $spans
+}
+
+# Stand the obstruction back from each signal pin on the notch edges
+proc open_notch_obstructions {} {
+    set block [ord::get_db_block]
+    lassign [notch_box] nx ny nx1 ny1
+    set opened 0
+    foreach layer [notch_pin_layers] {
+        set west {}
+        set south {}
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getSigType] ne "SIGNAL"} {
+                continue
+            }
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    if {[$box getTechLayer] ne $layer} {
+                        continue
+                    }
+                    if {[$box xMax] == $nx && [$box yMin] >= $ny} {
+                        lappend west [list [$box yMin] [$box yMax]]
+                    } elseif {[$box yMax] == $ny && [$box xMin] >= $nx} {
+                        lappend south [list [$box xMin] [$box xMax]]
+                    }
+                }
+            }
+        }
+        if {![llength $west] && ![llength $south]} {
+            continue
+        }
+        set clearance [$layer getSpacing [expr {$nx1 - $nx}] [expr {$ny1 - $ny}]]
+        set found 0
+        foreach obstruction [$block getObstructions] {
+            set box [$obstruction getBBox]
+            if {[$box getTechLayer] eq $layer && [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq [list $nx $ny $nx1 $ny1]} {
+                odb::dbObstruction_destroy $obstruction
+                incr found
+            }
+        }
+        if {$found != 1} {
+            stage_fail "[$layer getName] has $found obstructions over the whole notch, not one"
+        }
+        set west_depth [expr {[llength $west] ? $clearance : 0}]
+        set south_depth [expr {[llength $south] ? $clearance : 0}]
+        set boxes [list [list [expr {$nx + $west_depth}] [expr {$ny + $south_depth}] $nx1 $ny1]]
+        if {$west_depth && $south_depth} {
+            lappend boxes [list $nx $ny [expr {$nx + $west_depth}] [expr {$ny + $south_depth}]]
+        }
+        if {$west_depth} {
+            foreach span [spans_between [expr {$ny + $south_depth}] $ny1 $west $clearance] {
+                lappend boxes [list $nx [lindex $span 0] [expr {$nx + $west_depth}] [lindex $span 1]]
+            }
+        }
+        if {$south_depth} {
+            foreach span [spans_between [expr {$nx + $west_depth}] $nx1 $south $clearance] {
+                lappend boxes [list [lindex $span 0] $ny [lindex $span 1] [expr {$ny + $south_depth}]]
+            }
+        }
+        foreach box $boxes {
+            odb::dbObstruction_create $block $layer {*}$box
+        }
+        incr opened [expr {[llength $west] + [llength $south]}]
+        puts [format "flow: %s obstruction stands %.2f um back from %d notch pins, in %d parts" [$layer getName] \
+            [expr {double($clearance) / [$block getDbUnitsPerMicron]}] [expr {[llength $west] + [llength $south]}] [llength $boxes]]
+    }
+    return $opened
+}
