@@ -42,9 +42,11 @@ set eco_hold_margin 0.10
 
 # Global route
 # met5 carries only the grid. Every wire between the refill strip and the band above the window
-# memories passes through the 60 um channels between them, which hold no cells, so the vertical
-# layers keep all their capacity. The horizontal ones keep a share back for pin access and rails.
-set layer_adjustments {met1 0.3 met2 0.0 met3 0.1 met4 0.0}
+# memories passes through the channels between them, which hold no cells, so the vertical layers
+# keep all their capacity. met1 keeps a share back for the cells' pin access and the rails; met3
+# has neither, and a share held back there left single tracks over capacity at the memories'
+# corners, where the router reported free tracks (run 20).
+set layer_adjustments {met1 0.3 met2 0.0 met3 0.0 met4 0.0}
 # The router ends early once rounds gain little, which left single tracks over near the
 # memories' pin rows; a fixed count of rounds clears them.
 set congestion_iterations 100
