@@ -60,21 +60,13 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     {*}[tool_options clock_tree]
 
-# Hang each memory clock pin on the register tree, beside the leaf of its port's read-data registers
-# Port 0 (read-write) feeds the wrapper's rw_rdata registers, port 1 (read) its r_rdata; a
-# port whose read data nothing uses takes the other port's. The pin gets a buffer of its own at
-# the macro edge, driven from the same net as the leaf buffer of the nearest such register, so
-# that the memory and its capture registers see the clock at the same depth of the tree.
-proc capture_registers {unit capture} {
-    set registers {}
-    foreach inst [$::block getInsts] {
-        if {[regexp "^$unit\\.$capture\\\\?\\\[" [$inst getName]]} {
-            lappend registers $inst
-        }
-    }
-    return $registers
-}
-
+# Hang each memory clock pin on the register tree, on the input net of the leaf buffer nearest it
+# The inputs of the tree's leaf buffers lie at one depth of the balanced tree, so the memory sees
+# the clock at the depth of the registers. The nearest leaf keeps the added wire short. Hung beside
+# the leaf of its capture registers instead, u_luma_mem3's clk1 at the memory's far corner took
+# 570 um of wire on a clkbuf_4 branch, 0.77 ns of slew at the slow corner, and a larger driver on
+# that branch then moved its registers 0.5 ns early (run 20). Each pin gets a buffer of its own
+# at the macro edge.
 proc distance {x y inst} {
     set box [$inst getBBox]
     expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}
@@ -89,41 +81,59 @@ proc net_driver {net} {
     stage_fail "net [$net getName] has no driver"
 }
 
+# The port at the root of the tree above a buffer, or nothing for a branch behind a gate
+proc tree_port {inst} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set inst [net_driver $net]
+    }
+    stage_fail "the clock tree above [$inst getName] is deeper than 64 cells"
+}
+
+set leaf_buffers {}
+set seen [dict create]
+foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {[[$inst getMaster] isBlock] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        continue
+    }
+    set driver [net_driver [$clock_pin getNet]]
+    if {[dict exists $seen [$driver getName]] || [[$driver getMaster] getName] ni $clock_buffers} {
+        continue
+    }
+    dict set seen [$driver getName] 1
+    if {[tree_port $driver] eq "clk"} {
+        lappend leaf_buffers $driver
+    }
+}
+puts "flow: [llength $leaf_buffers] leaf buffers of the clk tree"
+if {![llength $leaf_buffers]} {
+    stage_fail "no leaf buffer of the clk tree found"
+}
+
 set dbu [$block getDbUnitsPerMicron]
 foreach iterm $memory_clock_pins {
     set inst [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
     set unit [lindex [split [$inst getName] .] 0]
-    set captures [expr {$pin eq "clk0" ? {rw_rdata r_rdata} : {r_rdata rw_rdata}}]
-    foreach capture $captures {
-        set registers [capture_registers $unit $capture]
-        if {[llength $registers]} {
-            break
-        }
-    }
-    if {![llength $registers]} {
-        stage_fail "no read-data registers found for [$inst getName]"
-    }
     lassign [$iterm getAvgXY] found x y
-    set nearest [lindex [lsort -real -index 0 [lmap register $registers { list [distance $x $y $register] $register }]] 0 1]
-    set leaf_buffer [net_driver [[$nearest findITerm CLK] getNet]]
+    set nearest [lindex [lsort -real -index 0 [lmap leaf $leaf_buffers { list [distance $x $y $leaf] $leaf }]] 0]
+    lassign $nearest reach leaf_buffer
     set branch [[$leaf_buffer findITerm A] getNet]
     $iterm connect $branch
     set name "${unit}_${pin}"
     insert_buffer -buffer_cell $memory_clock_buffer -load_pins [list "[$inst getName]/$pin"] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name ${name}_clock_buffer -net_name ${name}_clock
-    # The branch now reaches on to the memory's pin, which can lie at the far corner of the
-    # memory from its capture registers: 570 um on u_luma_mem3's clk1, where the tree's
-    # clkbuf_4 gave 0.77 ns of slew at the slow corner (run 20). The branch's driver takes the
-    # largest clock buffer.
-    set branch_driver [net_driver $branch]
-    set master [$branch_driver getMaster]
-    if {[$master getName] in $clock_buffers && [$master getName] ne [lindex $clock_buffers end]} {
-        $branch_driver swapMaster [[ord::get_db] findMaster [lindex $clock_buffers end]]
-        puts "flow: [$branch_driver getName] sized from [$master getName] to [lindex $clock_buffers end] for the branch to [$inst getName]/$pin"
-    }
-    puts "flow: [$inst getName]/$pin beside [$leaf_buffer getName], which clocks [$nearest getName]"
+    puts [format "flow: %s/%s on the input of %s, %.0f um away" [$inst getName] $pin [$leaf_buffer getName] \
+        [expr {double($reach) / $dbu}]]
 }
 detailed_placement
 
