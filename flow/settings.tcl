@@ -85,7 +85,7 @@ set tap_distance 14
 # Placement
 set place_density 0.5
 # Sites kept free on each side of a window memory's read-write capture register
-set capture_padding 8
+set capture_padding 12
 set dont_use_cells {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*}
 
 # Scan
