@@ -63,15 +63,22 @@ keeps room for the refill path up to the chroma memories.
 instance           orientation  lower left (um)     placement
 =================  ===========  ==================  ==========================================
 ``u_luma_mem0``    N            (228.62, 67.26)     south row, above the 60 um refill strip
-``u_luma_mem1``    N            (971.98, 67.26)     60.3 um east of the one before
-``u_luma_mem2``    N            (1715.34, 67.26)    60.3 um east of the one before
-``u_luma_mem3``    N            (2458.70, 67.26)    60.3 um east of the one before
+``u_luma_mem1``    N            (991.76, 67.26)     80.0 um east of the one before
+``u_luma_mem2``    N            (1754.90, 67.26)    80.0 um east of the one before
+``u_luma_mem3``    N            (2518.04, 67.26)    80.0 um east of the one before
 ``u_chroma_mem0``  FS           (228.62, 1695.66)   north row, below a 63.8 um write strip
-``u_chroma_mem1``  FS           (971.98, 1695.66)   60.3 um east of the one before
+``u_chroma_mem1``  FS           (991.76, 1695.66)   80.0 um east of the one before
 ``u_cur_mem``      FS           (1199.68, 1100.60)  inner corner, 60.3 um of rows to the notch
 ``u_quant_mem``    N            (1865.30, 569.30)   120.1 um east of the corner, 85.5 um above
                                                     the window row, 129.4 um below the notch
 =================  ===========  ==================  ==========================================
+
+The channels between neighbouring memories are 80 um wide. Each carries a
+memory's read-write data from its far edge up to its capture registers, and
+the refill nets between the strip below the window memories and the band
+above them. At 60 um the router led refill nets up and down the channel
+between ``u_luma_mem0`` and ``u_luma_mem1``, and their buffers broke the
+slew limit (run 17); at 80 um they did not (runs 19 to 22).
 
 With N the read port (``dout1``) faces north, with FS it faces south. The
 window memories' read ports thus face the band where the prediction former
@@ -95,8 +102,18 @@ The second revision needs them most: with less room west of ``u_luma_mem0``
 the placer filled the channel below ``u_quant_mem`` and the refill strip
 below the first channel, and global routing overflowed there (run 16).
 
+The 32 read-write capture registers of each window memory (``rw_rdata``)
+keep 12 free sites on each side in global placement. Their read data comes
+up the channel beside the memory and turns at its mouth into the row of
+these registers just past the memory's corner; packed, that row left the
+global route a track over capacity there (run 20).
+
 The notch has no rows, a hard placement blockage, and routing blockages on
-met1 to met5.
+met1 to met5. Routing runs against a blockage over the whole notch, so that
+no wire comes within a spacing of its edges. The last routing stage then
+stands the met3 and met4 blockages back by that layer's spacing to a wide
+shape (0.4 um) in front of each of the 100 signal pins on the notch edges,
+which otherwise touch it and count as router markers (run 21).
 
 Pins
 ----
@@ -115,7 +132,7 @@ interface                            edge              layer  start (um)
 ``dec_*``                            east              met3   y = 745.10
 APB, ``pclk`` to ``irq``             west, north part  met3   y = 1581.68
 test, ``test_mode`` to ``scan_out``  west, south part  met3   y = 229.66
-``clk``, ``rst_n``                   south             met4   x = 1683.21
+``clk``, ``rst_n``                   south             met4   x = 1712.88
 ===================================  ================  =====  ==============
 
 The notch rows start 10 um beyond the core margin from the inner corner. The

@@ -875,14 +875,18 @@ enters at the west edge as the first pin of the APB row, and its tree serves
 the 98 flip-flops of the APB side. Both trees are built of ``clkbuf_4``,
 ``clkbuf_8`` and ``clkbuf_16`` cells, with a ``clkbuf_16`` at the root, on
 met3 and met4. Sinks are clustered by at most 20 within 60 um, and the skew
-is bounded to 0.15 ns and the clock slew to 0.25 ns.
+is bounded to 0.15 ns. The tree aims at 0.21 ns of clock slew at the slow
+corner, which keeps the register clock pins under the 150 ps limit at the
+typical corner (the slow corner's slews on leaf nets are about 1.6 times the
+typical ones).
 
 The SRAM clock pins join the register tree rather than a tree of their own.
-Each clock pin gets a ``clkbuf_4`` at the macro edge, driven from the same
-net as the leaf buffer of the nearest register that captures that port's read
-data (``rw_rdata`` for port 0, ``r_rdata`` for port 1, or the other port's
-where nothing reads the data). The macro and its capture registers thus see
-the edge at the same depth of the tree.
+Each clock pin gets a ``clkbuf_4`` at the macro edge, driven from the input
+net of the ``clk`` tree's leaf buffer nearest the pin. The inputs of the
+leaf buffers lie at one depth of the balanced tree, so each macro sees the
+edge at the depth of the registers, and the wire added to the branch stays
+short. The own clock check holds every memory clock pin within 0.5 ns of the
+registers' mean arrival at each corner.
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``mdu_clock_gate``.
 They sit in the transform's transpose registers and in the scan buffer, one

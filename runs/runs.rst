@@ -189,3 +189,30 @@ record in this folder gives the run's reports and what followed from it.
      - ``mdu`` 6, ``mdu_r2`` 1
      - not judged
      - 610,780
+   * - 20 trial, 80 um channels and 0.21 ns clock slew aim
+     - 8cce6ea
+     - both revisions to the final DEF; routing, antenna, slack, electrical and clocks of each; global-route trials
+     - +0.250 (``mdu``)
+     - 0
+     - +0.086 (``mdu``)
+     - ``mdu`` 5, ``mdu_r2`` 2
+     - 0
+     - n/a
+   * - 21 trial, branch drivers, notch step, capture padding
+     - 66e017e
+     - the same, and three global-route trials
+     - +0.693 (``mdu``)
+     - 0
+     - +0.096 (``mdu``)
+     - ``mdu`` 0, ``mdu_r2`` 1
+     - 0
+     - n/a
+   * - 22 trial, memory clock pins on the nearest leaf
+     - content of 2e4a01b
+     - the same, the own clock, floorplan and pin checks
+     - +0.521 (``mdu_r2``)
+     - 0
+     - +0.094 (``mdu_r2``)
+     - ``mdu`` 1, ``mdu_r2`` 1
+     - 0
+     - n/a
