@@ -74,7 +74,9 @@ early-r2:
 # Whole sign-off of both revisions, from a clean checkout to GDS, with the project's own checks
 # Every step runs even when an earlier one fails; the failed steps are listed at the end.
 # RECORD=r1 or RECORD=r2 records that level's figures in runs/signoff.csv. RELEASE=1 applies the
-# release bars to both levels: nothing may be open, and the own checks' faults must be caught.
+# release bars to both levels in place of recording: nothing may be open, the own checks' faults
+# must be caught, and the figures are compared with the recorded ones, so a recording run of the
+# same layouts comes first.
 .PHONY: signoff signoff-level compare-pins-final
 SIGNOFF_FAILED := $(SIGNOFF_OUT)/failed_steps.txt
 
@@ -101,7 +103,7 @@ signoff-layout-r2:
 signoff-level:
 	@mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) final gds views || { echo "$(notdir $(FLOW_OUT)): layout" >> $(SIGNOFF_FAILED); exit 1; }
-	signoff run signoff/$(notdir $(FLOW_OUT)).toml -j 8 $(SIGNOFF_RECORD) $(if $(RELEASE),--release) --out $(SIGNOFF_OUT)/$(notdir $(FLOW_OUT)) \
+	signoff run signoff/$(notdir $(FLOW_OUT)).toml -j 8 $(if $(RELEASE),--release,$(SIGNOFF_RECORD)) --out $(SIGNOFF_OUT)/$(notdir $(FLOW_OUT)) \
 		|| echo "$(notdir $(FLOW_OUT)): signoff" >> $(SIGNOFF_FAILED)
 	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW_OUT)/final.v || echo "$(notdir $(FLOW_OUT)): scan-sim" >> $(SIGNOFF_FAILED)
 	$(MAKE) check-clocks || echo "$(notdir $(FLOW_OUT)): check-clocks" >> $(SIGNOFF_FAILED)
