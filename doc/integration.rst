@@ -10,10 +10,9 @@ must provide at the outline: supplies, clocks, resets, test access and the
 timing at the pins. Ports and registers are specified in :doc:`interface`,
 the function in :doc:`spec` and the layout in :doc:`floorplan`.
 
-Figures below come from the signed-off layout of ``mdu`` (run 11, commit
-173589e), the trial route of ``mdu_r2`` (run 12, the layout of 173589e), and
-the views built from both (run 14, commit 0b34f77). The second revision is
-not signed off yet: run 12 lists its misses.
+Figures below come from the signed-off layouts of both revisions and the
+views built from them in one clean ``make signoff`` (run 23, commit
+a57a438).
 
 Views
 -----
@@ -72,7 +71,7 @@ pin shapes against the layout, and that the notch holds no pin or obstruction.
 At each corner it reads the model alone in a wrapper, reads the flat layout
 with the same constraints and parasitics, and compares the setup and hold arcs
 of every input and the early and late clock-to-output of every output. Every
-arc must agree within 10 ps. In run 14 the largest difference was 8.3 ps, on
+arc must agree within 10 ps. In run 23 the largest difference was 8.7 ps, on
 the late clock-to-output of ``cur_ready`` of ``mdu_r2`` at
 ``ss_100C_1v60``. Some ports carry no arc in either view: the clocks,
 ``test_mode`` and ``scan_en`` (held by case analysis), ``mv_data[63]`` (not
@@ -101,7 +100,7 @@ would place ``mdu``. Every pin but the west ones then lies exactly where it
 lies in ``mdu``, and both revisions can share the chip's routing to the
 notch, south and east pins. ``make compare-pins-final`` compares the two
 final layouts: 320 pin shapes kept in place, 189 moved with the west edge and
-no difference (run 12).
+no difference (run 23).
 
 Pins
 ----
@@ -116,7 +115,7 @@ interface          edge        layer pins centres (um)            in ``mdu_r2``
 ``cur_*``          notch west  met3  34   y 1,112.14 to 1,157.02  kept
 ``ref_*``          south       met4  66   x 682.18 to 801.78      kept
 ``dec_*``          east        met3  66   y 745.62 to 834.02      kept
-``clk``, ``rst_n`` south       met4  2    x 1,684.06 and 1,685.90 kept
+``clk``, ``rst_n`` south       met4  2    x 1,713.50 and 1,715.34 kept
 APB and ``irq``    west        met3  84   y 1,582.02 to 1,694.90  162.84 um east
 test and scan      west        met3  18   y 230.18 to 253.30      162.84 um east
 ================== =========== ===== ==== ======================= ==============
@@ -146,8 +145,8 @@ chip's grid up to these pins has the rest of the 3 % budget of each rail:
 =========== ============ =========== ============= ============
 revision    power        ``VPWR``    ``VGND``      source
 =========== ============ =========== ============= ============
-``mdu``     115.2 mW     0.344 %     0.371 %       run 11
-``mdu_r2``  115.8 mW     0.325 %     0.353 %       run 12
+``mdu``     116.7 mW     0.336 %     0.357 %       run 23
+``mdu_r2``  117.5 mW     0.313 %     0.344 %       run 23
 =========== ============ =========== ============= ============
 
 Clocks and resets
@@ -157,8 +156,9 @@ Clocks and resets
 port      period    notes
 ========= ========= ==========================================================
 ``clk``   13.333 ns core clock; its tree starts at the south pin. The register
-                    clock pins of ``mdu`` see it 3.89 to 4.33 ns after the pin
-                    at the slow corner (run 10, the layout of run 11); balance
+                    clock pins of ``mdu`` see it 4.24 to 4.60 ns after the pin
+                    at the slow corner, those of ``mdu_r2`` 3.77 to 4.20 ns
+                    (run 23); balance
                     the chip's tree to that insertion delay.
 ``pclk``  20 ns     APB clock, asynchronous to ``clk``. The crossing needs a
                     ``pclk`` period of at least half the ``clk`` period.
@@ -215,5 +215,4 @@ Estimates
 The memories have a typical Liberty view only. It stands in for them at all
 three corners, with a 10 % derate, so every path into or out of a memory, and
 every model arc that such a path sets, is an estimate. Power and static drop
-take each memory's typical power plus 4 mW. The ``mdu_r2`` figures come from a
-trial route that is not signed off.
+take each memory's typical power plus 4 mW.

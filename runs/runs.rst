@@ -216,3 +216,12 @@ record in this folder gives the run's reports and what followed from it.
      - ``mdu`` 1, ``mdu_r2`` 1
      - 0
      - n/a
+   * - 23 clean sign-off of both revisions
+     - a57a438
+     - ``make signoff RECORD="r1 r2"`` from an empty ``build/``: both whole sign-offs and every own check
+     - +0.600 (``mdu``), +0.521 (``mdu_r2``)
+     - 0
+     - +0.103 (``mdu``), +0.094 (``mdu_r2``)
+     - ``mdu`` 1, ``mdu_r2`` 1
+     - 0
+     - 622,159 (``mdu``), 622,198 (``mdu_r2``)
