@@ -225,3 +225,12 @@ record in this folder gives the run's reports and what followed from it.
      - ``mdu`` 1, ``mdu_r2`` 1
      - 0
      - 622,159 (``mdu``), 622,198 (``mdu_r2``)
+   * - 24 release run of ``mdu``
+     - a57a438, layout of run 23
+     - ``signoff run --release``: every check, the own checks' faults, the record
+     - +0.600
+     - 0
+     - +0.103
+     - 1
+     - 0
+     - 622,159
