@@ -16,8 +16,11 @@ strip to its neighbour.
 signoff` from a clean checkout with an empty `build/` built both from
 synthesis to GDS and the hand-off views, and the whole sign-off of each
 ended with SIGNOFF PASS, 29 checks passed, with every own check passing
-(run 23). The release runs of both levels (`signoff run --release`) are open. One miss of the project's own stays open: global
-routing ends one track over capacity in each revision (see Open below).
+(run 23). The release run of each level, with the own checks' planted
+faults and every figure held to its record, then ended with SIGNOFF PASS,
+31 checks passed (runs 24 and 25). One miss of the project's own stays
+open: global routing ends one track over capacity in each revision, and the
+release is not marked until it is closed (see Open below).
 
 ## Targets
 
@@ -128,7 +131,8 @@ throughput at all three lane counts, the hand-off views of both revisions
 with their comparison against flat timing, the antenna repair on memory pins
 as sign-off reads them (run 15), the router's own count of 0 at the notch
 pins (run 21), and the whole sign-off of both revisions from one clean
-`make signoff` (run 23).
+`make signoff` (run 23), with the release runs of both levels passing on
+its layouts (runs 24 and 25).
 
 Open:
 
@@ -138,8 +142,10 @@ Open:
   router reports free tracks at both, and detailed routing closes them. The
   causes tried and what each gave are in runs 20 to 22; changes that cleared
   one revision left a track in the other. Listed in `signoff/pending`.
-- Release 1.0: the release run of each level under `signoff run
-  --release`, on the layouts of run 23.
+- Release 1.0 is not marked yet. Its runs passed on the layouts of run 23
+  (runs 24 and 25), but the release waits for the closure above; a fix that
+  changes the layouts needs a clean `make signoff` and both release runs
+  again.
 
 Weaknesses, each listed in its run's record: setup margin fell from +0.653
 to +0.600 ns on `mdu` and from +0.722 to +0.521 ns on `mdu_r2` with
