@@ -39,3 +39,25 @@ fault                         check                       what the check printed
 
 Every recorded figure was measured again and equal to its record (setup
 +0.59992 ns, hold +0.10311 ns, power 116.71 mW, cell area 622,159 um2).
+
+Run 25: ``mdu_r2``
+------------------
+
+::
+
+   PASS  electrical   19 of 19 items passed, 293 s
+   PASS  slack        48 of 48 items passed, 305 s
+   PASS  routing      6 of 6 items passed, 931 s
+   PASS  lvs          11 of 11 items passed, 1946 s
+   PASS  drc          3 of 3 items passed, 3464 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mdu_r2: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The planted faults are listed in the first revision's configuration only, so
+this run has none. Every recorded figure was measured again and equal to its
+record (setup +0.52148 ns, hold +0.093846 ns, power 117.46 mW).
+
+The release is not marked while the global-route track listed in
+``signoff/pending`` (run 23) stays open.

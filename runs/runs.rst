@@ -234,3 +234,12 @@ record in this folder gives the run's reports and what followed from it.
      - 1
      - 0
      - 622,159
+   * - 25 release run of ``mdu_r2``
+     - a57a438, layout of run 23
+     - ``signoff run --release``: every check and the record
+     - +0.521
+     - 0
+     - +0.094
+     - 1
+     - 0
+     - 622,198

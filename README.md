@@ -17,8 +17,9 @@ signoff` from a clean checkout with an empty `build/` built both from
 synthesis to GDS and the hand-off views, and the whole sign-off of each
 ended with SIGNOFF PASS, 29 checks passed, with every own check passing
 (run 23). The release run of each level, with the own checks' planted
-faults and every figure held to its record, then ended with SIGNOFF PASS,
-31 checks passed (runs 24 and 25). One miss of the project's own stays
+faults and every figure held to its record, then ended with SIGNOFF PASS:
+31 checks passed for `mdu` (run 24), 30 for `mdu_r2`, whose configuration
+plants no fault (run 25). One miss of the project's own stays
 open: global routing ends one track over capacity in each revision, and the
 release is not marked until it is closed (see Open below).
 
