@@ -144,7 +144,7 @@ global_route -end_incremental
 # Route the repaired netlist again from the start
 # The incremental pass fits the new cells around the old routes and leaves a few gcell edges
 # in the channels over capacity, which a full route clears.
-global_route -congestion_iterations $congestion_iterations -critical_nets_percentage $critical_nets_percentage -congestion_report_file $out_dir/8_global_route.congestion.rpt \
+global_route -congestion_iterations $congestion_iterations -critical_nets_percentage $critical_nets_percentage \
     -verbose {*}[tool_options global_route]
 
 # Protect long nets into gates with diodes, below the rule by a margin
@@ -153,6 +153,26 @@ if {[catch {check_placement -verbose} message]} {
     stage_fail "placement is not legal: $message"
 }
 global_connect
+
+# Route the stage's final netlist once more from the start, and stop on any overflow
+# Detailed routing follows the route that this stage saves. The route above ended one gcell
+# edge a track over capacity in each revision (runs 22 and 23), and the antenna repair, which
+# adds diodes and moves cells after it, patched only the nets it touched, so that track was
+# handed on. A whole route of the final netlist, diodes included, left none in either. The
+# route is therefore made whole on the netlist that detailed routing gets, and the stage fails
+# unless it ends with no gcell edge over capacity on any layer: the margin is one track, and a
+# later change that takes it fails here rather than being handed on. Markers of earlier routes
+# are cleared first, so that the report and the count are this route's alone.
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+}
+with_output_to_variable route_report {
+    global_route -congestion_iterations $congestion_iterations -critical_nets_percentage $critical_nets_percentage \
+        -congestion_report_file $out_dir/8_global_route.congestion.rpt -verbose {*}[tool_options global_route]
+}
+puts $route_report
+check_route_overflow $route_report $out_dir/8_global_route.overflow.rpt
 
 estimate_parasitics -global_routing
 report_corner_timing 8_global_route

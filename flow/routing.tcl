@@ -424,3 +424,39 @@ proc open_notch_obstructions {} {
     }
     return $opened
 }
+
+# Stop unless a global route ends with no gcell edge over capacity
+# Reads the route's own final congestion table, as printed, and the markers that it stored.
+# A table that is missing or cannot be read fails like an overflow.
+proc check_route_overflow {route_report report_file} {
+    set lines [split $route_report \n]
+    set start [lsearch -all -glob $lines "*Final congestion report*"]
+    if {[llength $start] != 1} {
+        stage_fail "the global route printed [llength $start] final congestion tables, not one"
+    }
+    set table {}
+    set total ""
+    foreach line [lrange $lines [lindex $start 0] end] {
+        if {[regexp {^(\S+)\s+(\d+)\s+(\d+)\s+(-?[\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $line -> layer resource demand usage over_h over_v over_total]} {
+            lappend table $line
+            if {$layer eq "Total"} {
+                set total $over_total
+                break
+            }
+        }
+    }
+    if {$total eq ""} {
+        stage_fail "no Total line in the global route's final congestion table"
+    }
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    set markers [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+    set out [open $report_file w]
+    puts $out "Final global route: congestion by layer (max horizontal / max vertical / total tracks over)"
+    puts $out [join $table \n]
+    puts $out "gcell edges marked over capacity: $markers"
+    close $out
+    if {$total != 0 || $markers != 0} {
+        stage_fail "the final global route leaves $total tracks over capacity on $markers marked gcell edges (see [file tail $report_file])"
+    }
+    puts "flow: the final global route leaves no gcell edge over capacity"
+}
