@@ -34,7 +34,7 @@ Findings
        rule); routing and antenna of the first full layout: pass after the
        grid straps over ``u_quant_mem``'s pins were moved (run 06); routing,
        antenna, DRC and LVS of the whole sign-off of both revisions: pass
-       (run 23)
+       (run 26)
    * - R2
      - At 8 lanes one read port of ``u_cur_mem`` gives 4 pels a cycle and the
        two ports of ``u_quant_mem`` give 4 reciprocals, against 8 needed, so a
@@ -61,7 +61,7 @@ Findings
      - word count asserted in the model: worst 30 chroma and 18 luma words of
        32 (tests/cases); the workload with those vectors meets its limit
        (run 04), and the laid-out 2 lanes at 1,294 of 1,360 cycles in the
-       whole sign-off (run 23)
+       whole sign-off (run 26)
    * - R4
      - An APB reset during a held table write lets the APB side raise the next
        request at once. The core then finishes the old write and acknowledges,
@@ -73,7 +73,7 @@ Findings
        own reset the APB side waits for the acknowledge to be low for two
        ``pclk`` cycles. Table accesses are refused during a picture.
      - testbench runs ``core_reset`` and ``apb_reset``: pass (run 04), and in
-       the bench of the whole sign-off (run 23)
+       the bench of the whole sign-off (run 26)
    * - R5
      - Waiting for every window column stops the first I picture, which has no
        reference, and the first macroblock of each row, whose left columns are
@@ -85,7 +85,7 @@ Findings
        picture removes its candidate and sets the error status.
      - testbench run ``edges`` (I picture first, first and last macroblocks
        of a row, vectors at the picture's edges): pass (run 04), and in the
-       bench of the whole sign-off (run 23)
+       bench of the whole sign-off (run 26)
    * - R6
      - The locked cell limit of 74,000 is a planned size that synthesis may
        exceed by half, so a netlist of three times the estimate would pass.
@@ -96,7 +96,7 @@ Findings
        count against 37,000.
      - cell counts at 2, 4 and 8 lanes: 39,751, 45,746 and 80,883; 2 lanes
        laid out (run 01); 39,743 cells in the size check of the whole
-       sign-off (run 23)
+       sign-off (run 26)
    * - R7
      - The drop analysis adds 4 mW to each SRAM's own Liberty power, so each
        SRAM counts about 8 mW instead of 4.
@@ -104,7 +104,7 @@ Findings
      - Not changed. It is stricter than the requirement, and the estimated
        drop on met5 leaves room within 3 %.
      - static drop of the whole sign-off runs, within 3 %: VGND 0.357 %,
-       VPWR 0.336 % (``mdu``); VGND 0.344 %, VPWR 0.313 % (``mdu_r2``), run 23
+       VPWR 0.336 % (``mdu``); VGND 0.344 %, VPWR 0.313 % (``mdu_r2``), run 26
    * - F1
      - Registering ``dec_ready`` before use makes the output stage learn of a
        transfer one cycle late, so a record moves twice while the receiver
@@ -114,7 +114,7 @@ Findings
        the next state of ``u_out``'s output registers directly.
      - testbench runs ``backpressure`` (ready held high, ready raised only
        after valid, single-cycle ready pulses): pass (run 04), and in the bench
-       of the whole sign-off (run 23)
+       of the whole sign-off (run 26)
    * - F2
      - Acknowledging a read before it is done returns the previous read
        result for one alignment of the clocks.
@@ -123,7 +123,7 @@ Findings
        are final, and holds them until the request falls.
      - testbench run ``registers`` at two clock phases, reading back every
        table word it wrote: pass (run 04), and in the bench of the whole sign-
-       off (run 23)
+       off (run 26)
    * - F3
      - A settings write during a picture changes the scan order mid-block, and
        a table read during a picture takes a port the quantizer needs.
@@ -141,7 +141,7 @@ Findings
      - The held address, data and write flag have no reset and load only when
        a new request is raised.
      - testbench run ``apb_reset``: pass (run 04), and in the bench of the
-       whole sign-off (run 23)
+       whole sign-off (run 26)
    * - F5
      - After a core reset in mid-traffic the sender and the unit disagree on
        where the next macroblock starts, so every later macroblock is
@@ -150,7 +150,7 @@ Findings
      - The stream ready outputs stay low after a core reset until firmware
        starts a picture, and senders restart at that picture's first word.
      - testbench run ``core_reset``: pass (run 04), and in the bench of the
-       whole sign-off (run 23)
+       whole sign-off (run 26)
 
 Found sound
 -----------

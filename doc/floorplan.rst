@@ -115,6 +115,14 @@ stands the met3 and met4 blockages back by that layer's spacing to a wide
 shape (0.4 um) in front of each of the 100 signal pins on the notch edges,
 which otherwise touch it and count as router markers (run 21).
 
+Global routing ends with a whole route of the netlist that detailed routing
+gets, after the timing and antenna repairs, and the global-route stage stops
+unless that route leaves no gcell edge over capacity on any layer. The route
+before the antenna repair had left one track over at the first channel's
+mouth (``mdu``) and at ``u_quant_mem``'s north-west corner (``mdu_r2``), which
+the repair's patch handed on; the whole route leaves none in either revision
+(run 26). The margin there is one track.
+
 Pins
 ----
 

@@ -11,8 +11,8 @@ timing at the pins. Ports and registers are specified in :doc:`interface`,
 the function in :doc:`spec` and the layout in :doc:`floorplan`.
 
 Figures below come from the signed-off layouts of both revisions and the
-views built from them in one clean ``make signoff`` (run 23, commit
-a57a438).
+views built from them in one clean ``make signoff`` (run 26, commit
+0210123).
 
 Views
 -----
@@ -71,7 +71,7 @@ pin shapes against the layout, and that the notch holds no pin or obstruction.
 At each corner it reads the model alone in a wrapper, reads the flat layout
 with the same constraints and parasitics, and compares the setup and hold arcs
 of every input and the early and late clock-to-output of every output. Every
-arc must agree within 10 ps. In run 23 the largest difference was 8.7 ps, on
+arc must agree within 10 ps. In run 26 the largest difference was 9.0 ps, on
 the late clock-to-output of ``cur_ready`` of ``mdu_r2`` at
 ``ss_100C_1v60``. Some ports carry no arc in either view: the clocks,
 ``test_mode`` and ``scan_en`` (held by case analysis), ``mv_data[63]`` (not
@@ -100,7 +100,7 @@ would place ``mdu``. Every pin but the west ones then lies exactly where it
 lies in ``mdu``, and both revisions can share the chip's routing to the
 notch, south and east pins. ``make compare-pins-final`` compares the two
 final layouts: 320 pin shapes kept in place, 189 moved with the west edge and
-no difference (run 23).
+no difference (run 26).
 
 Pins
 ----
@@ -145,8 +145,8 @@ chip's grid up to these pins has the rest of the 3 % budget of each rail:
 =========== ============ =========== ============= ============
 revision    power        ``VPWR``    ``VGND``      source
 =========== ============ =========== ============= ============
-``mdu``     116.7 mW     0.336 %     0.357 %       run 23
-``mdu_r2``  117.5 mW     0.313 %     0.344 %       run 23
+``mdu``     116.7 mW     0.336 %     0.357 %       run 26
+``mdu_r2``  117.5 mW     0.313 %     0.344 %       run 26
 =========== ============ =========== ============= ============
 
 Clocks and resets
@@ -156,9 +156,9 @@ Clocks and resets
 port      period    notes
 ========= ========= ==========================================================
 ``clk``   13.333 ns core clock; its tree starts at the south pin. The register
-                    clock pins of ``mdu`` see it 4.24 to 4.60 ns after the pin
-                    at the slow corner, those of ``mdu_r2`` 3.77 to 4.20 ns
-                    (run 23); balance
+                    clock pins of ``mdu`` see it 4.25 to 4.59 ns after the pin
+                    at the slow corner, those of ``mdu_r2`` 3.77 to 4.17 ns
+                    (run 26); balance
                     the chip's tree to that insertion delay.
 ``pclk``  20 ns     APB clock, asynchronous to ``clk``. The crossing needs a
                     ``pclk`` period of at least half the ``clk`` period.

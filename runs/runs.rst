@@ -243,3 +243,12 @@ record in this folder gives the run's reports and what followed from it.
      - 1
      - 0
      - 622,198
+   * - 26 whole last global route; clean sign-off of both revisions
+     - 0210123
+     - ``make signoff RECORD="r1 r2"`` from an empty ``build/``: both whole sign-offs and every own check
+     - +0.580 (``mdu``), +0.527 (``mdu_r2``)
+     - 0
+     - +0.102 (``mdu``), +0.096 (``mdu_r2``)
+     - ``mdu`` 0, ``mdu_r2`` 0
+     - 0
+     - 622,153 (``mdu``), 622,152 (``mdu_r2``)

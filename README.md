@@ -12,33 +12,28 @@ strip to its neighbour.
 
 ![Routed layout of mdu: the eight memories, the notch at the north-east and the met4/met5 grid](doc/mdu_layout.png)
 
-**Status.** Both revisions are **signed off** at commit a57a438: one `make
+**Status.** Both revisions are **signed off** at commit 0210123: one `make
 signoff` from a clean checkout with an empty `build/` built both from
 synthesis to GDS and the hand-off views, and the whole sign-off of each
 ended with SIGNOFF PASS, 29 checks passed, with every own check passing
-(run 23). The release run of each level, with the own checks' planted
-faults and every figure held to its record, then ended with SIGNOFF PASS:
-31 checks passed for `mdu` (run 24), 30 for `mdu_r2`, whose configuration
-plants no fault (run 25). One miss of the project's own stays
-open: global routing ends one track over capacity in each revision, and the
-release is not marked until it is closed (see Open below).
+(run 26). Nothing is left in `signoff/pending`.
 
 ## Targets
 
 Figures come from the sign-off command unless the row names one of the
-project's own checks. All figures are from run 23 (commit a57a438), the
+project's own checks. All figures are from run 26 (commit 0210123), the
 clean `make signoff RECORD="r1 r2"` of both revisions, whose recorded
 figures are in `runs/signoff.csv`. Runs are recorded in [runs/](runs/).
 
 | target | specification | `mdu` | `mdu_r2` |
 |---|---|---|---|
-| core clock | 75 MHz at ss, 1.60 V, 100 C, 5 % OCV, 0.4 ns uncertainty | setup slack +0.600 ns (func, ss, extracted) | +0.521 ns |
-| hold | at ff, n40 C, 1.95 V, 0.05 ns uncertainty | +0.103 ns | +0.094 ns |
+| core clock | 75 MHz at ss, 1.60 V, 100 C, 5 % OCV, 0.4 ns uncertainty | setup slack +0.580 ns (func, ss, extracted) | +0.527 ns |
+| hold | at ff, n40 C, 1.95 V, 0.05 ns uncertainty | +0.102 ns | +0.096 ns |
 | APB clock | 50 MHz, asynchronous | `crossings`, `constrained` pass | `crossings`, `constrained` pass |
-| scan shift | 25 MHz, 8 chains | +14.96 ns setup, +0.103 ns hold; 8 chains of 1,420 to 1,421 flops shift through the final netlist (own check) | +14.58 ns setup, +0.094 ns hold; 8 chains of 1,420 to 1,421 flops shift (own check) |
-| clock tree | within the sign-off clock check (clock slew at most 150 ps at tt); clk register skew at ss at most 0.5 ns (own check) | `clocks` passes, 137.5 ps; skew 0.358 ns, memory clock pins 0.197 ns from the register mean | `clocks` passes, 147.4 ps; skew 0.436 ns, memory clock pins 0.168 ns from the register mean |
+| scan shift | 25 MHz, 8 chains | +14.90 ns setup, +0.102 ns hold; 8 chains of 1,420 to 1,421 flops shift through the final netlist (own check) | +14.61 ns setup, +0.096 ns hold; 8 chains of 1,420 to 1,421 flops shift (own check) |
+| clock tree | within the sign-off clock check (clock slew at most 150 ps at tt); clk register skew at ss at most 0.5 ns (own check) | `clocks` passes, 138.4 ps; skew 0.346 ns, memory clock pins 0.194 ns from the register mean | `clocks` passes, 140.0 ps; skew 0.404 ns, memory clock pins 0.173 ns from the register mean |
 | electrical | slew 0.75 ns, load and fanout limits | all 19 items pass | all 19 items pass |
-| routing layers | signals met1 to met4, grid met4 and met5 | 0 violations in sign-off; router's own count 0; global route 1 track over capacity | 0 violations in sign-off; router's own count 0; global route 1 track over capacity |
+| routing layers | signals met1 to met4, grid met4 and met5 | 0 violations in sign-off; router's own count 0; global route 0 tracks over capacity (flow) | 0 violations in sign-off; router's own count 0; global route 0 tracks over capacity (flow) |
 | antenna | no net over the rule | 0 nets | 0 nets |
 | static IR drop | within 3 % per rail, 4 mW per SRAM | VGND 0.357 %, VPWR 0.336 % | VGND 0.344 %, VPWR 0.313 % |
 | power | reported | 116.7 mW (workload, tt) | 117.5 mW (workload, tt) |
@@ -46,7 +41,7 @@ figures are in `runs/signoff.csv`. Runs are recorded in [runs/](runs/).
 | outline | die area 7,590,000 to 7,615,000 um2 (`mdu`), 7,235,000 to 7,260,000 um2 (`mdu_r2`) | 7,614,273 um2 | 7,259,047 um2 |
 | utilization | starting 45 % (`mdu`), 48 % (`mdu_r2`) | 44.97 % starting, 48.96 % final (own check) | 47.97 % starting, 52.11 % final (own check) |
 | kept pins between revisions | no difference | 320 pin shapes kept, 189 moved with the west edge, no difference (own check, final layouts) | same comparison |
-| hand-off views | models within 10 ps of flat timing | every arc within 10 ps at ss, tt and ff, largest 6.8 ps (own check) | same, largest 8.7 ps |
+| hand-off views | models within 10 ps of flat timing | every arc within 10 ps at ss, tt and ff, largest 6.8 ps (own check) | same, largest 9.0 ps |
 | sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed | **SIGNOFF PASS**, 29 passed |
 
 ![Routed layout of mdu_r2, drawn by make layout-picture: the ceded west strip at the left](doc/mdu_r2_layout.png)
@@ -55,13 +50,13 @@ Figures that do not depend on the layout:
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput at the laid-out 2 lanes | at most 2,560/2 + 80 = 1,360 cycles per macroblock | 1,294 (margin 66) | run 23, a57a438 |
-| throughput at 4 lanes | at most 720 | 654 (margin 66) | run 13, 1e6e8c9 |
-| throughput at 8 lanes | at most 400 | 384 (margin 16) | run 13, 1e6e8c9 |
+| throughput at the laid-out 2 lanes | at most 2,560/2 + 80 = 1,360 cycles per macroblock | 1,294 (margin 66) | run 26, 0210123 |
+| throughput at 4 lanes | at most 720 | 654 (margin 66) | run 26, 0210123 |
+| throughput at 8 lanes | at most 400 | 384 (margin 16) | run 26, 0210123 |
 | rate-control loop | at most 11 cycles | 9, asserted on every macroblock | run 04, 83b6c1c |
-| size | about 37,000 cells | 39,743 at synthesis, 2 lanes | run 23, a57a438 |
-| coverage | 90 % of lines and branches | 98.6 %, 97.5 % | run 23, a57a438 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 | run 23, a57a438 |
+| size | about 37,000 cells | 39,743 at synthesis, 2 lanes | run 26, 0210123 |
+| coverage | 90 % of lines and branches | 98.6 %, 97.5 % | run 26, 0210123 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 | run 26, 0210123 |
 
 ## Using it
 
@@ -124,34 +119,32 @@ has changed since only in the refill at 8 lanes (commit 4af2fee, run 13),
 and the 2-lane netlist that synthesis writes from it is byte for byte the
 frozen one, which the equivalence checker also proves.
 
-Closed, with the figures of run 23 at commit a57a438: the specification and
+Closed, with the figures of run 26 at commit 0210123: the specification and
 interface, the reference model, every RTL unit at full size, the testbench
 with twelve runs, coverage and mutants, the constraints, the floorplan, power
 grid, scan insertion, clock tree and routing of both revisions, the
 throughput at all three lane counts, the hand-off views of both revisions
 with their comparison against flat timing, the antenna repair on memory pins
 as sign-off reads them (run 15), the router's own count of 0 at the notch
-pins (run 21), and the whole sign-off of both revisions from one clean
-`make signoff` (run 23), with the release runs of both levels passing on
-its layouts (runs 24 and 25).
+pins (run 21), global routing with no gcell edge over capacity in either
+revision (run 26), and the whole sign-off of both revisions from one clean
+`make signoff` (run 26).
 
 Open:
 
-- Global routing ends one track over capacity in each revision (run 23):
-  on met1 over `u_luma_mem0`'s north-east corner beside the first channel's
-  mouth (`mdu`) and over `u_quant_mem`'s north-west corner (`mdu_r2`). The
-  router reports free tracks at both, and detailed routing closes them. The
-  causes tried and what each gave are in runs 20 to 22; changes that cleared
-  one revision left a track in the other. Listed in `signoff/pending`.
-- Release 1.0 is not marked yet. Its runs passed on the layouts of run 23
-  (runs 24 and 25), but the release waits for the closure above; a fix that
-  changes the layouts needs a clean `make signoff` and both release runs
-  again.
+- Release 1.0 is not marked yet: the release run of each level on the
+  layouts of run 26 comes first.
 
-Weaknesses, each listed in its run's record: setup margin fell from +0.653
-to +0.600 ns on `mdu` and from +0.722 to +0.521 ns on `mdu_r2` with
-the layout changes of runs 20 to 22; `mdu_r2`'s clock slew at tt is
-147.4 ps against 150 ps on one leaf net; some memory clock pins hang
-over 400 um from their leaf buffer where no register lies near the
-memory's corner; the memories have typical-corner views only, so every path
-through them, power and drop are estimates.
+Weaknesses, each listed in its run's record:
+
+- Setup margin fell from +0.653 to +0.580 ns on `mdu` and from +0.722 to
+  +0.527 ns on `mdu_r2` with the layout changes of runs 20 to 26.
+- The global route's margin at the first channel's mouth (`mdu`) and at
+  `u_quant_mem`'s north-west corner (`mdu_r2`) is one track: the route
+  before the antenna repair still ends one track over there, and only the
+  last whole route ends with none (run 26). The layout stops if a later
+  change takes that track.
+- Some memory clock pins hang over 400 um from their leaf buffer, where no
+  register lies near the memory's corner.
+- The memories have typical-corner views only, so every path through them,
+  power and drop are estimates.
