@@ -95,14 +95,14 @@ signoff:
 # Both layouts side by side, ahead of the sign-off runs, which go one at a time
 .PHONY: signoff-layout-r1 signoff-layout-r2
 signoff-layout-r1:
-	$(MAKE) final gds views || echo "mdu: layout" >> $(SIGNOFF_FAILED)
+	$(MAKE) final final-spef gds views || echo "mdu: layout" >> $(SIGNOFF_FAILED)
 
 signoff-layout-r2:
-	$(MAKE) final gds views REVISION=r2 FLOW_OUT=build/mdu_r2 || echo "mdu_r2: layout" >> $(SIGNOFF_FAILED)
+	$(MAKE) final final-spef gds views REVISION=r2 FLOW_OUT=build/mdu_r2 || echo "mdu_r2: layout" >> $(SIGNOFF_FAILED)
 
 signoff-level:
 	@mkdir -p $(SIGNOFF_OUT)
-	$(MAKE) final gds views || { echo "$(notdir $(FLOW_OUT)): layout" >> $(SIGNOFF_FAILED); exit 1; }
+	$(MAKE) final final-spef gds views || { echo "$(notdir $(FLOW_OUT)): layout" >> $(SIGNOFF_FAILED); exit 1; }
 	signoff run signoff/$(notdir $(FLOW_OUT)).toml -j 8 $(if $(RELEASE),--release,$(SIGNOFF_RECORD)) --out $(SIGNOFF_OUT)/$(notdir $(FLOW_OUT)) \
 		|| echo "$(notdir $(FLOW_OUT)): signoff" >> $(SIGNOFF_FAILED)
 	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW_OUT)/final.v || echo "$(notdir $(FLOW_OUT)): scan-sim" >> $(SIGNOFF_FAILED)

@@ -93,6 +93,12 @@ $(FLOW_OUT)/final.def: $(FLOW_OUT)/$(FINAL_STAGE).odb
 	cp $(FLOW_OUT)/$(FINAL_STAGE).v $(FLOW_OUT)/final.v
 	cp $(FLOW_OUT)/$(FINAL_STAGE).def $@
 
+# Parasitics of the final database at the slow and fast corners, which the clock check reads.
+# The whole sign-off builds them before its sign-off runs, since a release run's planted fault
+# of the clock check copies them and cannot build them.
+.PHONY: final-spef
+final-spef: $(FLOW_OUT)/$(FINAL_STAGE)_slow.spef $(FLOW_OUT)/$(FINAL_STAGE)_fast.spef
+
 # GDS streamed from the final DEF with the cells' and memories' layouts
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
