@@ -252,3 +252,12 @@ record in this folder gives the run's reports and what followed from it.
      - ``mdu`` 0, ``mdu_r2`` 0
      - 0
      - 622,153 (``mdu``), 622,152 (``mdu_r2``)
+   * - 27 clean sign-off of both revisions under the release bars
+     - 57ab3a9 (layout files of 0210123)
+     - ``make signoff RELEASE=1`` from an empty ``build/``: ``mdu_r2`` SIGNOFF PASS; ``mdu`` SIGNOFF FAIL on one planted fault whose input was not built yet (fixed in c342ef8)
+     - +0.580 (``mdu``), +0.527 (``mdu_r2``)
+     - 0
+     - +0.102 (``mdu``), +0.096 (``mdu_r2``)
+     - ``mdu`` 0, ``mdu_r2`` 0
+     - 0
+     - 622,153 (``mdu``), 622,152 (``mdu_r2``)

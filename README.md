@@ -16,7 +16,8 @@ strip to its neighbour.
 signoff` from a clean checkout with an empty `build/` built both from
 synthesis to GDS and the hand-off views, and the whole sign-off of each
 ended with SIGNOFF PASS, 29 checks passed, with every own check passing
-(run 26). Nothing is left in `signoff/pending`.
+(run 26). Nothing is left in `signoff/pending`. The release bars pass for
+`mdu_r2` (run 27); the release run of `mdu` is still open (see Status).
 
 ## Targets
 
@@ -132,8 +133,14 @@ revision (run 26), and the whole sign-off of both revisions from one clean
 
 Open:
 
-- Release 1.0 is not marked yet: the release run of each level on the
-  layouts of run 26 comes first.
+- Release 1.0 is not marked yet. Run 27, `make signoff RELEASE=1` from a
+  clean checkout of 57ab3a9 (the layout files of 0210123), gave `mdu_r2`
+  SIGNOFF PASS under the release bars, 30 passed, with every figure equal
+  to its record; `mdu` passed every check but one item of `faults`, and
+  ended SIGNOFF FAIL: the planted fault of the clock check found the final
+  parasitics not yet built, since `make signoff` built them only after the
+  sign-off run. Commit c342ef8 builds them first; the release run of `mdu`
+  after that fix has not been run to its end, so it is still open.
 
 Weaknesses, each listed in its run's record:
 
