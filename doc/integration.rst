@@ -216,3 +216,11 @@ The memories have a typical Liberty view only. It stands in for them at all
 three corners, with a 10 % derate, so every path into or out of a memory, and
 every model arc that such a path sets, is an estimate. Power and static drop
 take each memory's typical power plus 4 mW.
+
+Fill and density
+----------------
+
+The block's GDS holds filler and decoupling cells in its rows but no metal
+fill, and the sign-off DRC of the block does not check layer density (it
+says so in its report, run 28). Metal fill over the block and the density
+check belong to chip assembly, on the merged GDS.

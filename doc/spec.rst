@@ -21,6 +21,25 @@ References are cited as "H.262" for ITU-T Recommendation H.262 | ISO/IEC
 13818-2, *Information technology - Generic coding of moving pictures and
 associated audio information: Video*.
 
+Release
+-------
+
+Release 1.0 is commit ac7b76b. Both layouts, ``mdu`` and ``mdu_r2``, are built
+from its files alone, from the 2-lane netlist of the frozen RTL; their layout
+files are those of commit 0210123, on which the figures in the README were
+recorded (run 26). Run 28, ``make signoff RELEASE=1`` from a clean checkout of
+ac7b76b with an empty build folder, built both revisions from synthesis to GDS
+and the hand-off views, and the release run of the sign-off command ended
+with SIGNOFF PASS at both levels: ``mdu`` 31 checks passed, each of the six
+faults planted in the project's own checks caught, and ``mdu_r2`` 30; every
+recorded figure was measured again and found equal. Every own check passed.
+Nothing is pending. The weaknesses that remain are listed in the README's
+status: the setup margins, the one-track margin of the global route, long
+memory clock stubs, the memories' typical-only views, the 9.0 ps difference
+of one model arc of ``mdu_r2``, the compare points that the sign-off
+comparison covers with random cycles, the surviving mutants and the absence
+of metal fill.
+
 RTL freeze
 ----------
 

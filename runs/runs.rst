@@ -261,3 +261,12 @@ record in this folder gives the run's reports and what followed from it.
      - ``mdu`` 0, ``mdu_r2`` 0
      - 0
      - 622,153 (``mdu``), 622,152 (``mdu_r2``)
+   * - 28 release run of both revisions (Release 1.0)
+     - ac7b76b (layout files of 0210123)
+     - ``make signoff RELEASE=1`` from an empty ``build/``: SIGNOFF PASS at both levels (``mdu`` 31 passed with all 6 planted faults caught, ``mdu_r2`` 30), every own check passed
+     - +0.580 (``mdu``), +0.527 (``mdu_r2``)
+     - 0
+     - +0.102 (``mdu``), +0.096 (``mdu_r2``)
+     - ``mdu`` 0, ``mdu_r2`` 0
+     - 0
+     - 622,153 (``mdu``), 622,152 (``mdu_r2``)

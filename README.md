@@ -12,19 +12,21 @@ strip to its neighbour.
 
 ![Routed layout of mdu: the eight memories, the notch at the north-east and the met4/met5 grid](doc/mdu_layout.png)
 
-**Status.** Both revisions are **signed off** at commit 0210123: one `make
-signoff` from a clean checkout with an empty `build/` built both from
-synthesis to GDS and the hand-off views, and the whole sign-off of each
-ended with SIGNOFF PASS, 29 checks passed, with every own check passing
-(run 26). Nothing is left in `signoff/pending`. The release bars pass for
-`mdu_r2` (run 27); the release run of `mdu` is still open (see Status).
+**Status.** **Release 1.0** is commit ac7b76b. Both revisions are **signed
+off**: one `make signoff RELEASE=1` from a clean checkout of that commit
+with an empty `build/` built both from synthesis to GDS and the hand-off
+views, and the release run of each ended with SIGNOFF PASS (`mdu` 31
+passed, every planted fault of the own checks caught; `mdu_r2` 30 passed),
+with every own check passing and every figure equal to its record (run 28).
+Nothing is left in `signoff/pending`, and nothing is open.
 
 ## Targets
 
 Figures come from the sign-off command unless the row names one of the
 project's own checks. All figures are from run 26 (commit 0210123), the
 clean `make signoff RECORD="r1 r2"` of both revisions, whose recorded
-figures are in `runs/signoff.csv`. Runs are recorded in [runs/](runs/).
+figures are in `runs/signoff.csv`; the release run 28 (commit ac7b76b, the
+same layout files) measured each again and found it equal. Runs are recorded in [runs/](runs/).
 
 | target | specification | `mdu` | `mdu_r2` |
 |---|---|---|---|
@@ -43,7 +45,7 @@ figures are in `runs/signoff.csv`. Runs are recorded in [runs/](runs/).
 | utilization | starting 45 % (`mdu`), 48 % (`mdu_r2`) | 44.97 % starting, 48.96 % final (own check) | 47.97 % starting, 52.11 % final (own check) |
 | kept pins between revisions | no difference | 320 pin shapes kept, 189 moved with the west edge, no difference (own check, final layouts) | same comparison |
 | hand-off views | models within 10 ps of flat timing | every arc within 10 ps at ss, tt and ff, largest 6.8 ps (own check) | same, largest 9.0 ps |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed | **SIGNOFF PASS**, 29 passed |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed (run 26); release run **SIGNOFF PASS**, 31 passed (run 28) | **SIGNOFF PASS**, 29 passed (run 26); release run **SIGNOFF PASS**, 30 passed (run 28) |
 
 ![Routed layout of mdu_r2, drawn by make layout-picture: the ceded west strip at the left](doc/mdu_r2_layout.png)
 
@@ -131,16 +133,10 @@ pins (run 21), global routing with no gcell edge over capacity in either
 revision (run 26), and the whole sign-off of both revisions from one clean
 `make signoff` (run 26).
 
-Open:
-
-- Release 1.0 is not marked yet. Run 27, `make signoff RELEASE=1` from a
-  clean checkout of 57ab3a9 (the layout files of 0210123), gave `mdu_r2`
-  SIGNOFF PASS under the release bars, 30 passed, with every figure equal
-  to its record; `mdu` passed every check but one item of `faults`, and
-  ended SIGNOFF FAIL: the planted fault of the clock check found the final
-  parasitics not yet built, since `make signoff` built them only after the
-  sign-off run. Commit c342ef8 builds them first; the release run of `mdu`
-  after that fix has not been run to its end, so it is still open.
+Release 1.0 is commit ac7b76b (see the specification, Release): run 28,
+`make signoff RELEASE=1` from a clean checkout of it, gave SIGNOFF PASS
+under the release bars at both levels, with every own check passing.
+Nothing is open.
 
 Weaknesses, each listed in its run's record:
 
@@ -155,3 +151,15 @@ Weaknesses, each listed in its run's record:
   register lies near the memory's corner.
 - The memories have typical-corner views only, so every path through them,
   power and drop are estimates.
+- The largest difference between the hand-off timing models of `mdu_r2` and
+  its flat timing is 9.0 ps (`cur_ready`, clock-to-output at ss), against a
+  tolerance of 10 ps (run 28).
+- Sign-off's comparison of the RTL with each final netlist is a full proof
+  except for 373 (`mdu`) and 365 (`mdu_r2`) of 34,715 compare points, in the
+  products of the current-block input, which rest on 20,000 random cycles
+  (run 28).
+- Five mutants survive the testbench, each with its reason in the record of
+  run 09; the mutant targets are met (27 of 30, 18 of 20 in control logic).
+- The block carries no metal fill, and sign-off's DRC does not check density
+  (its note in run 28): fill and density are left to chip assembly, as the
+  integration notes say.
