@@ -97,6 +97,13 @@ module mdu_regs_core #(
     reg  [31:0] read_value;
     reg         register_error;
 
+    wire [7:0]  revision;
+
+    // Revision bits of ID, each from its own tie cell
+    mdu_rev_id u_rev (
+        .revision (revision)
+    );
+
     // Synchronize the request
     mdu_sync #(
         .WIDTH (1)
@@ -127,7 +134,7 @@ module mdu_regs_core #(
     always @(*) begin
         read_value = 32'd0;
         case (index)
-            INDEX_ID:         read_value = 32'h4D44_5501;
+            INDEX_ID:         read_value = {24'h4D_4455, revision};
             INDEX_STATUS:     read_value = {24'd0, LANES_CODE, 3'd0, busy};
             INDEX_PIC_CONFIG: read_value = {20'd0, f_code_v, f_code_h, intra_vlc, q_scale_type, alt_scan, p_picture};
             INDEX_PIC_SIZE:   read_value = {17'd0, height_mb, 1'b0, width_mb};

@@ -1,0 +1,10 @@
+// Behavioural model of the tie cell, high and low outputs
+module sky130_fd_sc_hd__conb_1 (
+    output wire HI,
+    output wire LO
+);
+
+    assign HI = 1'b1;
+    assign LO = 1'b0;
+
+endmodule
