@@ -34,6 +34,13 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# Keep the tie cells of the revision bits, so that a metal change can flip each one
+set ties [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__conb*"]
+puts "synthesis: [llength $ties] tie cells kept"
+if {[llength $ties]} {
+    set_dont_touch $ties
+}
+
 # Build and write
 synthesize -stages $out/stages
 write_netlist $out/$::env(TOP).v
