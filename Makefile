@@ -16,6 +16,7 @@ include tools/sim.mk
 include flow/flow.mk
 include tools/scan.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 SIGNOFF_OUT ?= build/signoff
 JOBS ?= 4
