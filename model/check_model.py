@@ -155,6 +155,104 @@ check("flat macroblock record", hex(result.records[0]),
       hex(model.pack_decision(0, 0, 0, 1, 63, 31, 0xFC, 0, 0, 1)))
 check("flat macroblock fullness", unit.rc_full[0], 0)
 
+# Registers of each release
+# ID bits 7:0 give the revision, and 0x03C is RC_FIXED from 1.1 on
+for release, revision in ((model.RELEASE_1_0, 0x4D445501), (model.RELEASE_1_1, 0x4D445502)):
+    registers = model.RegisterFile(model.Model(release=release))
+    check("ID of revision %d" % release, hex(registers.read(model.ID)), hex(revision))
+    check("0x03D refused, revision %d" % release, (registers.read(0x03D), registers.write(0x03D, 1)),
+          (None, "error"))
+    check("0x048 refused, revision %d" % release, (registers.read(0x048), registers.write(0x048, 1)),
+          (None, "error"))
+registers = model.RegisterFile(model.Model(release=model.RELEASE_1_0))
+check("0x03C refused in 1.0", (registers.read(model.RC_FIXED), registers.write(model.RC_FIXED, 0x28)),
+      (None, "error"))
+registers = model.RegisterFile(model.Model(release=model.RELEASE_1_1))
+check("RC_FIXED reset value", registers.read(model.RC_FIXED), 0)
+check("RC_FIXED unused bits", (registers.write(model.RC_FIXED, 0xFFFFFFFF), registers.read(model.RC_FIXED)),
+      ("done", 0x3F))
+check("RC_FIXED code 0 reads back 0", (registers.write(model.RC_FIXED, 0x20), registers.read(model.RC_FIXED)),
+      ("done", 0x20))
+settings = registers.picture_settings()
+check("RC_FIXED code 0 works as 1", (settings.fixed_enable, settings.fixed_code, settings.working_fixed_code()),
+      (1, 0, 1))
+registers.busy = True
+check("RC_FIXED written while busy", (registers.write(model.RC_FIXED, 0x14), registers.read(model.RC_FIXED)),
+      ("done", 0x14))
+
+
+# Fixed quantizer
+# A row of two textured intra macroblocks with the table of the flat macroblock above
+def textured_frame():
+    frame = model.Frame(2, 1)
+    for line in range(16):
+        for x in range(32):
+            frame.luma[line][x] = (7 * x + 13 * line + (x * line) % 17) % 200 + 20
+    for plane in (frame.cb, frame.cr):
+        for line in range(8):
+            for x in range(16):
+                plane[line][x] = (5 * x + 3 * line) % 90 + 80
+    return frame
+
+
+def fixed_run(q_scale_type, enable, code, release=model.RELEASE_1_1, fullness=300000):
+    unit = model.Model(release=release)
+    for table in range(4):
+        for j in range(32):
+            unit.qtable[32 * table + j] = 16384 | 16384 << 16
+    unit.load_fullness(0, fullness)
+    picture = model.PictureSettings(p_picture=0, width_mb=2, height_mb=1, q_scale_type=q_scale_type,
+                                    rc_target=100, r_inv=40000, avg_act=50, fixed_enable=enable,
+                                    fixed_code=code)
+    return unit, unit.run_picture(picture, textured_frame(), None, [])
+
+
+def without_code(record):
+    return record & ~(31 << 17)
+
+
+# Code 8 with q_scale_type 1 quantizes with a scale of 8, like code 4 in linear mode
+_, nonlinear = fixed_run(1, 1, 8)
+_, linear = fixed_run(0, 1, 4)
+check("fixed code 8, non-linear: record codes", [mb["code"] for mb in nonlinear.macroblocks], [8, 8])
+check("fixed code 8, non-linear: quant", [mb["quant"] for mb in nonlinear.macroblocks], [0, 0])
+check("fixed code 8, non-linear, as linear 4", [without_code(r) for r in nonlinear.records],
+      [without_code(r) for r in linear.records])
+_, mapped = fixed_run(1, 1, 12)
+check("fixed code 8 differs from code 12", nonlinear.records != mapped.records, True)
+
+# Codes 20 and 31 stay as written, although the non-linear map never gives 31
+_, result = fixed_run(1, 1, 31)
+check("fixed code 31, non-linear", [mb["code"] for mb in result.macroblocks], [31, 31])
+_, linear = fixed_run(0, 1, 20)
+_, nonlinear = fixed_run(1, 1, 20)
+check("fixed code 20: scale 40 in both modes", [without_code(r) for r in nonlinear.records],
+      [without_code(r) for r in linear.records])
+
+# Code 0 works as code 1
+_, zero = fixed_run(1, 1, 0)
+_, one = fixed_run(1, 1, 1)
+check("fixed code 0 as code 1", zero.records, one.records)
+check("fixed code 0 record code", [mb["code"] for mb in zero.macroblocks], [1, 1])
+
+# Without the mode a negative d gives qc = 1, which the non-linear map turns into code 2
+unit, computed = fixed_run(1, 0, 0, fullness=-100000)
+check("rate control code without the mode", [mb["code"] for mb in computed.macroblocks], [2, 2])
+
+# In fixed mode d still moves by the chosen costs
+unit, fixed = fixed_run(1, 1, 31)
+bits = sum(mb["costs"][mb["chosen"]] for mb in fixed.macroblocks)
+check("fullness goes on in fixed mode", unit.rc_full[0], 300000 + bits - 2 * 100)
+check("activity sum goes on in fixed mode", unit.act_sum, sum(mb["act"] for mb in computed.macroblocks))
+
+# Release 1.0 has no fixed mode
+try:
+    fixed_run(0, 1, 8, release=model.RELEASE_1_0)
+    refused = False
+except model.ModelError:
+    refused = True
+check("fixed mode refused in 1.0", refused, True)
+
 failed = results.count(False)
 print("%d passed, %d failed" % (len(results) - failed, failed))
 sys.exit(1 if failed else 0)

@@ -2,6 +2,8 @@
 # Test case generator
 
 import argparse
+import copy
+import dataclasses
 import filecmp
 import math
 import os
@@ -325,10 +327,11 @@ def format_grid(grid):
 
 
 class Case:
-    def __init__(self, name, seed, qtable=DEFAULT_QTABLE, enable_irq=True):
+    def __init__(self, name, seed, qtable=DEFAULT_QTABLE, enable_irq=True, release=model.RELEASE_1_0):
         self.name = name
+        self.release = release
         self.rng = random.Random(seed)
-        self.unit = model.Model(LANES)
+        self.unit = model.Model(LANES, release)
         self.registers = model.RegisterFile(self.unit)
         self.program = []
         self.current = []
@@ -372,21 +375,23 @@ class Case:
         for j, word in enumerate(words):
             self.write(model.QTABLE + 4 * j, word)
 
-    def configure(self, settings, full_i=None, full_p=None):
+    def configure(self, settings, full_i=None, full_p=None, write_fixed=True):
         self.write(model.PIC_CONFIG, settings.pic_config())
         self.write(model.PIC_SIZE, settings.pic_size())
         self.write(model.STRIPE, settings.stripe())
         self.write(model.RC_TARGET, settings.rc_target)
         self.write(model.RC_R_INV, settings.r_inv)
         self.write(model.RC_AVG_ACT, settings.avg_act)
+        if self.release >= model.RELEASE_1_1 and write_fixed:
+            self.write(model.RC_FIXED, settings.rc_fixed())
         if full_i is not None:
             self.write(model.RC_FULL_I, full_i & 0xFFFFFFFF)
         if full_p is not None:
             self.write(model.RC_FULL_P, full_p & 0xFFFFFFFF)
 
     def picture(self, settings, current, reference=None, records=(), full_i=None, full_p=None, wait=True,
-                title=""):
-        self.configure(settings, full_i, full_p)
+                title="", write_fixed=True):
+        self.configure(settings, full_i, full_p, write_fixed)
         if self.registers.picture_settings() != settings:
             raise AssertionError("%s: picture settings do not survive the registers" % self.name)
         fullness = list(self.unit.rc_full)
@@ -440,6 +445,8 @@ class Case:
                          settings.alternate_scan, settings.q_scale_type, settings.intra_vlc_format,
                          settings.f_code_h, settings.f_code_v, settings.rc_target, settings.r_inv,
                          settings.avg_act, fullness[0], fullness[1]))
+        if settings.fixed_enable:
+            lines.append("  fixed code %d" % settings.working_fixed_code())
         for word, mb in zip(result.records, result.macroblocks):
             costs = " ".join("-" if c is None else str(c) for c in mb["costs"])
             patterns = " ".join("-" if c is None else str(c) for c in mb["patterns"])
@@ -758,21 +765,36 @@ def small_case():
     return case
 
 
-def registers_case():
-    case = Case("registers", 6, enable_irq=False)
+# Addresses next to RC_FIXED that stay refused in 1.1: misaligned, and 0x03C with one upper bit set
+# (0x43C is a QTABLE word)
+RC_FIXED_NEIGHBOURS = (0x03D, 0x03E, 0x03F, 0x07C, 0x0BC, 0x13C, 0x23C, 0x83C, 0xC3C)
+
+
+def registers_case(release=model.RELEASE_1_0):
+    changed = release >= model.RELEASE_1_1
+    case = Case("registers_1_1" if changed else "registers", 6, enable_irq=False, release=release)
     rng = case.rng
 
     # Reset values
-    for address in sorted(model.REGISTER_NAMES):
+    for address in sorted(model.register_names(release)):
         case.read(address)
 
     # Error responses
-    for address in (0x001, 0x002, 0x003, 0x00E, 0x405, 0x03C, 0x048, 0x04C, 0x100, 0x3FC, 0x600, 0xFFC):
+    refused = (0x001, 0x002, 0x003, 0x00E, 0x405, 0x03C, 0x048, 0x04C, 0x100, 0x3FC, 0x600, 0xFFC)
+    if changed:
+        refused = tuple(address for address in refused if address != model.RC_FIXED) + RC_FIXED_NEIGHBOURS
+    for address in refused:
         case.read(address, error=True)
         case.write(address, 0xFFFFFFFF, expect="error")
     for address in model.READ_ONLY:
         case.write(address, 0x5A5A5A5A, expect="error")
         case.read(address)
+
+    # Check that no refused write reached RC_FIXED
+    if changed:
+        case.read(model.RC_FIXED)
+
+    # Refused configurations and starts
     for config in (0x100, 0x010, 0xA10, 0x1A0, 0xF90):
         case.write(model.PIC_CONFIG, config, expect="error")
     case.read(model.PIC_CONFIG)
@@ -790,6 +812,10 @@ def registers_case():
                           (model.RC_FULL_P, 0xAB123456), (model.IRQ_ENABLE, 0xFFFFFFFF)):
         case.write(address, data)
         case.read(address)
+    if changed:
+        for data in (0xFFFFFFFF, 0xFFFFFFC0, 0x2A, 0x15, 0x20):
+            case.write(model.RC_FIXED, data)
+            case.read(model.RC_FIXED)
     case.write(model.CONTROL, 0)
     case.read(model.STATUS)
 
@@ -801,12 +827,13 @@ def registers_case():
         case.write(model.QTABLE + 4 * 7, data)
         case.read(model.QTABLE + 4 * 7)
 
-    # Accesses while a picture runs
+    # Accesses while a picture runs, in 1.1 with the fixed code of 0 written above
     case.write(model.IRQ_ENABLE, 1)
     settings = PictureSettings(p_picture=0, width_mb=4, height_mb=1, row_count=1, rc_target=800, r_inv=6000,
-                               avg_act=300)
+                               avg_act=300, fixed_enable=int(changed))
     scene = Scene(rng, velocity=(0, 0), noise=2.0)
-    case.picture(settings, scene.frame(4, 1, 0), full_i=250000, wait=False, title="accesses while busy")
+    case.picture(settings, scene.frame(4, 1, 0), full_i=250000, wait=False, title="accesses while busy",
+                 write_fixed=False)
     case.read(model.STATUS)
     case.read(model.QTABLE + 8, error=True)
     case.write(model.QTABLE + 8, 0x12345678, expect="error")
@@ -815,14 +842,133 @@ def registers_case():
     case.write(model.RC_FULL_P, 0x222222, expect="error")
     case.write(model.PIC_SIZE, 0x0105)
     case.read(model.PIC_SIZE)
+    if changed:
+        case.write(model.RC_FIXED, 0x3F)
+        case.read(model.RC_FIXED)
     case.finish_picture(idle=4000, clear=False)
     case.read(model.STATUS)
     case.read(model.QTABLE + 8)
+    if changed:
+        case.read(model.RC_FIXED)
 
     # Interrupt status, write one to clear
     for data in (0, 2, 1):
         case.write(model.IRQ_STATUS, data)
         case.read(model.IRQ_STATUS)
+    return case
+
+
+# Fixed quantizer of Release 1.1
+
+FIXED_CODES = (1, 8, 20, 31, 0)
+
+
+def mapped_code(code):
+    """Code that the non-linear map would make of a fixed code taken as qc."""
+    return model.scale_code(1 << 24, max(code, 1), 1)
+
+
+def records_with(case, settings, current, reference, records, **changes):
+    """Records of one picture from the case's present state, with some settings changed."""
+    unit = copy.deepcopy(case.unit)
+    return unit.run_picture(dataclasses.replace(settings, **changes), current, reference, list(records)).records
+
+
+class FixedPictures:
+    """Pictures of the fixed case, each checked against the faults it must expose."""
+
+    def __init__(self, case, scene, width_mb, height_mb):
+        self.case = case
+        self.scene = scene
+        self.width_mb = width_mb
+        self.height_mb = height_mb
+        self.time = 0
+        self.frame = scene.frame(width_mb, height_mb, 0)
+
+    def next_picture(self, p_picture, fixed_enable, fixed_code, q_scale_type, title, full=None, wait=True,
+                     write_fixed=True, **rates):
+        case = self.case
+        self.time += 1
+        reference = self.frame
+        self.frame = self.scene.frame(self.width_mb, self.height_mb, self.time)
+        settings = PictureSettings(p_picture=p_picture, width_mb=self.width_mb, height_mb=self.height_mb,
+                                   row_count=self.height_mb, q_scale_type=q_scale_type,
+                                   alternate_scan=q_scale_type, fixed_enable=fixed_enable,
+                                   fixed_code=fixed_code, **rates)
+        records = scene_records(self.scene, case.rng, settings, self.time) if p_picture else []
+        reference = reference if p_picture else None
+
+        # The mode must show in the records, and a fixed code must not go through the non-linear map
+        if fixed_enable:
+            plain = records_with(case, settings, self.frame, reference, records, fixed_enable=0)
+            working = settings.working_fixed_code()
+            mapped = mapped_code(working) if q_scale_type else working
+            wrong = records_with(case, settings, self.frame, reference, records, fixed_code=mapped)
+        fullness = case.unit.rc_full[p_picture]
+        result = case.picture(settings, self.frame, reference, records,
+                              full_i=None if p_picture else full, full_p=full if p_picture else None,
+                              wait=wait, title=title, write_fixed=write_fixed)
+        if result.vector_error:
+            raise AssertionError("fixed: a record was refused")
+        codes = [mb["code"] for mb in result.macroblocks]
+        if fixed_enable:
+            if codes != [working] * len(codes) or any(mb["quant"] for mb in result.macroblocks):
+                raise AssertionError("fixed: picture %d codes %s" % (case.pictures, codes))
+            if plain == result.records:
+                raise AssertionError("fixed: picture %d looks the same without the mode" % case.pictures)
+            if mapped != working and wrong == result.records:
+                raise AssertionError("fixed: picture %d looks the same with code %d mapped to %d"
+                                     % (case.pictures, working, mapped))
+        elif len(set(codes)) < 2:
+            raise AssertionError("fixed: picture %d without the mode keeps one code %s" % (case.pictures, codes))
+        return result, fullness
+
+
+def fixed_case():
+    case = Case("fixed", 7, release=model.RELEASE_1_1)
+    rng = case.rng
+    scene = Scene(rng, velocity=(1.0, -0.5), disk_velocity=(-1.5, 1.0), noise=2.5)
+    pictures = FixedPictures(case, scene, 2, 2)
+    rates = dict(rc_target=300, r_inv=30000, avg_act=200)
+
+    # Reset value and read-back
+    case.read(model.RC_FIXED)
+    for data in (0x3F, 0x00, 0xFFFFFFE0, 0x1F):
+        case.write(model.RC_FIXED, data)
+        case.read(model.RC_FIXED)
+
+    # Rate control without the mode
+    pictures.next_picture(0, 0, 8, 0, "rate control before the mode", full=60000, **rates)
+    pictures.next_picture(1, 0, 8, 0, "rate control before the mode", full=60000, **rates)
+
+    # Every fixed code in both scale types, in I and P pictures, with d going on from picture to picture
+    start = list(case.unit.rc_full)
+    for q_scale_type in (0, 1):
+        for code in FIXED_CODES:
+            for p_picture in (0, 1):
+                pictures.next_picture(p_picture, 1, code, q_scale_type, "fixed code %d" % code, **rates)
+    moved = list(case.unit.rc_full)
+
+    # Enable cleared with a code left in place; each type starts from the fullness that the mode left
+    for p_picture, code in ((0, 31), (1, 8)):
+        result, fullness = pictures.next_picture(p_picture, 0, code, 1, "mode cleared", **rates)
+        first = result.macroblocks[0]
+        if fullness != moved[p_picture] or model.scale_code(start[p_picture], first["k"], 1) == first["code"]:
+            raise AssertionError("fixed: the picture after the mode does not show the fullness that it left")
+
+    # A write during a picture applies from the next START, in both directions
+    pictures.next_picture(0, 1, 20, 0, "RC_FIXED written during the picture", wait=False, **rates)
+    case.write(model.RC_FIXED, 0x1F)
+    case.read(model.RC_FIXED)
+    case.finish_picture(idle=3000)
+    pictures.next_picture(0, 0, 31, 0, "mode cleared by the write", write_fixed=False, **rates)
+    pictures.next_picture(0, 0, 31, 1, "RC_FIXED written during the picture", wait=False, write_fixed=False,
+                          **rates)
+    case.write(model.RC_FIXED, 0x28)
+    case.read(model.RC_FIXED)
+    case.finish_picture(idle=3000)
+    pictures.next_picture(1, 1, 8, 1, "mode set by the write", write_fixed=False, **rates)
+    case.summary = "d_I %d to %d, d_P %d to %d over the fixed pictures" % (start[0], moved[0], start[1], moved[1])
     return case
 
 
@@ -833,6 +979,8 @@ CASES = {
     "edges": edges_case,
     "small": small_case,
     "registers": registers_case,
+    "registers_1_1": lambda: registers_case(model.RELEASE_1_1),
+    "fixed": fixed_case,
 }
 
 
@@ -861,9 +1009,10 @@ def bullet(text):
 
 
 def write_readme(folder, cases, window_lines, plan_lines):
-    rows = [("case", "pictures", "macroblocks", "P macroblocks", "program words")]
+    rows = [("case", "release", "pictures", "macroblocks", "P macroblocks", "program words")]
     for case in cases:
-        rows.append((case.name, str(case.pictures), str(case.macroblocks), str(case.p_macroblocks),
+        release = "1.1" if case.release >= model.RELEASE_1_1 else "1.0" if case.name == "registers" else "both"
+        rows.append((case.name, release, str(case.pictures), str(case.macroblocks), str(case.p_macroblocks),
                      str(len(case.program))))
     widths = [max(len(row[n]) for row in rows) for n in range(len(rows[0]))]
     rule = " ".join("=" * w for w in widths)
@@ -913,6 +1062,17 @@ started the picture. In ``registers`` one picture is started by a plain
 write (01), accessed while it is busy and then given 4,000 idle ``pclk``
 cycles, so ``cur_data`` must be offered without long gaps there. The
 ``STATUS`` reads of ``registers`` expect ``LANES`` = {lanes}.
+
+The release column says which revision of the unit a case is written for.
+``registers`` reads ``ID`` as revision 0x01 and expects 0x03C to be refused,
+and ``registers_1_1`` is its form for revision 0x02 (Release 1.1 with the
+fixed-quantizer change), which also checks ``RC_FIXED`` and the addresses
+around it. ``fixed`` runs whole I and P pictures in fixed-quantizer mode with
+codes 1, 8, 20, 31 and 0 in both scale types, clears the mode between
+pictures, and writes ``RC_FIXED`` during two pictures that were started by a
+plain write, each followed by 3,000 idle ``pclk`` cycles. The other cases
+never write ``RC_FIXED`` and hold for both revisions. Give the testbench
+``+revision=2`` for the changed unit.
 
 {table}
 

@@ -22,6 +22,11 @@ FIELD_RANGE = (-96, 95, -24, 23)
 # The window word count is held to two words a cycle per memory at the plan's four lanes
 WINDOW_CHECK_LANES = 4
 
+# Releases, named by the revision that ID bits 7:0 read
+RELEASE_1_0 = 0x01
+RELEASE_1_1 = 0x02
+RELEASES = (RELEASE_1_0, RELEASE_1_1)
+
 
 class ModelError(Exception):
     pass
@@ -118,6 +123,8 @@ class PictureSettings:
     rc_target: int = 0
     r_inv: int = 0
     avg_act: int = 0
+    fixed_enable: int = 0
+    fixed_code: int = 0
 
     def pic_config(self):
         return (self.p_picture | self.alternate_scan << 1 | self.q_scale_type << 2
@@ -128,6 +135,13 @@ class PictureSettings:
 
     def stripe(self):
         return self.first_row | self.row_count << 8
+
+    def rc_fixed(self):
+        return self.fixed_code | self.fixed_enable << 5
+
+    def working_fixed_code(self):
+        # START loads a code of 0 as 1, since scale code 0 has no reciprocal
+        return self.fixed_code or 1
 
     def macroblocks(self):
         for row in range(self.row_count):
@@ -472,8 +486,11 @@ class PictureResult:
 class Model:
     """Register state and picture processing of one unit."""
 
-    def __init__(self, lanes=4):
+    def __init__(self, lanes=4, release=RELEASE_1_0):
+        if release not in RELEASES:
+            raise ModelError("unknown release revision %r" % release)
         self.lanes = lanes
+        self.release = release
         self.qtable = [0] * 128
         self.rc_full = [0, 0]
         self.frame_cost = 0
@@ -485,6 +502,8 @@ class Model:
         self.rc_full[p_picture] = sign_extend(value, 24)
 
     def run_picture(self, settings, current, reference, records, detail_first=False):
+        if settings.fixed_enable and self.release < RELEASE_1_1:
+            raise ModelError("fixed-quantizer mode needs Release 1.1")
         result = PictureResult()
         self.frame_cost = 0
         self.field_cost = 0
@@ -516,6 +535,11 @@ class Model:
             act = activity(luma)
             k = activity_factor(act, settings.avg_act, settings.r_inv)
             code = scale_code(fullness, k, settings.q_scale_type)
+
+            # Replace the selected code in fixed mode, past the non-linear map
+            if settings.fixed_enable:
+                code = settings.working_fixed_code()
+
             quant = 0 if previous_code is None else int(code != previous_code)
             scale = quantiser_scale(code, settings.q_scale_type)
 
@@ -716,6 +740,7 @@ FRAME_COST = 0x02C
 FIELD_COST = 0x030
 ACT_SUM = 0x034
 MB_COUNT = 0x038
+RC_FIXED = 0x03C
 IRQ_STATUS = 0x040
 IRQ_ENABLE = 0x044
 QTABLE = 0x400
@@ -731,8 +756,24 @@ READ_ONLY = (ID, STATUS, FRAME_COST, FIELD_COST, ACT_SUM, MB_COUNT)
 SETTING_MASKS = {PIC_CONFIG: 0xFFF, PIC_SIZE: 0x7F7F, STRIPE: 0x7F7F,
                  RC_TARGET: 0xFFFF, RC_R_INV: 0xFFFF, RC_AVG_ACT: 0xFFFF}
 SETTING_RESETS = {PIC_CONFIG: 0x110, PIC_SIZE: 0x4478, STRIPE: 0x100,
-                  RC_TARGET: 0, RC_R_INV: 0, RC_AVG_ACT: 0}
-BLOCK_ID = 0x4D445501
+                  RC_TARGET: 0, RC_R_INV: 0, RC_AVG_ACT: 0, RC_FIXED: 0}
+
+# Bits 7:0 of ID carry the release revision
+BLOCK_ID = 0x4D445500
+
+
+def register_names(release):
+    names = dict(REGISTER_NAMES)
+    if release >= RELEASE_1_1:
+        names[RC_FIXED] = "RC_FIXED"
+    return names
+
+
+def setting_masks(release):
+    masks = dict(SETTING_MASKS)
+    if release >= RELEASE_1_1:
+        masks[RC_FIXED] = 0x3F
+    return masks
 
 
 class RegisterFile:
@@ -740,7 +781,8 @@ class RegisterFile:
 
     def __init__(self, unit):
         self.unit = unit
-        self.settings = dict(SETTING_RESETS)
+        self.masks = setting_masks(unit.release)
+        self.settings = {address: SETTING_RESETS[address] for address in self.masks}
         self.busy = False
         self.irq_status = 0
         self.irq_enable = 0
@@ -749,13 +791,14 @@ class RegisterFile:
         config = self.settings[PIC_CONFIG]
         size = self.settings[PIC_SIZE]
         stripe = self.settings[STRIPE]
+        fixed = self.settings.get(RC_FIXED, 0)
         return PictureSettings(
             p_picture=config & 1, alternate_scan=config >> 1 & 1, q_scale_type=config >> 2 & 1,
             intra_vlc_format=config >> 3 & 1, f_code_h=config >> 4 & 15, f_code_v=config >> 8 & 15,
             width_mb=size & 0x7F, height_mb=size >> 8 & 0x7F,
             first_row=stripe & 0x7F, row_count=stripe >> 8 & 0x7F,
             rc_target=self.settings[RC_TARGET], r_inv=self.settings[RC_R_INV],
-            avg_act=self.settings[RC_AVG_ACT])
+            avg_act=self.settings[RC_AVG_ACT], fixed_enable=fixed >> 5 & 1, fixed_code=fixed & 31)
 
     def start_allowed(self):
         s = self.picture_settings()
@@ -768,10 +811,10 @@ class RegisterFile:
             return None
         if QTABLE <= address <= QTABLE_LAST:
             return None if self.busy else self.unit.qtable[(address - QTABLE) >> 2]
-        if address in SETTING_MASKS:
+        if address in self.masks:
             return self.settings[address]
         values = {
-            ID: BLOCK_ID, CONTROL: 0, STATUS: int(self.busy) | self.unit.lanes << 4,
+            ID: BLOCK_ID | self.unit.release, CONTROL: 0, STATUS: int(self.busy) | self.unit.lanes << 4,
             RC_FULL_I: self.unit.rc_full[0] & 0xFFFFFFFF, RC_FULL_P: self.unit.rc_full[1] & 0xFFFFFFFF,
             FRAME_COST: self.unit.frame_cost, FIELD_COST: self.unit.field_cost,
             ACT_SUM: self.unit.act_sum, MB_COUNT: self.unit.mb_count,
@@ -795,8 +838,8 @@ class RegisterFile:
         if address == PIC_CONFIG:
             if not (1 <= (data >> 4 & 15) <= 9 and 1 <= (data >> 8 & 15) <= 9):
                 return "error"
-        if address in SETTING_MASKS:
-            self.settings[address] = data & SETTING_MASKS[address]
+        if address in self.masks:
+            self.settings[address] = data & self.masks[address]
             return "done"
         if address in (RC_FULL_I, RC_FULL_P):
             if self.busy:

@@ -20,10 +20,14 @@ module mdu_tb;
   localparam logic [11:0] FIELD_COST_ADDR = 12'h030;
   localparam logic [11:0] ACT_SUM_ADDR    = 12'h034;
   localparam logic [11:0] MB_COUNT_ADDR   = 12'h038;
+  localparam logic [11:0] RC_FIXED_ADDR   = 12'h03C;
   localparam logic [11:0] IRQ_STATUS_ADDR = 12'h040;
   localparam logic [11:0] IRQ_ENABLE_ADDR = 12'h044;
   localparam logic [11:0] QTABLE_ADDR     = 12'h400;
-  localparam logic [31:0] ID_VALUE        = 32'h4D44_5501;
+  localparam logic [23:0] ID_BLOCK        = 24'h4D_4455;
+
+  // ID bits 7:0 read 1 in Release 1.0 and 2 once the fixed-quantizer change is made
+  localparam int REVISION_FIXED   = 2;
 
   // Program operations
   localparam int OP_WRITE         = 1;
@@ -158,6 +162,7 @@ module mdu_tb;
   // Run settings
   string     test_name;
   string     case_name;
+  int        revision;
   int        seed;
   real       clk_period_ns;
   real       pclk_phase_ns;
@@ -246,6 +251,7 @@ module mdu_tb;
   bit [31:0] qtable_shadow [0:127];
   bit        qtable_written [0:127];
   bit [31:0] saved_settings [0:5];
+  bit [31:0] saved_fixed;
   bit        settings_altered;
   int        refused_qtable_word;
 
@@ -305,6 +311,10 @@ module mdu_tb;
       $display("BENCH FAIL: %0d errors, first: %s", errors, first_error);
     end
     $finish;
+  endfunction
+
+  function automatic logic [31:0] id_value();
+    return {ID_BLOCK, 8'(revision)};
   endfunction
 
   function automatic string describe(input logic [63:0] record);
@@ -671,6 +681,9 @@ module mdu_tb;
     if (address <= MB_COUNT_ADDR) begin
       return 1'b1;
     end
+    if (address == RC_FIXED_ADDR && revision >= REVISION_FIXED) begin
+      return 1'b1;
+    end
     return address >= QTABLE_ADDR && address <= QTABLE_ADDR + 12'h1FC;
   endfunction
 
@@ -730,7 +743,7 @@ module mdu_tb;
         fail($sformatf("STATUS reads %08h, expected lanes %0d and no other bit but busy", rdata, lanes));
       end
     end
-    if (!write && address == ID_ADDR && rdata !== ID_VALUE) begin
+    if (!write && address == ID_ADDR && rdata !== id_value()) begin
       fail($sformatf("ID reads %08h", rdata));
     end
     if (write && address >= QTABLE_ADDR && address <= QTABLE_ADDR + 12'h1FC) begin
@@ -1328,7 +1341,7 @@ module mdu_tb;
 
   task automatic check_reset_values(input string what);
     logic [31:0] data;
-    expect_read(ID_ADDR, ID_VALUE, what);
+    expect_read(ID_ADDR, id_value(), what);
     expect_read(CONTROL_ADDR, 32'h0000_0000, what);
     reg_read(STATUS_ADDR, data);
     if (data !== {24'd0, 4'(lanes), 4'd0}) begin
@@ -1346,6 +1359,9 @@ module mdu_tb;
     expect_read(FIELD_COST_ADDR, 32'h0, what);
     expect_read(ACT_SUM_ADDR, 32'h0, what);
     expect_read(MB_COUNT_ADDR, 32'h0, what);
+    if (revision >= REVISION_FIXED) begin
+      expect_read(RC_FIXED_ADDR, 32'h0, what);
+    end
   endtask
 
   task automatic check_masks(input logic [11:0] address, input logic [31:0] written, input logic [31:0] value,
@@ -1387,11 +1403,17 @@ module mdu_tb;
     check_masks(RC_FULL_P_ADDR, 32'hAB34_5678, 32'h0034_5678, 32'h0);
     check_masks(RC_FULL_P_ADDR, 32'h00C0_0001, 32'hFFC0_0001, 32'h0);
     check_masks(IRQ_ENABLE_ADDR, 32'hFFFF_FFFF, 32'h0000_0003, 32'h0);
+    if (revision >= REVISION_FIXED) begin
+      check_masks(RC_FIXED_ADDR, 32'hFFFF_FFFF, 32'h0000_003F, 32'h0);
+      check_masks(RC_FIXED_ADDR, 32'hFFFF_FFE0, 32'h0000_0020, 32'h0);
+      check_masks(RC_FIXED_ADDR, 32'h0000_0015, 32'h0000_0015, 32'h0);
+    end
     reg_write(IRQ_STATUS_ADDR, 32'hFFFF_FFFF);
     expect_read(IRQ_STATUS_ADDR, 32'h0, "IRQ_STATUS after a clear");
 
-    // Misaligned and unmapped addresses
-    for (int index = 0; index < 16; index = index + 1) begin
+    // Misaligned and unmapped addresses. From the fixed-quantizer change on, 0x03C is RC_FIXED,
+    // and two of its misaligned or aliased neighbours take its place in the list.
+    for (int index = 0; index < (revision >= REVISION_FIXED ? 17 : 16); index = index + 1) begin
       logic [11:0] address;
       case (index)
         0: address = 12'h001;
@@ -1402,14 +1424,15 @@ module mdu_tb;
         5: address = 12'h046;
         6: address = 12'h402;
         7: address = 12'h5FF;
-        8: address = 12'h03C;
+        8: address = revision >= REVISION_FIXED ? 12'h03E : 12'h03C;
         9: address = 12'h048;
         10: address = 12'h100;
         11: address = 12'h3FC;
         12: address = 12'h600;
         13: address = 12'h800;
         14: address = 12'hFFC;
-        default: address = 12'h04C;
+        15: address = 12'h04C;
+        default: address = 12'h83C;
       endcase
       expect_read_error(address, "address outside the map");
       expect_write_error(address, 32'hFFFF_FFFF, "address outside the map");
@@ -1480,6 +1503,11 @@ module mdu_tb;
       reg_write(address, data);
       expect_read(address, data, "setting written during a picture");
     end
+    if (revision >= REVISION_FIXED) begin
+      reg_read(RC_FIXED_ADDR, saved_fixed);
+      reg_write(RC_FIXED_ADDR, saved_fixed ^ 32'h0000_003F);
+      expect_read(RC_FIXED_ADDR, saved_fixed ^ 32'h0000_003F, "RC_FIXED written during a picture");
+    end
     settings_altered = 1'b1;
   endtask
 
@@ -1487,6 +1515,10 @@ module mdu_tb;
     for (int index = 0; index < 6; index = index + 1) begin
       reg_write(PIC_CONFIG_ADDR + 12'(4 * index), saved_settings[index]);
       expect_read(PIC_CONFIG_ADDR + 12'(4 * index), saved_settings[index], "restored setting");
+    end
+    if (revision >= REVISION_FIXED) begin
+      reg_write(RC_FIXED_ADDR, saved_fixed);
+      expect_read(RC_FIXED_ADDR, saved_fixed, "restored RC_FIXED");
     end
     settings_altered = 1'b0;
     if (qtable_written[refused_qtable_word]) begin
@@ -1575,13 +1607,13 @@ module mdu_tb;
                        choose(error_response, "pslverr", "OKAY"), waits));
         if (error_response) begin
           fail("read sampled at the third pclk edge after the core left reset answered with pslverr");
-        end else if (data !== ID_VALUE) begin
+        end else if (data !== id_value()) begin
           fail($sformatf("read sampled at the third pclk edge after the core left reset gives %08h", data));
         end
       end
     endcase
     wait_core_up("after rst_n release");
-    expect_read(ID_ADDR, ID_VALUE, "after rst_n release");
+    expect_read(ID_ADDR, id_value(), "after rst_n release");
   endtask
 
   task automatic registers_after_program();
@@ -1597,6 +1629,10 @@ module mdu_tb;
 
     // Hold a core reset
     note("core reset held after the program");
+    if (revision >= REVISION_FIXED) begin
+      reg_write(RC_FIXED_ADDR, 32'h0000_002A);
+      expect_read(RC_FIXED_ADDR, 32'h0000_002A, "RC_FIXED before a core reset");
+    end
     reg_write(IRQ_ENABLE_ADDR, 32'h1);
     reg_write(IRQ_STATUS_ADDR, 32'h3);
     @(posedge clk);
@@ -1623,6 +1659,11 @@ module mdu_tb;
                    "with a record waiting", "with input words in flight")));
     reset_injected = 1'b1;
     reg_read(STRIPE_ADDR, stripe);
+
+    // Leave RC_FIXED set, for the reset to clear
+    if (revision >= REVISION_FIXED) begin
+      reg_write(RC_FIXED_ADDR, 32'h0000_0035);
+    end
 
     // Keep a record waiting on dec_*
     if (record_waiting) begin
@@ -1711,6 +1752,11 @@ module mdu_tb;
         write = 1'b0;
         cut_wait = 2 + random_below(5);
       end
+      6: begin
+        address = RC_FIXED_ADDR;
+        write = 1'b1;
+        cut_wait = random_below(4) - 1;
+      end
       default: begin
         address = ID_ADDR;
         write = 1'b0;
@@ -1721,7 +1767,7 @@ module mdu_tb;
     written = 32'd0;
     if (write) begin
       reg_read(address, original);
-      written = original ^ 32'h0000_5A5A;
+      written = original ^ (address == RC_FIXED_ADDR ? 32'h0000_002A : 32'h0000_5A5A);
     end
 
     // Cut the access
@@ -1745,7 +1791,7 @@ module mdu_tb;
       reg_write(address, original);
       expect_read(address, original, "register after a write cut by presetn");
     end else begin
-      expect_read(ID_ADDR, ID_VALUE, "first access after presetn release");
+      expect_read(ID_ADDR, id_value(), "first access after presetn release");
     end
     expect_read(IRQ_ENABLE_ADDR, 32'h0, "IRQ_ENABLE after presetn");
     reg_read(IRQ_STATUS_ADDR, data);
@@ -1757,6 +1803,9 @@ module mdu_tb;
     reset_injected = 1'b1;
     for (int kind = 0; kind < 5; kind = kind + 1) begin
       apb_reset_cut(kind);
+    end
+    if (revision >= REVISION_FIXED) begin
+      apb_reset_cut(6);
     end
   endtask
 
@@ -1908,8 +1957,10 @@ module mdu_tb;
     test_name = "workload";
     case_name = "workload";
     seed = 1;
+    revision = 1;
     max_cycles = 0;
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("revision=%d", revision));
     if (!$value$plusargs("case=%s", case_name)) begin
       case_name = test_name;
     end
@@ -1920,8 +1971,12 @@ module mdu_tb;
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     void'($value$plusargs("pclk_phase_ns=%f", pclk_phase_ns));
     random_state = {32'h2545_F491, seed} | 64'h1;
-    $display("MDU testbench: test %s, case %s, seed %0d, clk %0.3f ns, pclk phase %0.3f ns",
-             test_name, case_name, seed, clk_period_ns, pclk_phase_ns);
+    $display("MDU testbench: test %s, case %s, revision %0d, seed %0d, clk %0.3f ns, pclk phase %0.3f ns",
+             test_name, case_name, revision, seed, clk_period_ns, pclk_phase_ns);
+    if (revision != 1 && revision != REVISION_FIXED) begin
+      fail($sformatf("unknown revision %0d", revision));
+      abort_run = 1'b1;
+    end
 
     configure_test();
     if (!abort_run) begin
