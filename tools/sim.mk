@@ -1,11 +1,12 @@
 # Testbench runs in the four-state simulator, with the RTL's assertions on
-# Every run of design.json's bench, at the laid-out lane count. The simulator stops with a
-# non-zero code on a failed assertion or $error, and the testbench fails on an unknown value
-# at any output after reset.
+# Every run of the bench in DESIGN_JSON (design.json, or the change's eco/design.json with its
+# RTL_FILES), at the laid-out lane count. The simulator stops with a non-zero code on a failed
+# assertion or $error, and the testbench fails on an unknown value at any output after reset.
 
 SIM_OUT ?= build/sim
 SIM_SEED ?= 1
-SIM_RUNS = $(shell python3 -c 'import json; print("\n".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
+DESIGN_JSON ?= design.json
+SIM_RUNS = $(shell python3 -c 'import json; print("\n".join(r.replace(" ", ",") for r in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 
 .PHONY: sim
 
