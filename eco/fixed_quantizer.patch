@@ -1,3 +1,4 @@
+diff -ruN a/rtl/mdu.v b/rtl/mdu.v
 --- a/rtl/mdu.v
 +++ b/rtl/mdu.v
 @@ -57,6 +57,8 @@
@@ -125,7 +126,7 @@ diff -ruN a/rtl/mdu_regs_core.v b/rtl/mdu_regs_core.v
              INDEX_FIELD_COST: read_value = field_cost;
              INDEX_ACT_SUM:    read_value = act_sum;
              INDEX_MB_COUNT:   read_value = {16'd0, mb_count};
-+            INDEX_RC_FIXED:   read_value = {26'd0, fixed_enable, fixed_code};
++            INDEX_RC_FIXED:   read_value = {26'd0, table_access ? 6'd0 : {fixed_enable, fixed_code}};
              default:          read_value = 32'd0;
          endcase
      end
