@@ -50,14 +50,14 @@ $(FLOW_OUT)/$(1).odb: flow/$(2).tcl $(3) $(FLOW_SCRIPTS) $(MACRO_VIEW_FILES)
 	@mkdir -p $(FLOW_OUT)
 	@echo "layout: $(1), log in $(FLOW_OUT)/$(1).log"
 	@$(PNR_RUN) flow/$(2).tcl > $(FLOW_OUT)/$(1).log 2>&1 || { tail -30 $(FLOW_OUT)/$(1).log; exit 1; }
-	@grep -E "^(floorplan|power|scan|place|flow):" $(FLOW_OUT)/$(1).log || true
+	@grep -E "^(floorplan|power|scan|spares|change|place|flow):" $(FLOW_OUT)/$(1).log || true
 endef
 
 $(eval $(call flow_stage,1_floorplan,floorplan,$(FLOW_NETLIST) $(FLOW_SDC) constraints/mdu_common.sdc))
 $(eval $(call flow_stage,2_power,power,$(FLOW_OUT)/1_floorplan.odb))
 $(eval $(call flow_stage,3_scan_swap,scan_swap,$(FLOW_OUT)/2_power.odb))
 $(eval $(call flow_stage,4_global_place,global_place,$(FLOW_OUT)/3_scan_swap.odb))
-$(eval $(call flow_stage,5_scan_stitch,scan_stitch,$(FLOW_OUT)/4_global_place.odb))
+$(eval $(call flow_stage,5_scan_stitch,scan_stitch,$(FLOW_OUT)/4_global_place.odb flow/spares.tcl))
 $(eval $(call flow_stage,6_detail_place,detail_place,$(FLOW_OUT)/5_scan_stitch.odb))
 
 $(FLOW_OUT)/6_detail_place.v: $(FLOW_OUT)/6_detail_place.odb
@@ -87,7 +87,7 @@ $(FLOW_OUT)/12_eco.odb: export ECO_STAGE = 12_eco
 $(eval $(call flow_stage,12_eco,eco,$(FLOW_OUT)/11_eco.odb $(FLOW_OUT)/11_eco_slow.spef $(FLOW_OUT)/11_eco_fast.spef $(ROUTE_SCRIPTS)))
 
 # Final database, DEF and netlist
-FINAL_STAGE := 12_eco
+FINAL_STAGE ?= 12_eco
 $(FLOW_OUT)/final.def: $(FLOW_OUT)/$(FINAL_STAGE).odb
 	cp $(FLOW_OUT)/$(FINAL_STAGE).odb $(FLOW_OUT)/final.odb
 	cp $(FLOW_OUT)/$(FINAL_STAGE).v $(FLOW_OUT)/final.v

@@ -45,8 +45,10 @@ set eco_hold_margin 0.10
 # memories passes through the channels between them, which hold no cells, so the vertical layers
 # keep all their capacity. met1 keeps a share back for the cells' pin access and the rails; met3
 # has neither, and a share held back there left single tracks over capacity at the memories'
-# corners, where the router reported free tracks (run 20).
-set layer_adjustments {met1 0.3 met2 0.0 met3 0.0 met4 0.0}
+# corners, where the router reported free tracks (run 20). The Release 1.1 base, with its spares,
+# left one met1 track over at the mouth of the first channel with a share of 0.3; at 0.28 there
+# was none, and detailed routing still finds pin access.
+set layer_adjustments {met1 0.28 met2 0.0 met3 0.0 met4 0.0}
 # The router ends early once rounds gain little, which left single tracks over near the
 # memories' pin rows; a fixed count of rounds clears them.
 set congestion_iterations 100

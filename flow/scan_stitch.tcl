@@ -296,5 +296,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 close $record
 puts "scan: $total flip-flops in $scan_chains chains, $lockups lockup latch"
 
+source [file join [file dirname [info script]] spares.tcl]
+
 global_connect
 save_stage 5_scan_stitch
