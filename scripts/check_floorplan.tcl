@@ -105,12 +105,27 @@ foreach {- name master} [regexp -all -inline {\n\s*- (\S+) (\S+)} $components] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
+
+# Add the spares, their ties and the reserved chains, which the placed design holds
+set spare_area 0.0
+set spare_total 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        set cell [$inst getMaster]
+        set spare_area [expr {$spare_area + [um [$cell getWidth]] * [um [$cell getHeight]]}]
+        incr spare_total
+    }
+}
 set planned [expr {$revision eq "r2" ? $r2_utilization : $starting_utilization}]
-set utilization [expr {($cell_area + $macro_area) / $core_area}]
+set bare_utilization [expr {($cell_area + $macro_area) / $core_area}]
+set utilization [expr {($cell_area + $spare_area + $macro_area) / $core_area}]
 figure "synthesized cell area, um2" [format %.0f $cell_area] "" 1
+figure "spare, tie and repeater cells" $spare_total "" 1
+figure "spare, tie and repeater area, um2" [format %.0f $spare_area] "" 1
 figure "macro area, um2" [format %.0f $macro_area] "" 1
+figure "starting utilization without the spares" [format "%.2f %%" [expr {100 * $bare_utilization}]] "" 1
 figure "starting utilization over the L-core" [format "%.2f %%" [expr {100 * $utilization}]] \
-    [format "%.0f %% +- 0.5" [expr {100 * $planned}]] [expr {abs($utilization - $planned) <= 0.005}]
+    [format "%.0f %% +- 0.5, spares in" [expr {100 * $planned}]] [expr {abs($utilization - $planned) <= 0.005}]
 
 # Width of the strip that the second revision cedes
 if {$revision eq "r2"} {
@@ -323,15 +338,20 @@ proc is_scan_flop {inst} {
 
 # Next element of a chain: the SCD pin, latch or scan output that a net reaches through buffers
 # Timing repair on the routed layout puts delay cells, buffers and inverter pairs into the chains.
+# The buffers and nets between two elements are kept as the chain's own, for the spare check.
 proc chain_next {net} {
     set found {}
+    set start $net
     set nets [list $net]
+    set via [dict create]
     while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
+        set reached 0
         foreach bterm [$net getBTerms] {
             if {[string match {scan_out\[*\]} [$bterm getName]]} {
                 lappend found [list port [$bterm getName]]
+                set reached 1
             }
         }
         foreach iterm [$net getITerms] {
@@ -343,15 +363,25 @@ proc chain_next {net} {
             set master [[$inst getMaster] getName]
             if {$pin eq "SCD" && [is_scan_flop $inst]} {
                 lappend found [list flop $inst]
+                set reached 1
             } elseif {$pin eq "D" && [string match *dlxtn* $master]} {
                 lappend found [list latch $inst]
+                set reached 1
             } elseif {[regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf|inv|clkinv)[0-9a-z]*_[0-9]+$} $master]} {
                 foreach out [$inst getITerms] {
-                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL" && ![dict exists $via [$out getNet]]} {
+                        dict set via [$out getNet] [list $inst $net]
                         lappend nets [$out getNet]
                     }
                 }
             }
+        }
+
+        # Mark the path back to the start
+        while {$reached && $net ne $start} {
+            dict set ::scan_nets $net 1
+            lassign [dict get $via $net] inst net
+            dict set ::scan_path_cells $inst 1
         }
     }
     return $found
@@ -361,6 +391,8 @@ set flop_total 0
 foreach inst [$block getInsts] {
     incr flop_total [is_scan_flop $inst]
 }
+set scan_nets [dict create]
+set scan_path_cells [dict create]
 set lengths {}
 set chained 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -370,6 +402,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         continue
     }
     set net [$input getNet]
+    dict set scan_nets $net 1
     set length 0
     set domain ""
     set crossings 0
@@ -424,6 +457,555 @@ if {[llength $lengths]} {
     figure "chain length spread" $spread "<= 1" [expr {$spread <= 1}]
 }
 figure "scan flip-flops in chains" "$chained of $flop_total" "all" [expr {$chained == $flop_total && $flop_total > 0}]
+
+# Spare cells
+set spare_kinds {ff mux nand nor inv buf diode}
+set simple_kinds {nand nor inv buf}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc loads_of {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        incr count [$iterm isInputSignal]
+    }
+    return $count
+}
+
+# Output of a spare tie that drives a net, or nothing
+proc tie_output {net} {
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match spare_tie_* [[$iterm getInst] getName]]} {
+            return [[$iterm getMTerm] getName]
+        }
+    }
+    return ""
+}
+
+# Sort the instances
+# Taps, fill and antenna diodes carry no logic, so no spare needs to be near them.
+set skipped [concat $tap_cell sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__diode_2]
+set classes [dict create]
+set spares [dict create]
+set kind_of [dict create]
+set spare_insts {}
+set zones [dict create]
+set chains [dict create]
+set ties {}
+set wrong_masters {}
+set cells {}
+set registers {}
+set revision_ties [dict create]
+set enable_pins {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {[string match spare_* $name]} {
+        lappend spare_insts $inst
+        if {[regexp {^spare_(ff|mux|nand|nor|inv|buf|diode)_((?:g|rf|du|c|r)\d+)_\d+$} $name -> kind zone]} {
+            dict lappend spares $kind $inst
+            dict set kind_of $name $kind
+            dict set zones $zone 1
+            set plan [list [dict get $spare_masters $kind] [dict get $spare_general_masters $kind]]
+        } elseif {[regexp {^spare_chain(\d+)_(\d+)$} $name -> chain stage]} {
+            dict set chains $chain $stage $inst
+            set plan [list $spare_chain_buffer]
+        } elseif {[string match spare_tie_* $name]} {
+            lappend ties $inst
+            set plan [list [dict get $spare_masters tie]]
+        } else {
+            set plan ""
+        }
+        if {$master_name ni $plan} {
+            lappend wrong_masters $name
+        }
+        continue
+    }
+    if {![dict exists $classes $master_name]} {
+        set class logic
+        if {[$master isBlock]} {
+            set class macro
+        }
+        foreach pattern $skipped {
+            if {[string match $pattern $master_name]} {
+                set class physical
+            }
+        }
+        dict set classes $master_name [list $class [regexp {__s?df} $master_name] [expr {[$master findMTerm SCE] ne "NULL"}]]
+    }
+    lassign [dict get $classes $master_name] class register enable
+    if {$class ne "logic"} {
+        continue
+    }
+    lappend cells $inst
+    if {$register} {
+        lappend registers $inst
+    }
+    if {$enable} {
+        lappend enable_pins [$inst findITerm SCE]
+    }
+    if {$master_name eq [dict get $spare_masters tie]
+            && [regexp {^u_regs\.u_core\.u_rev\.g_bit\[(\d+)\]\.u_tie$} [string map {\\ {}} $name] -> bit]} {
+        dict set revision_ties $bit $inst
+    }
+}
+set general [llength [lsearch -all -regexp [dict keys $zones] {^g}]]
+set counts {}
+foreach kind $spare_kinds {
+    set n [expr {[dict exists $spares $kind] ? [llength [dict get $spares $kind]] : 0}]
+    lappend counts "$kind $n"
+}
+puts "check: spares by kind: [join $counts {, }], ties [llength $ties]"
+figure "general spare clusters" $general "" 1
+figure "spare cells on their masters" [llength $wrong_masters] 0 [expr {[llength $wrong_masters] == 0}]
+if {[llength $wrong_masters]} {
+    puts "check: spares on other masters: [lrange $wrong_masters 0 9]"
+}
+
+# Base or changed layout
+# A spare input on a net that no spare tie drives means the metal change has used the spares.
+set used_inputs 0
+set open_inputs 0
+foreach name [dict keys $kind_of] {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            incr open_inputs [expr {[dict get $kind_of $name] ne "diode"}]
+        } elseif {[tie_output $net] eq ""} {
+            incr used_inputs
+        }
+    }
+}
+dict for {chain stages} $chains {
+    if {[dict exists $stages 0]} {
+        set net [[[dict get $stages 0] findITerm A] getNet]
+        if {$net ne "NULL" && [tie_output $net] eq ""} {
+            incr used_inputs
+        }
+    }
+}
+set changed [expr {$used_inputs > 0}]
+if {$changed} {
+    puts "check: $used_inputs spare inputs on signal nets, taken for a layout with the metal change"
+} else {
+    puts "check: no spare input on a signal net, taken for the base"
+}
+
+# Anchors of the local kits, the median of their registers as placed
+proc anchor {patterns} {
+    set xs {}
+    set ys {}
+    foreach inst $::registers {
+        set name [$inst getName]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lassign [center $inst] x y
+                lappend xs $x
+                lappend ys $y
+                break
+            }
+        }
+    }
+    set n [llength $xs]
+    if {$n == 0} {
+        return {}
+    }
+    list [lindex [lsort -integer $xs] [expr {$n / 2}]] [lindex [lsort -integer $ys] [expr {$n / 2}]] $n
+}
+set anchors [dict create]
+foreach {zone patterns} [list register_file $spare_register_file scale_code $spare_scale_code] {
+    set point [anchor $patterns]
+    figure "[string map {_ { }} $zone] anchor, registers" [expr {[llength $point] ? [lindex $point 2] : 0}] "> 0" [llength $point]
+    if {[llength $point]} {
+        dict set anchors $zone [lrange $point 0 1]
+        puts [format "check: %s anchor at (%.1f, %.1f)" [string map {_ { }} $zone] [um [lindex $point 0]] [um [lindex $point 1]]]
+    }
+}
+
+# General kit
+# Spares go in buckets as wide as the reach. The search grows ring by ring until no nearer spare
+# can lie outside the rings searched.
+set reach 100
+set bucket [expr {round($reach * $dbu)}]
+array set buckets {}
+foreach kind $spare_kinds {
+    if {![dict exists $spares $kind]} {
+        continue
+    }
+    foreach inst [dict get $spares $kind] {
+        lassign [center $inst] x y
+        lappend buckets($kind,[expr {$x / $bucket}],[expr {$y / $bucket}]) $x $y
+    }
+}
+set rings [expr {max(($east - $west) / $bucket, ($north - $south) / $bucket) + 1}]
+array set around {}
+
+proc nearest {kind x y} {
+    upvar #0 buckets buckets bucket bucket rings rings
+    set i [expr {$x / $bucket}]
+    set j [expr {$y / $bucket}]
+    set best -1
+    for {set r 0} {$r <= $rings} {incr r} {
+        for {set a [expr {$i - $r}]} {$a <= $i + $r} {incr a} {
+            set step [expr {($a == $i - $r || $a == $i + $r) ? 1 : 2 * $r}]
+            for {set b [expr {$j - $r}]} {$b <= $j + $r} {incr b $step} {
+                if {![info exists buckets($kind,$a,$b)]} {
+                    continue
+                }
+                foreach {sx sy} $buckets($kind,$a,$b) {
+                    set d [expr {hypot($sx - $x, $sy - $y)}]
+                    if {$best < 0 || $d < $best} {
+                        set best $d
+                    }
+                }
+            }
+        }
+        if {$best >= 0 && $best <= $r * $bucket} {
+            break
+        }
+    }
+    return $best
+}
+
+# Spares of the buckets around each bucket, gathered once
+proc around {kind i j} {
+    upvar #0 buckets buckets around around
+    if {![info exists around($kind,$i,$j)]} {
+        set points {}
+        for {set a [expr {$i - 1}]} {$a <= $i + 1} {incr a} {
+            for {set b [expr {$j - 1}]} {$b <= $j + 1} {incr b} {
+                if {[info exists buckets($kind,$a,$b)]} {
+                    lappend points {*}$buckets($kind,$a,$b)
+                }
+            }
+        }
+        set around($kind,$i,$j) $points
+    }
+    return $around($kind,$i,$j)
+}
+
+# Nearest spare of a kind: the buckets around first, the wider search only past the reach
+proc nearest_spare {kind x y} {
+    set best -1
+    foreach {sx sy} [around $kind [expr {$x / $::bucket}] [expr {$y / $::bucket}]] {
+        set d [expr {hypot($sx - $x, $sy - $y)}]
+        if {$best < 0 || $d < $best} {
+            set best $d
+        }
+    }
+    if {$best < 0 || $best > $::bucket} {
+        set best [nearest $kind $x $y]
+    }
+    return $best
+}
+
+# The kit serves the cells of the synthesized netlist, named as synthesis named them; the buffers
+# that layout adds later stand on those cells' nets. Cells in the placement blockages and the
+# spares' keep-out boxes are left out too: those areas are kept free of logic for the wires.
+set blocked_boxes [lmap blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+foreach {x0 y0 x1 y1} $spare_keepouts {
+    lappend blocked_boxes [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+}
+set kit_cells {}
+set added_by_layout 0
+foreach inst $cells {
+    if {![regexp {^(u_|_\d+_$)} [string map {\\ {}} [$inst getName]]]} {
+        incr added_by_layout
+        continue
+    }
+    lassign [center $inst] x y
+    set inside 0
+    foreach box $blocked_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            set inside 1
+            break
+        }
+    }
+    if {!$inside} {
+        lappend kit_cells $inst
+    }
+}
+puts "check: general kit over [llength $kit_cells] cells of synthesis, $added_by_layout added by layout and [expr {[llength $cells] - [llength $kit_cells] - $added_by_layout}] in blockages and keep-outs left out"
+set worst [dict create]
+set beyond [dict create]
+foreach kind $spare_kinds {
+    dict set worst $kind {-1 ""}
+    dict set beyond $kind 0
+}
+set present [lmap kind $spare_kinds { if {[dict exists $spares $kind]} { set kind } else continue }]
+foreach kind $spare_kinds {
+    if {$kind ni $present} {
+        dict set beyond $kind [llength $kit_cells]
+    }
+}
+foreach inst $kit_cells {
+    lassign [center $inst] x y
+    foreach kind $present {
+        set d [nearest_spare $kind $x $y]
+        if {$d < 0 || $d > $bucket} {
+            dict incr beyond $kind
+        }
+        if {$d < 0 || $d > [lindex [dict get $worst $kind] 0]} {
+            dict set worst $kind [list [expr {$d < 0 ? 1e12 : $d}] $inst]
+        }
+    }
+}
+foreach kind $spare_kinds {
+    lassign [dict get $worst $kind] d inst
+    set value [expr {$d < 0 || $d >= 1e12 ? "none" : [format %.1f [um $d]]}]
+    figure "nearest spare $kind, worst, um" $value "<= $reach" [expr {[dict get $beyond $kind] == 0}]
+    if {$inst ne ""} {
+        lassign [center $inst] x y
+        puts [format "check:   worst for %s at %s (%.1f, %.1f), %d cells beyond" \
+            $kind [$inst getName] [um $x] [um $y] [dict get $beyond $kind]]
+    }
+}
+
+# Local kits, counted by name whether used or not
+set zone_reach 150
+foreach {zone needs} {register_file {ff 16 mux 16 simple 40} scale_code {mux 8 simple 16}} {
+    if {![dict exists $anchors $zone]} {
+        figure "spares near the [string map {_ { }} $zone]" "no anchor" "" 0
+        continue
+    }
+    lassign [dict get $anchors $zone] ax ay
+    set found [dict create ff 0 mux 0 simple 0]
+    dict for {kind insts} $spares {
+        set group [expr {$kind in $simple_kinds ? "simple" : $kind}]
+        foreach inst $insts {
+            lassign [center $inst] x y
+            if {[dict exists $found $group] && [um [expr {hypot($x - $ax, $y - $ay)}]] <= $zone_reach} {
+                dict incr found $group
+            }
+        }
+    }
+    foreach {group need} $needs {
+        set label [dict get {ff flip-flops mux muxes simple "simple gates"} $group]
+        figure "spare $label near the [string map {_ { }} $zone]" [dict get $found $group] \
+            ">= $need within $zone_reach" [expr {[dict get $found $group] >= $need}]
+    }
+}
+
+# Reserved chains
+figure "reserved chains" [dict size $chains] $spare_chains [expr {[dict size $chains] == $spare_chains}]
+set step_limit 260
+set chains_used 0
+foreach chain [lsort -integer [dict keys $chains]] {
+    set stages [dict get $chains $chain]
+    set order [lsort -integer [dict keys $stages]]
+    set linked [expr {[lindex $order 0] == 0 && [lindex $order end] == [llength $order] - 1}]
+    set worst 0.0
+    set previous ""
+    foreach stage $order {
+        set inst [dict get $stages $stage]
+        if {$previous ne ""} {
+            set out [[$previous findITerm X] getNet]
+            if {$out eq "NULL" || [[$inst findITerm A] getNet] ne $out} {
+                set linked 0
+            }
+            lassign [center $previous] x0 y0
+            lassign [center $inst] x1 y1
+            set worst [expr {max($worst, [um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]])}]
+        }
+        set previous $inst
+    }
+    figure "chain $chain repeaters, longest step, um" [format "%d, %.1f" [llength $order] $worst] \
+        "linked, <= $step_limit" [expr {$linked && $worst <= $step_limit}]
+
+    # Ends near the anchors
+    set distances {}
+    foreach inst [list [dict get $stages [lindex $order 0]] [dict get $stages [lindex $order end]]] \
+            zone {register_file scale_code} {
+        if {[dict exists $anchors $zone]} {
+            lassign [dict get $anchors $zone] ax ay
+            lassign [center $inst] x y
+            lappend distances [um [expr {hypot($x - $ax, $y - $ay)}]]
+        } else {
+            lappend distances 1e9
+        }
+    }
+    figure "chain $chain ends to the anchors, um" [format "%.1f, %.1f" {*}$distances] \
+        "<= $zone_reach each" [expr {[tcl::mathfunc::max {*}$distances] <= $zone_reach}]
+
+    # First input tied and last output open, or both in use after the change
+    set input [[[dict get $stages [lindex $order 0]] findITerm A] getNet]
+    set output [[[dict get $stages [lindex $order end]] findITerm X] getNet]
+    set tied [expr {[tie_output $input] eq "LO"}]
+    set open [expr {$output eq "NULL" || [loads_of $output] == 0}]
+    if {$tied && $open} {
+        set state "tied, open"
+    } elseif {$changed && !$tied && $input ne "NULL" && !$open} {
+        set state "in use"
+        incr chains_used
+    } else {
+        set state [format "%s, %s" [expr {$tied ? "tied" : ($input eq "NULL" ? "unconnected" : "driven")}] \
+            [expr {$open ? "open" : "loaded"}]]
+    }
+    figure "chain $chain first input, last output" $state \
+        [expr {$changed ? "tied, open or in use" : "tied, open"}] [expr {$state in {"tied, open" "in use"}}]
+}
+if {$changed} {
+    figure "reserved chains in use" $chains_used "" 1
+}
+
+# Revision ties, found above on the tie master only
+set good 0
+set value 0
+set faults {}
+for {set bit 0} {$bit < 8} {incr bit} {
+    if {![dict exists $revision_ties $bit]} {
+        lappend faults "bit $bit missing"
+        continue
+    }
+    set inst [dict get $revision_ties $bit]
+    set driving {}
+    foreach pin {HI LO} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL" && [loads_of $net] > 0} {
+            lappend driving $pin
+        }
+    }
+    if {[llength $driving] != 1} {
+        lappend faults "bit $bit drives from [expr {[llength $driving] ? [join $driving { and }] : {neither output}}]"
+    } else {
+        incr good
+        set value [expr {$value | (([lindex $driving 0] eq "HI") << $bit)}]
+    }
+}
+figure "revision ties, one output driving" "$good of 8" 8 [expr {$good == 8}]
+if {[llength $faults]} {
+    puts "check: revision ties: [join $faults {, }]"
+} else {
+    figure "revision from the ties" [format 0x%02X $value] "" 1
+}
+
+# Spares outside the scan chains
+# Scan nets are the chains' own nets, traced above, and the scan enable from its port to every
+# SCE pin through the buffers of its tree.
+set enable_nets [dict create]
+set pending {}
+set port [$block findBTerm scan_en]
+if {$port ne "NULL" && [$port getNet] ne "NULL"} {
+    lappend pending [$port getNet]
+}
+foreach iterm $enable_pins {
+    if {[$iterm getNet] ne "NULL"} {
+        lappend pending [$iterm getNet]
+    }
+}
+while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $enable_nets $net]} {
+        continue
+    }
+    dict set enable_nets $net 1
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isOutputSignal] && [regexp {__(buf|clkbuf|inv|clkinv)_[0-9]+$} $master]} {
+            set input [[[$iterm getInst] findITerm A] getNet]
+            if {$input ne "NULL"} {
+                lappend pending $input
+            }
+        }
+    }
+}
+set on_scan {}
+set scan_flops {}
+foreach inst $spare_insts {
+    set name [$inst getName]
+    if {[is_scan_flop $inst]} {
+        lappend scan_flops $name
+    }
+    if {[dict exists $scan_path_cells $inst]} {
+        lappend on_scan $name
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([dict exists $scan_nets $net] || [dict exists $enable_nets $net])} {
+            lappend on_scan $name
+            break
+        }
+    }
+}
+figure "spare scan flip-flops" [llength $scan_flops] 0 [expr {[llength $scan_flops] == 0}]
+figure "spares on scan or scan-enable nets" [llength $on_scan] 0 [expr {[llength $on_scan] == 0}]
+if {[llength $on_scan]} {
+    puts "check: spares on scan nets: [lrange $on_scan 0 9]"
+}
+
+# Spare pins: ties and clock on the base, free spares after the change
+# Inputs sit on a spare tie's low output, resets on its high output, clocks on clk through the
+# tree, diode pins on nothing; outputs drive nothing.
+set planned_pins 0
+set pins 0
+set open_outputs 0
+set outputs 0
+set free 0
+set clock_faults 0
+set faults {}
+dict for {name kind} $kind_of {
+    set inst [$block findInst $name]
+    set spare_free 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+            incr outputs
+            set open [expr {$net eq "NULL" || [loads_of $net] == 0}]
+            incr open_outputs $open
+            set spare_free [expr {$spare_free && $open}]
+            continue
+        }
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        incr pins
+        if {$pin eq "CLK"} {
+            set ok [expr {$net ne "NULL" && [clock_source $net] eq "clk"}]
+            incr clock_faults [expr {!$ok}]
+        } elseif {$kind eq "diode"} {
+            set ok [expr {$net eq "NULL"}]
+            set spare_free [expr {$spare_free && $ok}]
+        } else {
+            set ok [expr {[tie_output $net] eq ($pin eq "RESET_B" ? "HI" : "LO")}]
+            set spare_free [expr {$spare_free && [tie_output $net] ne ""}]
+        }
+        incr planned_pins $ok
+        if {!$ok && [llength $faults] < 10} {
+            lappend faults $name/$pin
+        }
+    }
+    incr free $spare_free
+}
+set flops [expr {[dict exists $spares ff] ? [llength [dict get $spares ff]] : 0}]
+figure "spare clock pins on clk" "[expr {$flops - $clock_faults}] of $flops" "all" [expr {$clock_faults == 0}]
+if {$changed} {
+    figure "spares still free" "$free of [dict size $kind_of]" "" 1
+    figure "spare inputs left unconnected" $open_inputs 0 [expr {$open_inputs == 0}]
+} else {
+    figure "spare input pins tied as planned" "$planned_pins of $pins" "all" [expr {$planned_pins == $pins}]
+    figure "spare outputs open" "$open_outputs of $outputs" "all" [expr {$open_outputs == $outputs}]
+    if {$planned_pins != $pins} {
+        puts "check: spare pins off their ties: $faults"
+    }
+}
 
 if {$misses} {
     puts "check: FAIL, $misses misses"

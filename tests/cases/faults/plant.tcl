@@ -76,6 +76,19 @@ switch $kind {
         set text [string replace $text $first $last [subst -nobackslashes -novariables $shifted]]
         done "dec_valid clock-to-output made 0.05 ns later"
     }
+    drop_file_muxes {
+        # Remove the spare muxes of the register file's kit, with their pins on the tie nets
+        set count [regsub -all {\n\s*- spare_mux_rf\d+_\d+ [^;]*;} $text {} text]
+        if {$count == 0} {
+            missing "spare mux of the register file's kit"
+        }
+        regsub -all { ?\( spare_mux_rf\d+_\d+ [^ )]+ \)} $text {} text
+        if {![regexp -indices {\nCOMPONENTS (\d+) ;} $text -> number]} {
+            missing COMPONENTS
+        }
+        set text [string replace $text {*}$number [expr {[string range $text {*}$number] - $count}]]
+        done "$count spare muxes of the register file's kit removed"
+    }
     default {
         puts "fault: no fault named $kind"
         exit 1
