@@ -46,6 +46,14 @@ needs = ["build/mdu/final.def", "build/mdu/12_eco_slow.spef", "build/mdu/12_eco_
 release = true
 
 [[fault]]
+name = "spare_kit_short"
+build = "tclsh tests/cases/faults/plant.tcl drop_file_muxes build/mdu/6_detail_place.def"
+command = "make -o build/mdu/6_detail_place.odb check-floorplan"
+says = "FAIL, 1 misses"
+needs = ["build/mdu/6_detail_place.def", "build/mdu/1_floorplan.def"]
+release = true
+
+[[fault]]
 name = "scan_chain_cut"
 build = "tclsh tests/cases/faults/plant.tcl cut_chain build/mdu/final.v"
 command = "make scan-sim SCAN_NETLIST=build/mdu/final.v"
