@@ -13,6 +13,7 @@ set reach [expr {round($change_net_reach * $dbu)}]
 set change_fanout $change_net_fanout
 set gate_reach [expr {round($change_gate_reach * $dbu)}]
 set light_reach [expr {round($change_light_reach * $dbu)}]
+set weak_reach [expr {round($change_weak_reach * $dbu)}]
 set touched [dict create]
 set change_nets {}
 set used {}
@@ -575,7 +576,7 @@ proc drive {net point loads {reach ""}} {
     if {$reach eq ""} {
         set reach $::reach
     }
-    set around [field $point [expr {2 * $reach}]]
+    set around [field $point [expr {2 * max($reach, $::reach)}]]
     set near {}
     set far {}
     foreach iterm $loads {
@@ -664,23 +665,34 @@ proc drive {net point loads {reach ""}} {
         }
         set target [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
         set toward [field [center [[lindex $group 0] getInst]] 4000000]
-        # A free mux passes its A0 input on with its select tied low, so it serves as a repeater
-        # where the buffers have run out; it counts a little farther than a buffer.
+
+        # The nearest free repeater that leads toward the loads, searched at the driver's own reach
+        # first and then farther. A free mux passes its A0 input on with its select tied low, so it
+        # serves as a repeater where the buffers have run out; it counts a little farther.
+        set spilled [expr {[path_length $around $target] <= $::reach}]
         set best ""
-        foreach inst [concat [dict get $::spares buf] [dict get $::spares mux]] {
-            if {![spare_free $inst] || [path_length $around [center $inst]] > $reach} {
+        foreach radius [lsort -unique -integer [list $reach $::light_reach $::reach]] {
+            if {$radius < $reach} {
                 continue
             }
-            set d [path_length $toward [center $inst]]
-            if {[string match spare_mux_* [$inst getName]]} {
-                incr d [expr {round(20 * $::dbu)}]
+            set best ""
+            foreach inst [concat [dict get $::spares buf] [dict get $::spares mux]] {
+                if {![spare_free $inst] || [path_length $around [center $inst]] > $radius} {
+                    continue
+                }
+                set d [path_length $toward [center $inst]]
+                if {[string match spare_mux_* [$inst getName]]} {
+                    incr d [expr {round(20 * $::dbu)}]
+                }
+                if {$best eq "" || $d < $best_distance} {
+                    set best $inst
+                    set best_distance $d
+                }
             }
-            if {$best eq "" || $d < $best_distance} {
-                set best $inst
-                set best_distance $d
+            if {$best ne "" && ($spilled || $best_distance < [path_length $toward $point])} {
+                break
             }
         }
-        set spilled [expr {[path_length $around $target] <= $::reach}]
         if {$best eq "" || (!$spilled && $best_distance >= [path_length $toward $point])} {
             set free 0
             foreach inst [dict get $::spares buf] {
@@ -707,7 +719,7 @@ proc drive {net point loads {reach ""}} {
             {*}[lmap v $target { expr {$v / double($::dbu)} }]]
         set out [odb::dbNet_create $::block [$::block makeNewNetName]]
         [output_pin $best] connect $out
-        set repeater_reach [expr {[regexp {_1$} [[$best getMaster] getName]] ? $::light_reach : $::reach}]
+        set repeater_reach [expr {[regexp {_1$} [[$best getMaster] getName]] ? $::weak_reach : $::reach}]
         drive $out [center $best] $group $repeater_reach
     }
 }
@@ -755,7 +767,7 @@ dict for {signal loads} $signal_loads {
         set net [odb::dbNet_create $block [$block makeNewNetName]]
         $object connect $net
         set master [[[$object getInst] getMaster] getName]
-        set driver_reach [expr {[regexp {_1$} $master] ? $light_reach : $gate_reach}]
+        set driver_reach [expr {[regexp {_1$|__nor2_} $master] ? $weak_reach : $gate_reach}]
         drive $net [center [$object getInst]] $loads $driver_reach
     }
 }

@@ -173,6 +173,9 @@ set change_net_reach 240.0
 # many pins; more go through a spare buffer.
 set change_gate_reach 200.0
 set change_light_reach 160.0
+# A weak spare (a drive of one, or a NOR) drives only pins this near; farther loads go through a
+# buffer within that distance, most often its own cluster's, or within the light reach if none.
+set change_weak_reach 60.0
 set change_net_fanout 3
 # Squares of the grid on which a change's wires are led round the memories
 set change_grid 20.0

@@ -847,9 +847,18 @@ foreach chain [lsort -integer [dict keys $chains]] {
     set output [[[dict get $stages [lindex $order end]] findITerm X] getNet]
     set tied [expr {[tie_output $input] eq "LO"}]
     set open [expr {$output eq "NULL" || [loads_of $output] == 0}]
+
+    # A change may also take a signal off a repeater part way along, leaving the rest unloaded
+    set tapped 0
+    foreach stage [lrange $order 0 end-1] {
+        set net [[[dict get $stages $stage] findITerm X] getNet]
+        if {$net ne "NULL" && [loads_of $net] > 1} {
+            set tapped 1
+        }
+    }
     if {$tied && $open} {
         set state "tied, open"
-    } elseif {$changed && !$tied && $input ne "NULL" && !$open} {
+    } elseif {$changed && !$tied && $input ne "NULL" && (!$open || $tapped)} {
         set state "in use"
         incr chains_used
     } else {
