@@ -62,3 +62,12 @@ change-r2:
 
 sim-eco: $(ECO_RTL_STAMP)
 	$(MAKE) sim DESIGN_JSON=eco/design.json RTL_FILES="$(sort $(wildcard $(ECO_DIR)/rtl/*.v))" SIM_OUT=build/sim_eco
+
+# Nets of the change with their lengths and worst slacks, for the run record
+.PHONY: change-report
+CHANGE_REPORT ?= $(FLOW_OUT)/change_nets_report.txt
+
+change-report: $(FLOW_OUT)/13_change_slow.spef $(FLOW_OUT)/13_change_fast.spef flow/change_report.tcl
+	@CHANGE_REPORT=$(CHANGE_REPORT) $(PNR_RUN) flow/change_report.tcl > $(FLOW_OUT)/change_report.log 2>&1 \
+		|| { tail -20 $(FLOW_OUT)/change_report.log; exit 1; }
+	@grep "^change:" $(FLOW_OUT)/change_report.log
