@@ -213,14 +213,165 @@ before the latch, ends on the first stage of a synchronizer. The chains hold
 control's qualified enable through a two-level tree of ``buf_4`` cells (356
 and 12), each driving at most 32 pins, which the later repairs keep as built.
 
+Spare cells
+-----------
+
+The Release 1.1 base carries spare cells, so that a later change can be made
+in the metal layers alone. The scan stitching stage adds them once the chains
+are built (``flow/spares.tcl``), so no spare joins a chain. Every spare, tie
+cell and reserved repeater, and every net between them, is marked
+do-not-touch, and the repairs that follow keep them as built. A spare is named
+``spare_<kind>_<zone>_<index>``, which lets a change script find the nearest
+free spare of a kind.
+
+Spares come in clusters of these types:
+
+==============  ====================================================  ==============
+cluster         contents                                              drives
+==============  ====================================================  ==============
+general         1 flip-flop, mux, NAND2, NOR2, inverter, buffer,      1 (buffer 2)
+                diode
+register file   4 flip-flops, 6 muxes, 4 NAND2, 4 NOR2, 3 inverters,  2 (buffer 4)
+                6 buffers, 1 diode
+scale code      4 muxes, 3 NAND2, 3 NOR2, 2 inverters, 4 buffers,      2 (buffer 4)
+                1 diode
+register        1 mux, NOR2, inverter and buffer                      2 (buffer 4)
+repeater        8 buffers, 2 inverters, 1 diode                       2 (buffer 4)
+==============  ====================================================  ==============
+
+General clusters (zones ``g0``, ``g1`` and so on) stand on a square grid of
+125 um pitch over the core, at the free row position nearest each grid point
+that lies at least 45 um from a memory or a placement blockage and 90 um from
+a memory corner, where the pins' wires crowd the global route. Wherever a cell
+of the placed netlist then lies more than 90 um from every general cluster,
+one more cluster goes to the middle of the uncovered cells near it, 15 um
+clear of memories and blockages. Four register-file clusters (``rf0`` to
+``rf3``) stand 40 um east or west and 25 um north or south of the register
+file's anchor, and two scale-code clusters (``du0`` and ``du1``) 30 um east and
+west of the scale-code anchor. Each read-data register ``access_rdata[7:0]``,
+the error register ``access_error`` and each scale-code register ``code8``
+gets a register cluster (``r0`` to ``r13``) at its side, so that the gate
+which takes over its D input sits by the input's present driver. Repeater
+clusters (``c0`` onwards) stand every 100 um along the reserved chains' path,
+up to the notch's inner corner.
+
+No spare goes into two boxes where the global route has no track to spare:
+beside the mouth of the channel between ``u_luma_mem0`` and ``u_luma_mem1``
+(840 to 1060 um east, 470 to 610 um north) and in the passage between
+``u_quant_mem`` and the notch (1745 to 1980 um east, 966 to 1096 um north),
+which every wire between the register file and the decision unit takes.
+
+The anchor of a local kit is the median x and the median y of the registers
+that it serves, as placed. The median is used, not the mean, because one group
+of registers can sit on two sides of a memory.
+
+=============  ==============================================  ==========  =================  =================
+anchor         registers                                       flip-flops  ``mdu`` (um)       ``mdu_r2`` (um)
+=============  ==============================================  ==========  =================  =================
+register file  ``u_regs.u_core`` ``state``, ``addr_copy``,     78          (1125.8, 1219.9)   (1181.0, 1206.3)
+               ``write_copy``, ``wdata_copy``,
+               ``access_rdata``, ``access_error``,
+               ``pic_start``
+scale code     ``u_decide.code8``                              5           (2178.8, 994.2)    (2513.9, 953.4)
+=============  ==============================================  ==========  =================  =================
+
+The kits must meet these rules, centre to centre, with every spare counted by
+its name whether a change has used it or not:
+
+- every cell of the synthesized netlist outside the placement blockages and
+  the two boxes above has a spare flip-flop, mux, NAND2, NOR2, inverter,
+  buffer and diode within 100 um;
+- within 150 um of the register-file anchor lie at least 16 spare flip-flops,
+  16 muxes and 40 simple gates (NAND2, NOR2, inverter and buffer together);
+- within 150 um of the scale-code anchor lie at least 8 spare muxes and 16
+  simple gates.
+
+Buffers that layout adds after the spares are left out of the first rule:
+they stand on the nets of the cells that the rule covers.
+
+Each cluster has its own tie cells (``sky130_fd_sc_hd__conb_1``, named
+``spare_tie_<zone>_<n>`` with nets ``spare_tie_<zone>_<n>_low`` and
+``_high``), and each tie serves at most 12 pins. Every spare input is tied to
+a low net and every flip-flop's ``RESET_B`` to a high net. Outputs are left
+open and the diodes' pins unconnected. The flip-flops' ``CLK`` pins are
+connected to ``clk`` before the clock tree is built, so the tree builder
+balances them with the registers. A change that uses a spare flip-flop
+therefore never has to reach a clock net in metal, and the tree's skew
+already includes it.
+
+The placed bases (run 29) hold:
+
+==============================================  ===========  ===========
+figure                                          ``mdu``      ``mdu_r2``
+==============================================  ===========  ===========
+general clusters (grid and added)               247          232
+spare flip-flops                                263          248
+spare muxes                                     293          278
+spare NAND2, NOR2, inverters                    269, 283,    254, 268,
+                                                293          278
+spare buffers                                   357          342
+spare diodes                                    261          246
+spare cells                                     2,019        1,914
+tie cells                                       296          281
+reserved repeaters                              72           88
+area of spares, ties and repeaters              17,404 um2   16,602 um2
+share of the synthesized cell area              3.8 %        3.6 %
+starting utilization without them               45.03 %      48.03 %
+starting utilization with them                  45.33 %      48.34 %
+worst distance from a cell to a spare kind      95.3 um      94.2 um
+near the register file: flip-flops, muxes,      21, 33, 120  20, 28, 95
+simple gates
+near the scale code: muxes, simple gates        15, 48       19, 63
+==============================================  ===========  ===========
+
+The spare cells are 5.0 % of the synthesized netlist's 40,373 cells in
+``mdu``. Spares of about 1 % of the cells could not reach every cell within
+100 um: the standard-cell area of the L-core needs over 200 clusters of seven
+cells at that reach.
+
+Reserved chains
+~~~~~~~~~~~~~~~
+
+The change has its settings in the register file and its override at the
+scale-code register in the decision unit, about 1.3 to 1.6 mm apart along the
+way round the memories. Eight reserved chains of repeaters join the two, so
+that no net of the change runs across the die without a buffer. Chain c is
+the row of ``sky130_fd_sc_hd__buf_2`` cells ``spare_chain<c>_<stage>``,
+linked by the nets ``spare_chain<c>_net<stage>``. It starts within 150 um of
+the register-file anchor and ends within 150 um of the scale-code anchor. Its
+first input is tied to ``spare_tie_chain_low`` and its last output is open.
+The chains run from the register file to a corridor 60 um above the scale
+code, east along it and down to the register. They stand 7 um apart, one to a
+row of the global route's grid, and the repeaters of a stage are staggered by
+3 um along the path. Repeaters are set out 170 um apart along the path, and no
+step between neighbouring repeaters, as placed, may exceed 260 um (Manhattan
+distance between centres). In ``mdu`` each chain has 9 repeaters over a path
+of 1,276 um and the longest step is 249.2 um. In ``mdu_r2`` each has 11 over
+1,592 um, and the chains must step over the passage box above
+``u_quant_mem``, which takes the longest step to 283.6 um: six chains miss the
+260 um rule there (see the README). A change connects a chain's first input
+and either its last output or a repeater part way along.
+
+Revision ties
+~~~~~~~~~~~~~
+
+The eight revision bits of ``ID`` come from tie cells
+``u_regs.u_core.u_rev.g_bit[i].u_tie`` (``sky130_fd_sc_hd__conb_1``), one a
+bit. Each bit's net hangs on one output of its tie, ``HI`` for a 1 and ``LO``
+for a 0, and the other output drives nothing. The base reads 0x01. A change
+sets a new revision by moving the net of each bit that changes to the other
+output of its tie, in metal.
+
 Checking the floorplan
 ----------------------
 
 ``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the placed
-DEF. It prints each figure and fails on any miss:
+DEF, and ``make check-floorplan-final`` on the final layout. It prints each
+figure and fails on any miss:
 
 - starting utilization over the L-core, 45 % (48 % in the second revision)
-  within half a point, from the cells of the floorplan DEF
+  within half a point, from the cells of the floorplan DEF and the spares,
+  ties and reserved repeaters of the DEF under check
 - the L outline at about 1.6:1 with the north-east quarter notched, and a
   notch free of rows, cells and supply shapes, blocked for placement and on
   met1 to met5
@@ -232,3 +383,15 @@ DEF. It prints each figure and fails on any miss:
 - eight scan chains, traced from ``scan_in`` to ``scan_out``, balanced within
   one flip-flop, with at most one ``pclk`` to ``clk`` crossing through a
   latch, and no chain ending on a synchronizer's first stage
+- the spare rules above: the general kit, both local kits, the eight reserved
+  chains and the eight revision ties with one output each driving
+- no spare that is a scan flip-flop, lies in a chain or touches a chain's own
+  nets or the scan enable
+- every spare's ``CLK`` on the ``clk`` tree
+
+The check decides which layout it has by the spares' inputs. Where every
+spare input is on a spare tie's net, it takes the layout for the base and
+also requires every input tied as planned and every output open. Where any
+spare input is on another net, it takes the layout for one with the metal
+change, counts the spares still free, and allows the chains that the change
+uses. It prints which of the two it took.

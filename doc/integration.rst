@@ -209,6 +209,79 @@ except ``dec_ready``, which steers the output register of ``u_out`` in the
 same cycle, and the APB address and control, which are decoded before their
 registers as APB3 allows.
 
+Revision and fixed quantizer
+----------------------------
+
+Firmware tells the revision of each unit from bits 7:0 of ``ID``
+(:doc:`interface`, Registers):
+
+========= ==========================================================
+bits 7:0  revision
+========= ==========================================================
+0x01      Release 1.0, and the base layout of Release 1.1
+0x02      Release 1.1 with the fixed-quantizer change
+========= ==========================================================
+
+From revision 0x02 each unit has the register ``RC_FIXED`` at 0x03C. When
+firmware sets its ``enable`` bit and a scale code before ``START``, every
+macroblock of that picture is coded with that code. Use it to measure
+picture quality at a known scale, or for pictures whose rate control the
+firmware runs itself, with one code per picture and unit. The unit's own
+rate control keeps counting the picture's bits meanwhile, so the next picture
+without the mode starts from the true fullness. At revision 0x01 an access
+to 0x03C is refused with ``pslverr``, so firmware that serves both revisions
+reads ``ID`` first. :doc:`spec`, Fixed quantizer, gives the rules.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Both revisions of Release 1.1 are laid out on a base that carries spare
+cells, so that a later fix can be made in the metal layers alone. The base
+masks, every layer up to and including li1, then stay as they are, and only
+mcon and the layers above it change. The fixed-quantizer change of Release
+1.1 is made this way on the base of each revision. The base holds:
+
+- Spare cells in clusters placed so that every cell of the synthesized
+  netlist has one within 100 um. Each cluster holds at least a flip-flop
+  with reset, a 2:1 multiplexer, a NAND2, a NOR2, an inverter, a buffer and
+  an antenna diode. Their inputs are tied, their outputs are open, and none
+  is on a scan chain.
+- Larger local kits at the register file and at the decision unit's
+  scale-code register, the two ends of a change to the registers or the
+  rate control, and a small kit beside each read-data, error and scale-code
+  register.
+- Eight reserved repeater chains, routed from the register file to the
+  decision unit, so that a change never runs an unbuffered net across the
+  block.
+- The eight revision bits of ``ID``, each driven by its own tie cell, so
+  that a fix in metal also sets its new revision.
+
+The kits are counted within 150 um of their register's anchor. Counts are
+those of each revision's placed base (run 29); the floorplan document
+describes the plan.
+
+================= ======================== ====================== ======================
+item              required                 ``mdu``                ``mdu_r2``
+================= ======================== ====================== ======================
+spare cells       a kit within 100 um of   2,019 (5.0 % of the    1,914
+                  every cell               cells), 17,404 um2     16,602 um2
+                                           with ties and chains   with ties and chains
+general clusters  one within 100 um of     247, every cell        232, every cell
+                  every cell               within 95.3 um         within 94.2 um
+register-file kit at least 16 flip-flops,  21, 33, 120            20, 28, 95
+                  16 multiplexers and 40
+                  simple gates
+scale-code kit    at least 8 multiplexers  15, 48                 19, 63
+                  and 16 simple gates
+reserved chains   8, with repeaters about  9 a chain, longest     11 a chain, longest
+                  250 um apart             step 249.2 um          step 283.6 um
+================= ======================== ====================== ======================
+
+A metal-only change keeps the outline, every pin and the abstract as they
+are. It comes with a new GDS, netlists, parasitics and timing models, since
+the rewired nets change the delays, so rerun the chip's timing and LVS with
+the views of the changed layout.
+
 Estimates
 ---------
 

@@ -59,9 +59,10 @@ Picture sequence
 1. With no picture in progress, firmware writes the quantizer tables, the
    picture settings and the rate-control registers.
 2. Firmware writes ``START``. The unit copies the picture settings into
-   working registers; later writes apply from the next picture. ``busy``
-   rises one ``clk`` cycle after the core takes the write, so every access
-   after the write completes reads it as 1 until the picture is done.
+   working registers (see Picture settings); later writes apply from the
+   next picture. ``busy`` rises one ``clk`` cycle after the core takes the
+   write, so every access after the write completes reads it as 1 until the
+   picture is done.
 3. The unit raises ``cur_ready``, and in P pictures ``mv_ready`` and
    ``ref_ready``, at the earliest four ``clk`` cycles after the core takes
    the write, which can be before the write completes on APB. It takes
@@ -188,7 +189,8 @@ Addresses are byte addresses on ``paddr``. Accesses are 32 bits wide.
 ======= ================ ====== ============ ===================================
 address name             access reset        contents
 ======= ================ ====== ============ ===================================
-0x000   ``ID``           RO     0x4D445501   block identifier
+0x000   ``ID``           RO     0x4D445502   bits 31:8 0x4D4455, bits 7:0
+                                             revision
 0x004   ``CONTROL``      WO     0            bit 0 ``START``: start a picture.
                                              Reads 0.
 0x008   ``STATUS``       RO     LANES << 4   bit 0 ``busy``; bits 7:4 ``LANES``
@@ -213,6 +215,8 @@ address name             access reset        contents
 0x030   ``FIELD_COST``   RO     0            field cost sum of the picture
 0x034   ``ACT_SUM``      RO     0            sum of ``act`` over the picture
 0x038   ``MB_COUNT``     RO     0            macroblocks decided in the picture
+0x03C   ``RC_FIXED``     RW     0            bit 5 ``enable``, bits 4:0
+                                             ``code`` of the fixed quantizer
 0x040   ``IRQ_STATUS``   RW1C   0            bit 0 picture done, bit 1 vector
                                              error
 0x044   ``IRQ_ENABLE``   RW     0            bits 1:0, as ``IRQ_STATUS``
@@ -223,7 +227,37 @@ address name             access reset        contents
 Unused bits read 0 and ignore writes. A write of ``CONTROL`` with bit 0
 clear completes normally and does nothing. The cost sums, ``ACT_SUM`` and
 ``MB_COUNT`` are cleared by ``START``. ``RC_FULL_I`` and ``RC_FULL_P`` follow
-the rate control while a picture runs.
+the rate control while a picture runs. ``RC_FIXED`` reads back as written,
+a ``code`` of 0 included.
+
+Bits 7:0 of ``ID`` give the revision. They read 0x01 in Release 1.0 and in
+the base layout of Release 1.1, and 0x02 once the fixed-quantizer change of
+Release 1.1 is made. ``RC_FIXED`` exists from revision 0x02. At revision
+0x01, 0x03C is outside the map and is refused like any other unmapped
+address.
+
+Picture settings
+~~~~~~~~~~~~~~~~
+
+``START`` copies the picture settings into working registers, and the
+picture runs on those copies alone. A settings write during a picture is
+taken and applies from the next ``START``.
+
+================ ==========================================================
+register         copied at ``START``
+================ ==========================================================
+``PIC_CONFIG``   every field
+``PIC_SIZE``     ``width_mb``, ``height_mb``
+``STRIPE``       ``first_row``, ``row_count``
+``RC_TARGET``    target bits per macroblock
+``RC_R_INV``     ``r_inv``
+``RC_AVG_ACT``   ``avg_act``
+``RC_FIXED``     ``enable`` as written, and ``code`` with 0 loaded as 1
+================ ==========================================================
+
+``RC_FULL_I`` and ``RC_FULL_P`` are not settings. A write between pictures
+loads the rate control's fullness at once, and a write during a picture is
+refused.
 
 Wait states
 ~~~~~~~~~~~
@@ -242,8 +276,9 @@ Error responses
 An access answered with ``pslverr`` changes nothing. The APB side answers
 these at once, with no wait state:
 
-- ``paddr[1:0]`` is not 0, or the address is not in the map (0x03C and 0x048
-  to 0x3FC among them).
+- ``paddr[1:0]`` is not 0, or the address is not in the map (0x048 to 0x3FC
+  among them). Accesses to 0x03D, 0x03E and 0x03F are still refused as
+  misaligned.
 - Any core register while the core is in reset.
 
 The core answers these after the handshake:

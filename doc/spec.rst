@@ -540,9 +540,9 @@ The loop runs from the cycle in which the last level beat of macroblock ``n``
 is on ``lvl_*`` (cycle 0) to the cycle in which the quantizer takes the scale
 of macroblock ``n + 1``. It must take at most 11 cycles and takes 9:
 
-===== ============ ===========================================================
+===== ============ =============================================================
 cycle unit         step
-===== ============ ===========================================================
+===== ============ =============================================================
 0     bit counter  runs and magnitudes of the last beat
 1     bit counter  code lengths
 2     bit counter  beat sum into the candidate totals, cost report of the pass
@@ -550,10 +550,10 @@ cycle unit         step
 4     decision     virtual-buffer update, picture sums and record
 5     decision     ``d`` times ``k``, two partial products
 6     decision     sum, shift by 24, 0 when ``d`` is negative
-7     decision     clip to 1 .. 31 and map to the scale code
+7     decision     clip to 1 .. 31, map to the scale code or take the fixed code
 8     decision     scale reciprocal from its table, ``scale_valid`` rises
 9     quantizer    takes the scale
-===== ============ ===========================================================
+===== ============ =============================================================
 
 The scale crosses from the decision unit to the quantizer by a handshake:
 
@@ -587,6 +587,33 @@ simulation. When the quantizer takes a scale other than the picture's first,
 and in each of the 11 cycles before, ``k`` of that macroblock was ready and
 the record credit allowed a scale, then the last level beat of the previous
 macroblock was on ``lvl_*`` in one of those 11 cycles.
+
+Fixed quantizer
+~~~~~~~~~~~~~~~
+
+Firmware can code a whole picture at one scale code, to measure picture
+quality or to run the rate control itself. This mode is new in Release 1.1.
+It is set by ``enable`` and ``code`` of ``RC_FIXED``, which ``START`` copies
+into the working settings with the other picture settings. A ``code`` of 0 is
+loaded as 1, since scale code 0 has no reciprocal. A write to ``RC_FIXED``
+during a picture applies from the next ``START``.
+
+While the working ``enable`` is set, every macroblock of the picture, the
+first one included, takes the working ``code`` as its scale code. The fixed
+code replaces ``code`` of the formulas above after the linear or non-linear
+select, in cycle 7 of the loop. It is never mapped through Table 7-6 the way
+``qc`` is. Its ``quantiser_scale`` follows from ``q_scale_type`` as for any
+code (see Quantizer), so with ``q_scale_type = 1`` a fixed code of 8
+quantizes with a scale of 8, and codes 26 to 31 give scales 72 to 112. The
+scale reciprocal ``Rs``, ``quant`` and the header bits that depend on it, and
+``scale_code`` of the decision record all follow the fixed code, as they
+follow the computed code otherwise.
+
+The rest of the rate control runs as without the mode. The virtual-buffer
+update, ``d``, the frame and field cost sums and ``ACT_SUM`` go on from the
+chosen costs and the measured activity, so a picture that follows one in
+fixed mode starts from the true fullness. The loop still takes 9 cycles of at
+most 11.
 
 Macroblock schedule
 -------------------
@@ -769,10 +796,10 @@ rules:
 - If ``req`` falls before the core acknowledges, the core still performs the
   access that it has copied, but does not acknowledge it.
 - The APB side decodes the address itself and answers a misaligned or
-  unmapped address (0x03C among them) at once with ``pslverr``. The core
-  decides the refusals that depend on its state: writes to read-only
-  registers, accesses refused while ``busy``, the sizes checked by ``START``
-  and the ``f_code`` check of ``PIC_CONFIG``.
+  unmapped address (0x048 to 0x3FC among them) at once with ``pslverr``.
+  The core decides the refusals that depend on its state: writes to
+  read-only registers, accesses refused while ``busy``, the sizes checked by
+  ``START`` and the ``f_code`` check of ``PIC_CONFIG``.
 - The core reset reaches the APB side through a reset synchronizer of its
   own, which asserts at once and releases two ``pclk`` edges after the core's
   own release. While it is asserted the APB side answers every core-register
