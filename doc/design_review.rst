@@ -152,6 +152,81 @@ Findings
      - testbench run ``core_reset``: pass (run 04), and in the bench of the
        whole sign-off (run 26)
 
+Release 1.1
+-----------
+
+The plan of Release 1.1, spare cells in a new base and the fixed-quantizer
+change made in metal on it, was read the same way before work began. E1 to E4
+came from that reading; E5 comes from the layout tools' notes on ECO rounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - An override ahead of step 7's non-linear map turns a fixed code of 8
+       into 12 with ``q_scale_type`` = 1 (``quantiser_scale`` 16, not 8); every
+       code but 20 and 21 moves, and 26 to 31 can never be set. Linear-only
+       tests pass.
+     - breaks function
+     - The fixed code replaces the code after the linear or non-linear select,
+       at the scale-code register's input; a code of 0 is loaded as 1 at
+       ``START``.
+     - model self-tests and the ``fixed`` case (codes 1, 8, 20, 31 and 0 in
+       both scale types, I and P pictures) on the changed RTL: pass; a copy of
+       the RTL with the code mapped fails ``fixed`` (run 30); the same runs in
+       the bench of the changed layout's sign-off (run 30)
+   * - E2
+     - The change's two ends lie 1.3 to 1.6 mm apart along the way round the
+       memories; a spare flip-flop reaches the 0.75 ns slew limit at about
+       55 fF, some 250 to 340 um of wire, and the passage above
+       ``u_quant_mem`` has little routing to spare.
+     - blocks sign-off
+     - Eight reserved chains of repeaters from the register file to the
+       decision unit in the base, repeater kits along their path, and a reach
+       of 240 um from any driver of the change, 60 um from a weak one.
+     - floorplan check of the bases and changed layouts; sign-off
+       ``electrical`` and ``slack`` of the changed layouts; the change's nets
+       with their spans and slacks in the record of run 30. ``mdu_r2``'s
+       chains step up to 283.6 um over the passage box (a miss, see the
+       README)
+   * - E3
+     - One mux to a cluster cannot hold the change: each of the 12 new register
+       bits needs a 2:1 mux, plus 5 for the override, 12 of them at the
+       register file.
+     - blocks sign-off
+     - Local kits: at least 16 flip-flops, 16 muxes and 40 simple gates
+       within 150 um of the register file, 8 muxes and 16 simple gates within
+       150 um of the scale-code register, and a small kit beside each
+       register whose input a change takes over.
+     - floorplan check of both bases, which counts each kind in each zone and
+       fails on a short kit (planted fault ``spare_kit_short``): pass (run 29)
+   * - E4
+     - An own component-list check and netlist equivalence would repeat
+       sign-off's ``frozen`` and equivalence checks; a fresh synthesis of the
+       changed RTL could restructure logic whose points are proved only by
+       random runs.
+     - blocks sign-off
+     - Sign-off judges the change: ``[frozen]`` from the base's final layout
+       with base layers, pins, ports and outline kept, ``equiv`` against the
+       resynthesized changed RTL, and ``rtl`` against the changed RTL.
+     - ``frozen``, ``equiv`` and ``rtl`` of the changed layouts' sign-off
+       (run 30); the resynthesized netlist proved equal, so the frozen
+       netlist with a patch was not needed as the reference
+   * - E5
+     - An ECO round that runs antenna repair adds diodes, which are base-layer
+       cells, so the change would no longer be metal-only.
+     - blocks sign-off
+     - The change runs no repair of any kind; an antenna violation would be
+       mended by layer changes or by a spare diode of the kits.
+     - the router's own antenna count after the change: 0 in both revisions;
+       sign-off ``frozen`` (base layers) and ``antenna`` (run 30)
+
 Found sound
 -----------
 
