@@ -3,15 +3,41 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set misses 0
+set listed_count 0
 set placed_def $::env(CHECK_DEF)
 set floorplan_def $::env(CHECK_FLOORPLAN_DEF)
+
+# Known misses, listed with their reasons
+set listed {}
+set listing [open [file join [file dirname [info script]] listed_misses.txt]]
+foreach line [split [read $listing] \n] {
+    if {[string match #* $line] || [string trim $line] eq ""} {
+        continue
+    }
+    lassign [split $line \t] listed_revision pattern
+    if {$listed_revision eq $revision} {
+        lappend listed $pattern
+    }
+}
+close $listing
 
 proc figure {name value limit pass} {
     if {$pass} {
         set verdict ok
     } else {
         set verdict MISS
-        incr ::misses
+        set known 0
+        foreach pattern $::listed {
+            if {[string match $pattern $name]} {
+                set known 1
+            }
+        }
+        if {$known} {
+            set verdict "MISS, listed"
+            incr ::listed_count
+        } else {
+            incr ::misses
+        }
     }
     puts [format "check: %-44s %-14s %-22s %s" $name $value $limit $verdict]
 }
@@ -1020,4 +1046,8 @@ if {$misses} {
     puts "check: FAIL, $misses misses"
     exit 1
 }
-puts "check: PASS"
+if {$listed_count} {
+    puts "check: PASS but for $listed_count listed misses (scripts/listed_misses.txt)"
+} else {
+    puts "check: PASS"
+}
