@@ -270,3 +270,21 @@ record in this folder gives the run's reports and what followed from it.
      - ``mdu`` 0, ``mdu_r2`` 0
      - 0
      - 622,153 (``mdu``), 622,152 (``mdu_r2``)
+   * - 29 Release 1.1 bases of both revisions
+     - 1fcafef
+     - both bases with spares, reserved chains and revision ties, synthesis to GDS and views; whole sign-off not run
+     - +0.453 (``mdu``), +0.635 (``mdu_r2``), flow's extraction
+     - 0
+     - +0.104 (``mdu``), +0.102 (``mdu_r2``), flow's extraction
+     - ``mdu`` 0, ``mdu_r2`` 0
+     - router 0
+     - 17,404 (``mdu``) and 16,602 (``mdu_r2``) of spares, ties and chains
+   * - 30 the change in metal, signed off
+     - 1fcafef
+     - change made on both bases; ``make signoff-level CHANGE=1`` with ``--record``: ``mdu`` SIGNOFF PASS (30 passed), ``mdu_r2`` SIGNOFF FAIL on ``electrical`` alone (29 passed)
+     - +0.444 (``mdu``), +0.792 (``mdu_r2``)
+     - 0
+     - +0.106 (``mdu``), +0.089 (``mdu_r2``)
+     - ``mdu`` 0, ``mdu_r2`` 0 (bases)
+     - 0
+     - 648,896 (``mdu``)

@@ -10,23 +10,60 @@ L-shaped outline whose north-east notch holds the motion estimator. Two
 layouts ship from one netlist: `mdu`, and `mdu_r2`, which gives up a west
 strip to its neighbour.
 
+Release 1.1 adds a fixed-quantizer mode (register `RC_FIXED`), made as a
+change in the metal layers alone on a new base of each revision that carries
+spare cells, reserved repeater chains and revision bits on tie cells.
+
 ![Routed layout of mdu: the eight memories, the notch at the north-east and the met4/met5 grid](doc/mdu_layout.png)
 
-**Status.** **Release 1.0** is commit ac7b76b. Both revisions are **signed
-off**: one `make signoff RELEASE=1` from a clean checkout of that commit
-with an empty `build/` built both from synthesis to GDS and the hand-off
-views, and the release run of each ended with SIGNOFF PASS (`mdu` 31
-passed, every planted fault of the own checks caught; `mdu_r2` 30 passed),
-with every own check passing and every figure equal to its record (run 28).
-Nothing is left in `signoff/pending`, and nothing is open.
+**Status.** **Release 1.0** is commit ac7b76b, and both of its revisions
+are **signed off** (run 28): one `make signoff RELEASE=1` from a clean
+checkout of that commit ended with SIGNOFF PASS at both levels, every own
+check passing. To rebuild it, check out ac7b76b into a fresh clone and run
+`make signoff RELEASE=1` there with `build/` empty; its README and records
+describe it.
+
+**Release 1.1** is in progress. Both bases with spare cells are laid out
+(run 29), the change is made in metal on each (run 30), and the changed
+layout of `mdu` is signed off with SIGNOFF PASS, `frozen` showing no cell
+added, removed, resized or moved (run 30). The changed `mdu_r2` fails
+sign-off on two nets' slew alone. Open: see Status below.
 
 ## Targets
 
+### Release 1.1, changed layouts
+
 Figures come from the sign-off command unless the row names one of the
-project's own checks. All figures are from run 26 (commit 0210123), the
-clean `make signoff RECORD="r1 r2"` of both revisions, whose recorded
-figures are in `runs/signoff.csv`; the release run 28 (commit ac7b76b, the
-same layout files) measured each again and found it equal. Runs are recorded in [runs/](runs/).
+project's own checks; all are from run 30 (the layouts of commit 1fcafef),
+recorded in `runs/signoff.csv` as `mdu_eco` and `mdu_r2_eco`.
+
+| target | specification | `mdu` | `mdu_r2` |
+|---|---|---|---|
+| core clock | 75 MHz at ss, 5 % OCV, 0.4 ns uncertainty | setup slack +0.444 ns | +0.792 ns |
+| hold | at ff | +0.106 ns | +0.089 ns |
+| change in metal only | `frozen`: base layers, pins, ports, outline | cells added, removed, resized, moved 0; 193 nets rerouted | all 0; 225 nets rerouted |
+| change against the RTL | `equiv` with the resynthesized changed RTL, `rtl` with the changed RTL | both pass | both pass |
+| nets of the change | about 250 um between drivers | longest span 257.1 um; worst slack through them +1.857 ns setup, +0.256 ns hold | 254.4 um; +1.396 ns, +0.225 ns |
+| electrical | slew 0.75 ns, load and fanout limits | all 19 items pass | **miss**: 2 nets over the slew limit, from weak drivers of the read path (1.847 and 0.791 ns) |
+| clock tree | clk register skew at ss at most 0.5 ns (own check) | 0.488 ns, memory clock pins 0.274 ns from the register mean | 0.436 ns, memory clock pins 0.223 ns |
+| antenna, DRC, LVS | clean | pass | pass |
+| static IR drop | within 3 % | 0.361 % | 0.350 % |
+| power | reported | 120.9 mW (workload, tt) | 120.6 mW |
+| spares | a kit within 100 um of every cell; local kits (own check) | worst 95.3 um; 21 flip-flops, 33 muxes, 120 gates at the register file; 15 muxes, 48 gates at the scale code | worst 94.2 um; 20, 28, 95; 19, 63 |
+| reserved chains | 8, about 250 um between repeaters (own check) | 9 repeaters a chain, longest step 249.2 um | 11 a chain, longest step 283.6 um: **miss**, listed |
+| starting utilization | 45 % (`mdu`), 48 % (`mdu_r2`), spares counted (own check) | 45.33 % | 48.34 % |
+| global route | no track over capacity (flow) | 0 | 0 |
+| hand-off views | models within 10 ps of flat timing (own check) | **miss**: 10.4 ps at `pready` (the base's own) | every arc within 10 ps, largest 7.8 ps |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 passed | **SIGNOFF FAIL** on `electrical` alone, 29 passed |
+
+The bases themselves (run 29) have not had their whole sign-off yet.
+
+### Release 1.0
+
+All figures are from run 26 (commit 0210123), the clean
+`make signoff RECORD="r1 r2"` of both revisions, whose recorded figures are
+in `runs/signoff.csv`; the release run 28 (commit ac7b76b, the same layout
+files) measured each again and found it equal. Runs are recorded in [runs/](runs/).
 
 | target | specification | `mdu` | `mdu_r2` |
 |---|---|---|---|
@@ -76,9 +113,14 @@ make place          # synthesis and layout through detailed placement (build/mdu
 make place REVISION=r2
 make final gds      # clock tree, routing, ECO and GDS of mdu
 make views          # hand-off views of mdu (REVISION=r2 FLOW_OUT=build/mdu_r2 for mdu_r2)
-make signoff        # both revisions to GDS, the whole sign-off and the own checks
+make eco-rtl        # the Release 1.1 change applied to a copy of the RTL (build/eco/rtl)
+make functional-eco # testbench, coverage and mutants on the changed RTL
+make change-r1      # the change made in metal on the first revision's routed base (change-r2: second)
+make change-report CHANGE=1   # the change's nets with their spans and slacks
+make signoff        # both bases and both changed layouts to GDS, the whole sign-off of each changed layout and the own checks
 make signoff RECORD="r1 r2"   # the same, recording both levels' figures in runs/signoff.csv
 make signoff RELEASE=1        # the same under the release bars, after a recording run
+make signoff-base   # the whole sign-off of the two bases
 make check-clocks check-utilization check-floorplan-final check-views   # own checks of the final layout
 make layout-picture # picture of the routed layout for doc/
 make cases          # regenerate tests/cases from the reference model
@@ -92,11 +134,13 @@ and scan-shift modes. [doc/integration.rst](doc/integration.rst) tells a chip
 integrator how to use them.
 
 `make test` runs the model's self-check, the sign-off command's design,
-bench, coverage and mutant checks, the four-state runs, both revisions
-through detailed placement with the floorplan check, the scan shift
-simulation, equivalence of the placed netlist with the RTL, the pin
-comparison and the early sign-off of each revision, and the workload at the
-lane counts that are not laid out. Make `build/` a link to a folder outside
+bench, coverage and mutant checks on the base and on the changed RTL, the
+four-state runs of both, both revisions through detailed placement with the
+floorplan check, the scan shift simulation, equivalence of the placed netlist
+with the RTL, the pin comparison and the early sign-off of each revision, the
+first revision's base routed and changed in metal with the floorplan check of
+the result, and the workload at the lane counts that are not laid out. It
+takes about 17 minutes. Make `build/` a link to a folder outside
 the checkout if you want results to survive a fresh clone.
 
 ## Contents
@@ -117,49 +161,67 @@ the checkout if you want results to survive a fresh clone.
 
 ## Status
 
-The RTL is frozen at commit 5abf084 (see the specification, RTL freeze). It
-has changed since only in the refill at 8 lanes (commit 4af2fee, run 13),
-and the 2-lane netlist that synthesis writes from it is byte for byte the
-frozen one, which the equivalence checker also proves.
+The RTL was frozen at commit 5abf084 (see the specification, RTL freeze) and
+released as 1.0 at ac7b76b. Release 1.1 changes it twice after the freeze, for
+the fixed-quantizer mode: the base's `ID` revision bits come from tie cells
+(commit 60c0685), and the change itself is `eco/fixed_quantizer.patch`, which
+`make eco-rtl` applies to a copy, so `rtl/` still builds the base.
 
-Closed, with the figures of run 26 at commit 0210123: the specification and
-interface, the reference model, every RTL unit at full size, the testbench
-with twelve runs, coverage and mutants, the constraints, the floorplan, power
-grid, scan insertion, clock tree and routing of both revisions, the
-throughput at all three lane counts, the hand-off views of both revisions
-with their comparison against flat timing, the antenna repair on memory pins
-as sign-off reads them (run 15), the router's own count of 0 at the notch
-pins (run 21), global routing with no gcell edge over capacity in either
-revision (run 26), and the whole sign-off of both revisions from one clean
-`make signoff` (run 26).
+Release 1.1, closed (figures of runs 29 and 30):
 
-Release 1.0 is commit ac7b76b (see the specification, Release): run 28,
-`make signoff RELEASE=1` from a clean checkout of it, gave SIGNOFF PASS
-under the release bars at both levels, with every own check passing.
-Nothing is open.
+- The change in the specification, interface, integration notes, reference
+  model and testbench: twelve runs on the changed RTL, among them `fixed`
+  (codes 1, 8, 20, 31 and 0 in both scale types) and `registers_1_1`, each
+  failing on the base RTL; coverage 98.6 % of lines and 97.6 % of branches,
+  mutants 27 of 30 and 18 of 20.
+- Both bases with spare cells, local kits, reserved chains and revision ties,
+  routed with no gcell edge over capacity and 0 router violations (run 29),
+  and the spare kits held by the floorplan check, which fails on a short kit.
+- The change made in metal on both bases as its own stage, with no cell
+  added, removed, resized or moved, every net of the change listed with its
+  span and slacks (run 30).
+- The whole sign-off of the changed `mdu`: SIGNOFF PASS, 30 passed, with
+  `frozen`, `equiv` and `rtl` (run 30). The changed `mdu_r2` passes 29
+  checks, `frozen`, `equiv` and `rtl` among them.
 
-Weaknesses, each listed in its run's record:
+Open:
 
-- Setup margin fell from +0.653 to +0.580 ns on `mdu` and from +0.722 to
-  +0.527 ns on `mdu_r2` with the layout changes of runs 20 to 26.
-- The global route's margin at the first channel's mouth (`mdu`) and at
-  `u_quant_mem`'s north-west corner (`mdu_r2`) is one track: the route
-  before the antenna repair still ends one track over there, and only the
-  last whole route ends with none (run 26). The layout stops if a later
-  change takes that track.
-- Some memory clock pins hang over 400 um from their leaf buffer, where no
-  register lies near the memory's corner.
-- The memories have typical-corner views only, so every path through them,
-  power and drop are estimates.
-- The largest difference between the hand-off timing models of `mdu_r2` and
-  its flat timing is 9.0 ps (`cur_ready`, clock-to-output at ss), against a
-  tolerance of 10 ps (run 28).
-- Sign-off's comparison of the RTL with each final netlist is a full proof
-  except for 373 (`mdu`) and 365 (`mdu_r2`) of 34,715 compare points, in the
-  products of the current-block input, which rest on 20,000 random cycles
-  (run 28).
-- Five mutants survive the testbench, each with its reason in the record of
-  run 09; the mutant targets are met (27 of 30, 18 of 20 in control logic).
-- The block carries no metal fill, and sign-off's DRC does not check density
-  (its note in run 28): fill and density are left to chip assembly, as the
-  integration notes say.
+- The changed `mdu_r2` fails `electrical`: two gates of the base that drove
+  read-data registers' inputs (`o21ai_0`) now drive a spare mux 124 um and
+  54 um away, with slews of 1.847 and 0.791 ns at ss against 0.75 ns. The
+  first stands in the keep-out box above `u_quant_mem`, where no spare may
+  stand; the register kits stand by the register, not by its input's driver
+  (run 30). The base needs its kits beside those drivers.
+- The whole sign-off of the two bases (`make signoff-base`): see run 29.
+- The hand-off views of `mdu`, base and changed alike, miss the 10 ps
+  tolerance by 0.4 ps: `pready`'s clock-to-output at ss is 10.4 ps slower in
+  the model than in flat timing (run 30). every arc within 10 ps, largest 7.8 ps_OPEN
+- In `mdu_r2` six of the eight reserved chains have a step between repeaters
+  longer than the floorplan check's 260 um, at most 283.6 um, where they pass
+  the spares' keep-out box above `u_quant_mem`; with repeaters allowed into
+  the box the global route ended a track over capacity (run 29). The check
+  lists these rows in `scripts/listed_misses.txt`.
+- The release run of Release 1.1 (`make signoff RELEASE=1` from a clean
+  checkout, with the planted fault `spare_kit_short` among the release
+  faults) has not run; it waits for the misses above.
+
+Weaknesses:
+
+- The spare cells are 5.0 % of the cells, not about 1 %: covering every cell
+  of synthesis within 100 um takes over 200 clusters (run 29). They add 0.30
+  points of starting utilization to `mdu` and 0.31 to `mdu_r2`.
+- The floorplan check's 100 um rule covers the cells of the synthesized
+  netlist outside the placement blockages and two keep-out boxes; the
+  buffers that layout adds later and the cells in those areas are left out.
+- The change's gates are chosen by a nearest-spare search; the reach of a
+  net of the change is measured on a 20 um grid round the memories, so a
+  span can exceed 250 um by a few microns (257.1 um at most).
+- No planted mutant of sign-off's draw falls in the new logic; the planted
+  RTL faults of run 30's record (eight, each caught by the 1.1 runs) stand in.
+- The base netlist has 40,381 cells against 39,751 in Release 1.0, since
+  synthesis restructured logic round the kept tie cells.
+- Weaknesses of Release 1.0 that still hold: the memories have typical views
+  only, so paths through them, power and drop are estimates; some memory clock
+  pins hang over 400 um from their leaf buffer; the block carries no metal
+  fill and sign-off's DRC does not check density; five mutants survive, each
+  with its reason in run 09.
