@@ -91,5 +91,35 @@ and of ``mdu_r2``, where the chains miss::
    check: chain 5 repeaters, longest step, um          11, 246.0      linked, <= 260         ok
    check: FAIL, 6 misses
 
-Not done in this run: the whole sign-off of the two bases (``make
-signoff-base``). Its result goes into this record when it has run.
+Sign-off of the bases
+---------------------
+
+``make signoff-level SIGNOFF_RECORD=--record`` for each base, its figures
+recorded in ``runs/signoff.csv`` as ``mdu`` and ``mdu_r2`` in place of Release
+1.0's (those stay in the file at commit ac7b76b). The make step first laid the
+base out again, since the settings file had changed after the layout; the new
+``final.def`` of ``mdu`` is byte for byte the one that the change was made on.
+
+``mdu``: SIGNOFF PASS, 29 passed::
+
+   PASS  structure    7 of 7 items passed, 25 s
+   PASS  equiv        6 of 6 items passed, 120 s
+   PASS  electrical   19 of 19 items passed, 124 s
+   PASS  slack        48 of 48 items passed, 129 s
+   PASS  rtl          7 of 7 items passed, 840 s
+   PASS  lvs          11 of 11 items passed, 900 s
+   PASS  drc          3 of 3 items passed, 1633 s
+   SIGNOFF PASS mdu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup +0.446 ns, hold +0.106 ns, power 120.9 mW (116.7 mW in Release 1.0),
+drop 0.361 %, clock slew 100.7 ps, DRC 0. The power was not broken down
+against Release 1.0's; the clock tree now also reaches 263 spare flip-flops.
+Own checks: scan shift, clocks,
+utilization and floorplan pass; the views miss by 0.4 ps at ``pready`` as in
+run 30.
+
+``mdu_r2``: SIGNOFF PASS, 29 passed, its rebuilt ``final.def`` also byte for
+byte the one the change was made on. Setup +0.801 ns, hold +0.089 ns, power
+120.6 mW, drop 0.350 %, clock slew 116.1 ps. Own checks: scan shift, clocks,
+utilization and views pass; the floorplan check passes but for the six listed
+chain rows.

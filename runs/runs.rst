@@ -272,7 +272,7 @@ record in this folder gives the run's reports and what followed from it.
      - 622,153 (``mdu``), 622,152 (``mdu_r2``)
    * - 29 Release 1.1 bases of both revisions
      - 1fcafef
-     - both bases with spares, reserved chains and revision ties, synthesis to GDS and views; whole sign-off not run
+     - both bases with spares, reserved chains and revision ties, synthesis to GDS and views; whole sign-off SIGNOFF PASS at both levels (29 passed each)
      - +0.453 (``mdu``), +0.635 (``mdu_r2``), flow's extraction
      - 0
      - +0.104 (``mdu``), +0.102 (``mdu_r2``), flow's extraction
