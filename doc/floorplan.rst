@@ -250,12 +250,22 @@ clear of memories and blockages. Four register-file clusters (``rf0`` to
 file's anchor, and two scale-code clusters (``du0`` and ``du1``) 30 um east and
 west of the scale-code anchor. Each read-data register ``access_rdata[7:0]``,
 the error register ``access_error`` and each scale-code register ``code8``
-gets a register cluster (``r0`` to ``r13``) at its side, so that the gate
-which takes over its D input sits by the input's present driver. Repeater
+gets a register cluster (``r0`` to ``r13``) beside the driver of its D input,
+as placed when the spares are added, so that the gate which takes over that
+input sits by its present driver. Most read-data registers are driven by an
+``o21ai_0``, which reaches a spare only a few microns off within the slew
+limit: with the clusters beside the registers and kept out of the boxes
+below, two such drivers of the second revision ended 124 um and 54 um from
+the mux that took them over, at slews of 1.847 and 0.791 ns (run 30), and
+with the clusters beside the drivers but kept off the memory corners, 60 and
+44 um, at 0.81 and 0.79 ns (run 31). The register clusters keep 15 um from
+the memories and may stand in the boxes below and by memory corners. ``spare_register_kits.txt`` in the layout's build folder lists each
+cluster with its register and driver. Repeater
 clusters (``c0`` onwards) stand every 100 um along the reserved chains' path,
 up to the notch's inner corner.
 
-No spare goes into two boxes where the global route has no track to spare:
+No spare but a register cluster goes into two boxes where the global route
+has no track to spare:
 beside the mouth of the channel between ``u_luma_mem0`` and ``u_luma_mem1``
 (840 to 1060 um east, 470 to 610 um north) and in the passage between
 ``u_quant_mem`` and the notch (1745 to 1980 um east, 966 to 1096 um north),
@@ -268,7 +278,7 @@ of registers can sit on two sides of a memory.
 =============  ==============================================  ==========  =================  =================
 anchor         registers                                       flip-flops  ``mdu`` (um)       ``mdu_r2`` (um)
 =============  ==============================================  ==========  =================  =================
-register file  ``u_regs.u_core`` ``state``, ``addr_copy``,     78          (1125.8, 1219.9)   (1181.0, 1206.3)
+register file  ``u_regs.u_core`` ``state``, ``addr_copy``,     78          (1124.9, 1219.9)   (1181.0, 1206.3)
                ``write_copy``, ``wdata_copy``,
                ``access_rdata``, ``access_error``,
                ``pic_start``
@@ -299,7 +309,7 @@ balances them with the registers. A change that uses a spare flip-flop
 therefore never has to reach a clock net in metal, and the tree's skew
 already includes it.
 
-The placed bases (run 29) hold:
+The bases of run 31 hold:
 
 ==============================================  ===========  ===========
 figure                                          ``mdu``      ``mdu_r2``
@@ -308,20 +318,20 @@ general clusters (grid and added)               247          232
 spare flip-flops                                263          248
 spare muxes                                     293          278
 spare NAND2, NOR2, inverters                    269, 283,    254, 268,
-                                                293          278
-spare buffers                                   357          342
-spare diodes                                    261          246
-spare cells                                     2,019        1,914
-tie cells                                       296          281
+                                                293          276
+spare buffers                                   357          334
+spare diodes                                    261          245
+spare cells                                     2,019        1,903
+tie cells                                       296          280
 reserved repeaters                              72           88
-area of spares, ties and repeaters              17,404 um2   16,602 um2
+area of spares, ties and repeaters              17,404 um2   16,528 um2
 share of the synthesized cell area              3.8 %        3.6 %
 starting utilization without them               45.03 %      48.03 %
 starting utilization with them                  45.33 %      48.34 %
-worst distance from a cell to a spare kind      95.3 um      94.2 um
-near the register file: flip-flops, muxes,      21, 33, 120  20, 28, 95
+worst distance from a cell to a spare kind      95.3 um      93.8 um
+near the register file: flip-flops, muxes,      21, 33, 120  20, 29, 97
 simple gates
-near the scale code: muxes, simple gates        15, 48       19, 63
+near the scale code: muxes, simple gates        16, 51       18, 60
 ==============================================  ===========  ===========
 
 The spare cells are 5.0 % of the synthesized netlist's 40,373 cells in
@@ -340,17 +350,27 @@ the row of ``sky130_fd_sc_hd__buf_2`` cells ``spare_chain<c>_<stage>``,
 linked by the nets ``spare_chain<c>_net<stage>``. It starts within 150 um of
 the register-file anchor and ends within 150 um of the scale-code anchor. Its
 first input is tied to ``spare_tie_chain_low`` and its last output is open.
-The chains run from the register file to a corridor 60 um above the scale
-code, east along it and down to the register. They stand 7 um apart, one to a
-row of the global route's grid, and the repeaters of a stage are staggered by
-3 um along the path. Repeaters are set out 170 um apart along the path, and no
+The chains run from the register file to a corridor along the middle of the
+passage between ``u_quant_mem``'s 45 um clearance and the notch (1,054 um north
+in both revisions), east along it and down to the register. They stand 7 um
+apart, one to a row of the global route's grid. No repeater may stand in the
+passage's keep-out box, which the corridor crosses over its whole width of
+235 um, so each chain has a repeater 5 um before the box and one 5 um after
+it; the stretches between are split evenly at no more than 170 um, and the
+repeaters inside a stretch are staggered by 3 um a chain along the path. No
 step between neighbouring repeaters, as placed, may exceed 260 um (Manhattan
-distance between centres). In ``mdu`` each chain has 9 repeaters over a path
-of 1,276 um and the longest step is 249.2 um. In ``mdu_r2`` each has 11 over
-1,592 um, and the chains must step over the passage box above
-``u_quant_mem``, which takes the longest step to 283.6 um: six chains miss the
-260 um rule there (see the README). A change connects a chain's first input
-and either its last output or a repeater part way along.
+distance between centres). A change connects a chain's first input and
+either its last output or a repeater part way along; a chain taken part way
+is cut behind that repeater, whose next repeater is tied low again from the
+nearest spare tie. In the bases of run 31 each chain of ``mdu`` has 9
+repeaters over a path of 1,276 um, the longest step 250.2 um, and each chain
+of ``mdu_r2`` 11 over 1,592 um, the longest step 255.3 um.
+
+In run 29 the corridor stood 60 um above the scale code, and the repeaters
+were set out evenly along the whole path; in ``mdu_r2``, whose scale code
+lies 41 um lower, the chains left the box inside the memory's clearance and
+were pushed north there, which took six chains' steps over the box to as
+much as 283.6 um.
 
 Revision ties
 ~~~~~~~~~~~~~

@@ -248,8 +248,8 @@ mcon and the layers above it change. The fixed-quantizer change of Release
   is on a scan chain.
 - Larger local kits at the register file and at the decision unit's
   scale-code register, the two ends of a change to the registers or the
-  rate control, and a small kit beside each read-data, error and scale-code
-  register.
+  rate control, and a small kit beside the driver of the input of each
+  read-data, error and scale-code register.
 - Eight reserved repeater chains, routed from the register file to the
   decision unit, so that a change never runs an unbuffered net across the
   block.
@@ -257,24 +257,24 @@ mcon and the layers above it change. The fixed-quantizer change of Release
   that a fix in metal also sets its new revision.
 
 The kits are counted within 150 um of their register's anchor. Counts are
-those of each revision's placed base (run 29); the floorplan document
+those of each revision's base (run 31); the floorplan document
 describes the plan.
 
 ================= ======================== ====================== ======================
 item              required                 ``mdu``                ``mdu_r2``
 ================= ======================== ====================== ======================
-spare cells       a kit within 100 um of   2,019 (5.0 % of the    1,914
-                  every cell               cells), 17,404 um2     16,602 um2
+spare cells       a kit within 100 um of   2,019 (5.0 % of the    1,903
+                  every cell               cells), 17,404 um2     16,528 um2
                                            with ties and chains   with ties and chains
 general clusters  one within 100 um of     247, every cell        232, every cell
-                  every cell               within 95.3 um         within 94.2 um
-register-file kit at least 16 flip-flops,  21, 33, 120            20, 28, 95
+                  every cell               within 95.3 um         within 93.8 um
+register-file kit at least 16 flip-flops,  21, 33, 120            20, 29, 97
                   16 multiplexers and 40
                   simple gates
-scale-code kit    at least 8 multiplexers  15, 48                 19, 63
+scale-code kit    at least 8 multiplexers  16, 51                 18, 60
                   and 16 simple gates
 reserved chains   8, with repeaters about  9 a chain, longest     11 a chain, longest
-                  250 um apart             step 249.2 um          step 283.6 um
+                  250 um apart             step 250.2 um          step 255.3 um
 ================= ======================== ====================== ======================
 
 A metal-only change keeps the outline, every pin and the abstract as they

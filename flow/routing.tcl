@@ -47,8 +47,13 @@ set eco_hold_margin 0.10
 # has neither, and a share held back there left single tracks over capacity at the memories'
 # corners, where the router reported free tracks (run 20). The Release 1.1 base, with its spares,
 # left one met1 track over at the mouth of the first channel with a share of 0.3; at 0.28 there
-# was none, and detailed routing still finds pin access.
-set layer_adjustments {met1 0.28 met2 0.0 met3 0.0 met4 0.0}
+# was none, and detailed routing still finds pin access. The passage above u_quant_mem and that
+# mouth carry nets passing through at a cell density under 41 %, and have been a met1 track over
+# whatever the spares: with the register kits beside the read-data drivers and the chains along
+# the passage's middle, 0.28 left three tracks over in the second revision and 0.2 one (run 31).
+# met1 now keeps back 0.15, a track more at each gcell edge than 0.2. A share cut in those two
+# boxes alone, with the region adjustment, left tracks over all along the boxes' edges (run 31).
+set layer_adjustments {met1 0.15 met2 0.0 met3 0.0 met4 0.0}
 # The router ends early once rounds gain little, which left single tracks over near the
 # memories' pin rows; a fixed count of rounds clears them.
 set congestion_iterations 100

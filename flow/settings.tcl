@@ -161,6 +161,8 @@ set spare_chain_separation 7.0
 # The repeaters of one stage are staggered along the path, so their pins do not crowd one spot.
 set spare_chain_stagger 3.0
 set spare_chain_rise 60.0
+# Where a chain passes a keep-out box, a repeater stands this far before and after it.
+set spare_chain_box_margin 5.0
 set spare_chain_buffer sky130_fd_sc_hd__buf_2
 set spare_corridor_spacing 100.0
 set spare_corridor_kit {buf 8 inv 2 diode 1}

@@ -43,6 +43,7 @@ foreach {x0 y0 x1 y1} $spare_keepouts {
     lappend keepouts [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
 }
 set relaxed 0
+set beside_driver 0
 set corners {}
 set tight_corners {}
 set corner [expr {round($spare_corner_keepout * $dbu)}]
@@ -71,9 +72,11 @@ proc inside {x y box} {
 }
 
 proc free_point {x y} {
-    foreach box $::keepouts {
-        if {[inside $x $y $box]} {
-            return 0
+    if {!$::beside_driver} {
+        foreach box $::keepouts {
+            if {[inside $x $y $box]} {
+                return 0
+            }
         }
     }
     set on_row 0
@@ -91,7 +94,7 @@ proc free_point {x y} {
             return 0
         }
     }
-    if {$::avoid_corners || $::relaxed} {
+    if {($::avoid_corners || $::relaxed) && !$::beside_driver} {
         foreach box [expr {$::relaxed ? $::tight_corners : $::corners}] {
             if {[inside $x $y $box]} {
                 return 0
@@ -235,11 +238,30 @@ foreach {zone anchor_x anchor_y kit offsets} [list rf $file_x $file_y $spare_fil
 }
 
 # Kits beside single registers
-# A register whose next state a change may alter gets a small kit at its side, so that the gate
-# which takes over its D input sits by the input's present driver, whatever that driver's size.
-# These keep only the tight clearances, since such a register can sit in a narrow strip.
+# A register whose next state a change may alter gets a small kit beside the driver of its D
+# input, so that the gate which takes over that input sits by its present driver, whatever that
+# driver's size: a weak driver of the base cannot reach a spare far off within the slew limit.
+# These keep only the tight clearance from the memories, since such a register can sit in a
+# narrow strip, and may stand in the keep-out boxes and by memory corners, where read-data
+# registers of the second revision and their drivers lie: an o21ai_0 there drove a mux 29 and
+# 60 um off, where the corners had pushed its kit, at 0.79 and 0.81 ns. Four small cells with
+# tied inputs add no wire that crosses the passage or turns round the corner.
+proc d_driver {inst} {
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
 set relaxed 1
+set beside_driver 1
 set register_kits 0
+set kit_places [open $out_dir/spare_register_kits.txt w]
 foreach inst [$block getInsts] {
     if {![regexp {__s?df} [[$inst getMaster] getName]]} {
         continue
@@ -247,18 +269,26 @@ foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     foreach pattern $spare_register_kits {
         if {[string match $pattern $name]} {
-            lassign [center $inst] x y
+            set driver [d_driver $inst]
+            if {$driver eq ""} {
+                stage_fail "no driver of the D input of $name"
+            }
+            lassign [center $driver] x y
             set point [nearest_free $x $y [expr {round(150.0 * $dbu)}]]
             if {$point eq ""} {
-                stage_fail "no free place for a kit beside $name"
+                stage_fail "no free place for a kit beside the driver of $name"
             }
             add_cluster r$register_kits {*}$point $spare_register_kit
+            puts $kit_places [format "r%d %s %s %.1f %.1f" $register_kits $name [$driver getName] \
+                [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]]
             incr register_kits
             break
         }
     }
 }
+close $kit_places
 set relaxed 0
+set beside_driver 0
 puts "spares: $register_kits kits beside single registers"
 
 # General kit on a square grid over the core
@@ -394,8 +424,26 @@ proc distance_between {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
+# The corridor keeps the middle of the passage between the quantizer memory's clearance and the
+# notch, where the chains cross the keep-out box above that memory at one height: a chain whose
+# exit side fell into the memory's clearance was pushed up there, and its step over the box grew
+# by the rise (284 um in the second revision, run 29). Without such a passage it stands the rise
+# above the scale code.
+set outline [open $out_dir/outline.tcl]
+regexp {set notch_y ([0-9.]+)} [read $outline] -> notch_y
+close $outline
+set corridor_y [expr {$code_y + round($spare_chain_rise * $dbu)}]
+set quant [$block findInst u_quant_mem.u_macro]
+if {$quant ne "NULL"} {
+    set passage_low [expr {[[$quant getBBox] yMax] + round($spare_macro_clearance * $dbu)}]
+    set passage_high [expr {round($notch_y * $dbu)}]
+    if {$passage_high - $passage_low >= round($spare_chains * $spare_chain_separation * $dbu)} {
+        set corridor_y [expr {($passage_low + $passage_high) / 2}]
+    }
+}
+
 proc path_points {} {
-    set middle_y [expr {$::code_y + round($::spare_chain_rise * $::dbu)}]
+    set middle_y $::corridor_y
     list [list $::file_x $::file_y] [list $::file_x $middle_y] [list $::code_x $middle_y] [list $::code_x $::code_y]
 }
 
@@ -418,14 +466,79 @@ set points [path_points]
 for {set leg 0} {$leg < 3} {incr leg} {
     set length [expr {$length + [distance_between [lindex $points $leg] [lindex $points [expr {$leg + 1}]]]}]
 }
-set stages [expr {int(ceil($length / ($spare_chain_spacing * $dbu))) + 1}]
+# Stops of one chain along the path: a repeater just before and just after each stretch that
+# runs through a keep-out box, where no repeater may stand, and the free stretches between split
+# evenly at the spacing. Interior stops of a free stretch are staggered; stops at a box are not, so
+# each chain's step over the box is the box's width and two margins.
+proc in_keepout {x y} {
+    foreach box $::keepouts {
+        if {[inside $x $y $box]} {
+            return 1
+        }
+    }
+    return 0
+}
+proc chain_stops {offset stagger} {
+    set sample [expr {round(1.0 * $::dbu)}]
+    set margin [expr {round($::spare_chain_box_margin * $::dbu)}]
+    set spacing [expr {$::spare_chain_spacing * $::dbu}]
+    # Stretches of the path inside a box
+    set inside_from ""
+    set boxes {}
+    for {set d 0} {$d <= $::length} {incr d $sample} {
+        lassign [along_path $d] px py
+        set in [in_keepout [expr {$px + $offset}] [expr {$py + $offset}]]
+        if {$in && $inside_from eq ""} {
+            set inside_from $d
+        } elseif {!$in && $inside_from ne ""} {
+            lappend boxes [list [expr {$inside_from - $margin}] [expr {$d + $margin}]]
+            set inside_from ""
+        }
+    }
+    if {$inside_from ne ""} {
+        stage_fail "the reserved chains end inside a keep-out box"
+    }
+    # Fixed stops: the ends and each box's entry and exit
+    set fixed [list 0]
+    foreach stretch $boxes {
+        lappend fixed {*}$stretch
+    }
+    lappend fixed $::length
+    set stops {}
+    foreach {from to} $fixed {
+        if {$to < $from} {
+            stage_fail "keep-out boxes on the chains' path lie too close together"
+        }
+        set parts [expr {max(1, int(ceil(($to - $from) / $spacing)))}]
+        for {set k 0} {$k < $parts} {incr k} {
+            set d [expr {round($from + $k * ($to - $from) / double($parts))}]
+            if {$k > 0} {
+                incr d $stagger
+            }
+            lappend stops $d
+        }
+        lappend stops $to
+    }
+    # A box's exit and the next stretch's start are one stop
+    set unique {}
+    foreach d $stops {
+        if {![llength $unique] || $d != [lindex $unique end]} {
+            lappend unique $d
+        }
+    }
+    return $unique
+}
+
 lassign [new_tie spare_tie_chain $file_x $file_y] chain_low chain_high
+set stage_counts {}
 for {set chain 0} {$chain < $spare_chains} {incr chain} {
     set offset [expr {round(($chain - ($spare_chains - 1) / 2.0) * $spare_chain_separation * $dbu)}]
+    set stops [chain_stops $offset [expr {round($chain * $spare_chain_stagger * $dbu)}]]
+    set stages [llength $stops]
+    lappend stage_counts $stages
     set previous $chain_low
     for {set stage 0} {$stage < $stages} {incr stage} {
-        set stagger [expr {$stage > 0 && $stage < $stages - 1 ? round($chain * $spare_chain_stagger * $dbu) : 0}]
-        lassign [along_path [expr {round($stage * $length / double($stages - 1)) + $stagger}]] px py
+        lassign [along_path [lindex $stops $stage]] px py
         set point [nearest_free [expr {$px + $offset}] [expr {$py + $offset}] [expr {round(150.0 * $dbu)}]]
         if {$point eq ""} {
             stage_fail "no free place for repeater $stage of chain $chain"
@@ -440,7 +553,7 @@ for {set chain 0} {$chain < $spare_chains} {incr chain} {
         }
     }
 }
-puts "spares: $spare_chains chains of $stages repeaters over [format %.0f [expr {$length / double($dbu)}]] um"
+puts "spares: $spare_chains chains of [join [lsort -unique -integer $stage_counts] { or }] repeaters over [format %.0f [expr {$length / double($dbu)}]] um"
 
 # Repeater kits along the chains' path
 # A change's nets between the two parts of the register file take their repeaters here. The kits

@@ -837,18 +837,29 @@ foreach chain [lsort -integer [dict keys $chains]] {
     set linked [expr {[lindex $order 0] == 0 && [lindex $order end] == [llength $order] - 1}]
     set worst 0.0
     set previous ""
+    set cut ""
     foreach stage $order {
         set inst [dict get $stages $stage]
         if {$previous ne ""} {
             set out [[$previous findITerm X] getNet]
             if {$out eq "NULL" || [[$inst findITerm A] getNet] ne $out} {
-                set linked 0
+                # After the change, a chain taken off part way along is cut behind the tap: the
+                # next repeater is tied low again and the tap drives the change's loads
+                if {$changed && $cut eq "" && $out ne "NULL" && [loads_of $out] > 0
+                        && [tie_output [[$inst findITerm A] getNet]] eq "LO"} {
+                    set cut [lindex $order [expr {[lsearch $order $stage] - 1}]]
+                } else {
+                    set linked 0
+                }
             }
             lassign [center $previous] x0 y0
             lassign [center $inst] x1 y1
             set worst [expr {max($worst, [um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]])}]
         }
         set previous $inst
+    }
+    if {$cut ne ""} {
+        puts "check: chain $chain is tapped at repeater $cut and cut behind it by the change"
     }
     figure "chain $chain repeaters, longest step, um" [format "%d, %.1f" [llength $order] $worst] \
         "linked, <= $step_limit" [expr {$linked && $worst <= $step_limit}]
@@ -875,7 +886,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
     set open [expr {$output eq "NULL" || [loads_of $output] == 0}]
 
     # A change may also take a signal off a repeater part way along, leaving the rest unloaded
-    set tapped 0
+    set tapped [expr {$cut ne ""}]
     foreach stage [lrange $order 0 end-1] {
         set net [[[dict get $stages $stage] findITerm X] getNet]
         if {$net ne "NULL" && [loads_of $net] > 1} {
