@@ -221,7 +221,11 @@ proc gate_point {signals loads} {
 # One gate of the change on the nearest free spare of its kind
 # Inputs are given as signal names in the order of the cell's pins.
 proc gate {signal kind pins inputs {loads {}}} {
-    set inst [take_spare $kind [gate_point $inputs $loads]]
+    if {[dict exists $::reserved $signal]} {
+        set inst [dict get $::reserved $signal]
+    } else {
+        set inst [take_spare $kind [gate_point $inputs $loads]]
+    }
     foreach pin_name $pins input $inputs {
         load $input [pin $inst $pin_name]
     }
@@ -262,6 +266,28 @@ for {set bit 0} {$bit < 5} {incr bit} {
     set code_register($bit) [register "u_decide.code8\[$bit\]"]
     existing code_old$bit [net_of $code_register($bit) D]
 }
+
+# Gates that load a present D-input driver, chosen first, beside that driver
+# Such a driver is a cell of the base, often a weak one (most read-data registers are driven by
+# an o21ai_0), which reaches a pin only a few microns off within the slew limit. The base has a
+# small kit beside each of these drivers; these gates take their spares before any other gate
+# of the change can, and by the driver alone, not by the gates they are wired to later.
+set reserved [dict create]
+proc reserve {signal kind net register} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+        fail "no driver of [$net getName]"
+    }
+    set here [location_of $driver]
+    dict set ::reserved $signal [take_spare $kind [list $here $here [center $register]]]
+}
+for {set bit 0} {$bit < 6} {incr bit} {
+    reserve read_new$bit mux [net_of $read_register($bit) D] $read_register($bit)
+}
+for {set bit 0} {$bit < 5} {incr bit} {
+    reserve code_new$bit mux [net_of $code_register($bit) D] $code_register($bit)
+}
+reserve error_old_n inv [net_of $error_register D] $error_register
 
 # Decode an access to RC_FIXED
 # hit = the copied address is a register at index 15 and the state is ACCESS (3'b010). The
@@ -567,6 +593,36 @@ proc free_chain {around toward point reach} {
     return ""
 }
 
+# Tie an input low from the spare tie nearest to it that has a load to spare
+proc tie_low {iterm} {
+    set here [center [$iterm getInst]]
+    set best ""
+    foreach inst [$::block getInsts] {
+        if {![string match spare_tie_* [$inst getName]]} {
+            continue
+        }
+        set low [[$inst findITerm LO] getNet]
+        if {$low eq "NULL" || ![string match spare_tie_* [$low getName]]
+                || [llength [$low getITerms]] > $::spare_tie_fanout} {
+            continue
+        }
+        set d [distance $here [center $inst]]
+        if {$best eq "" || $d < $best_distance} {
+            set best $low
+            set best_distance $d
+        }
+    }
+    if {$best eq ""} {
+        fail "no spare tie with a load to spare for [[$iterm getInst] getName]"
+    }
+    [$iterm getInst] setDoNotTouch 0
+    free_pin $iterm
+    $best setDoNotTouch 0
+    $iterm connect $best
+    touch $best
+    lappend ::change_nets $best
+}
+
 # Wire every signal, with repeaters from the spare buffers on the long ones
 # Loads farther than the reach from the driver are served through a free spare buffer within
 # the reach of the driver, the one nearest to those loads, and so on from there, so no net of
@@ -605,23 +661,85 @@ proc drive {net point loads {reach ""}} {
         lappend groups $group
     }
 
-    # The nearest loads up to the fanout limit go on this net, the rest on a buffer's
-    set limit [expr {$::change_fanout - [llength $groups]}]
-    if {[llength $near] > $limit} {
-        incr limit -1
+    # What this net drives itself: its nearest pins and far groups, within a wire budget
+    # Each pin costs its path length and each far group about the reach, where its repeater will
+    # stand; the pins and groups are taken cheapest first, while the budget of one and a half
+    # reaches and the fanout limit allow. The rest goes behind a fanout buffer beside the driver,
+    # which splits it again. A buf_2 that drove three repeaters 84 to 250 um off reached 1.04 ns,
+    # and a NOR2 that drove six repeaters and chain inputs 0.80 ns (second revision, run 31).
+    set items {}
+    foreach item $near {
+        lappend items [list [lindex $item 0] pin [lindex $item 1]]
     }
-    set spill {}
-    set kept 0
-    foreach item [lsort -real -index 0 $near] {
-        if {$kept < $limit} {
-            [lindex $item 1] connect $net
-            incr kept
+    foreach group $groups {
+        lappend items [list $reach group $group]
+    }
+    set items [lsort -integer -index 0 $items]
+    set budget [expr {round(1.5 * $reach)}]
+    set kept {}
+    set moved {}
+    set cost 0
+    foreach item $items {
+        lassign $item item_cost
+        if {![llength $kept] || ([llength $kept] < $::change_fanout - 1 && $cost + $item_cost <= $budget)} {
+            lappend kept $item
+            incr cost $item_cost
         } else {
-            lappend spill [lindex $item 1]
+            lappend moved $item
         }
     }
-    if {[llength $spill]} {
-        lappend groups $spill
+    if {[llength $moved] == 1 && [llength $kept] < $::change_fanout && $cost + [lindex $moved 0 0] <= $budget} {
+        lappend kept [lindex $moved 0]
+        set moved {}
+    }
+    set groups {}
+    foreach item $kept {
+        lassign $item item_cost type payload
+        if {$type eq "pin"} {
+            $payload connect $net
+        } else {
+            lappend groups $payload
+        }
+    }
+    if {[llength $moved]} {
+        set bundle {}
+        foreach item $moved {
+            lassign $item item_cost type payload
+            if {$type eq "pin"} {
+                lappend bundle $payload
+            } else {
+                lappend bundle {*}$payload
+            }
+        }
+        set fanout_buffer ""
+        foreach inst [dict get $::spares buf] {
+            if {![spare_free $inst]} {
+                continue
+            }
+            set d [path_length $around [center $inst]]
+            if {$fanout_buffer eq "" || $d < $fanout_distance} {
+                set fanout_buffer $inst
+                set fanout_distance $d
+            }
+        }
+        if {$fanout_buffer eq "" || $fanout_distance > $::light_reach} {
+            fail "no free spare buffer beside the driver at ([join [lmap v $point { format %.0f [expr {$v / double($::dbu)}] }] {, }]) to fan out [llength $bundle] loads"
+        }
+        dict set ::used [$fanout_buffer getName] 1
+        $fanout_buffer setDoNotTouch 0
+        set input [pin $fanout_buffer A]
+        set tie [$input getNet]
+        touch $tie
+        $tie setDoNotTouch 0
+        $input disconnect
+        $input connect $net
+        incr ::repeaters
+        puts [format "change: fanout buffer %s at (%.0f, %.0f) for %d loads" [$fanout_buffer getName] \
+            {*}[lmap v [center $fanout_buffer] { expr {$v / double($::dbu)} }] [llength $bundle]]
+        set fanout_out [odb::dbNet_create $::block [$::block makeNewNetName]]
+        [output_pin $fanout_buffer] connect $fanout_out
+        set fanout_reach [expr {[regexp {_1$} [[$fanout_buffer getMaster] getName]] ? $::weak_reach : $::reach}]
+        set pending_fanout [list $fanout_out [center $fanout_buffer] $bundle $fanout_reach]
     }
     lappend ::change_nets $net
     touch $net
@@ -651,6 +769,13 @@ proc drive {net point loads {reach ""}} {
             }
             $out setDoNotTouch 0
             $tap setDoNotTouch 0
+            # The rest of the chain is left unused, its first repeater tied low again by the spare
+            # tie nearest to it, so that the tap drives only the change's loads: a buf_2 that
+            # drove its next repeater 248 um on and a branch of 240 um reached 0.86 ns.
+            set next [$::block findInst spare_chain${chain}_[expr {$stage + 1}]]
+            if {$next ne "NULL"} {
+                tie_low [pin $next A]
+            }
             puts "change: reserved chain $chain carries [llength $group] loads from its stage $stage"
             drive $out [center $tap] $group $::reach
             continue
@@ -721,6 +846,9 @@ proc drive {net point loads {reach ""}} {
         [output_pin $best] connect $out
         set repeater_reach [expr {[regexp {_1$} [[$best getMaster] getName]] ? $::weak_reach : $::reach}]
         drive $out [center $best] $group $repeater_reach
+    }
+    if {[info exists pending_fanout]} {
+        drive {*}$pending_fanout
     }
 }
 
