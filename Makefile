@@ -146,7 +146,7 @@ signoff-change-r2:
 signoff-level:
 	@mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) final final-spef gds views || { echo "$(notdir $(FLOW_OUT)): layout" >> $(SIGNOFF_FAILED); exit 1; }
-	signoff run signoff/$(notdir $(FLOW_OUT)).toml -j 8 $(if $(RELEASE),--release,$(SIGNOFF_RECORD)) --out $(SIGNOFF_OUT)/$(notdir $(FLOW_OUT)) \
+	signoff run signoff/$(notdir $(FLOW_OUT)).toml -j 8 $(if $(RELEASE),--release) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(notdir $(FLOW_OUT)) \
 		|| echo "$(notdir $(FLOW_OUT)): signoff" >> $(SIGNOFF_FAILED)
 	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW_OUT)/final.v || echo "$(notdir $(FLOW_OUT)): scan-sim" >> $(SIGNOFF_FAILED)
 	$(MAKE) check-clocks || echo "$(notdir $(FLOW_OUT)): check-clocks" >> $(SIGNOFF_FAILED)

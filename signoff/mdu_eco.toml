@@ -22,7 +22,7 @@ reason = "Release 1.1 is made on the signed-off base by rewiring its spare cells
 [[fault]]
 name = "memory_turned"
 build = "tclsh tests/cases/faults/plant.tcl turn_macro $build/final.def"
-command = "make -o $build/final.def check-floorplan-final CHANGE=1 REVISION=r1 CHANGE_build/mdu=build/mdu FLOW_OUT=$build"
+command = "make -o $build/final.def check-floorplan-final CHANGE=1 REVISION=r1 CHANGE_BASE=build/mdu FLOW_OUT=$build"
 says = "FAIL, 1 misses"
 needs = ["$build/final.def", "$build/1_floorplan.def"]
 release = true
@@ -46,7 +46,7 @@ release = true
 [[fault]]
 name = "outline_shrunk"
 build = "tclsh tests/cases/faults/plant.tcl shrink_outline $build/final.def"
-command = "make -o $build/final.def check-utilization CHANGE=1 REVISION=r1 CHANGE_build/mdu=build/mdu FLOW_OUT=$build"
+command = "make -o $build/final.def check-utilization CHANGE=1 REVISION=r1 CHANGE_BASE=build/mdu FLOW_OUT=$build"
 says = "FAIL, 1 misses"
 needs = ["$build/final.def", "$build/1_floorplan.def"]
 release = true
@@ -54,7 +54,7 @@ release = true
 [[fault]]
 name = "leaf_clock_buffer_shrunk"
 build = "tclsh tests/cases/faults/plant.tcl shrink_leaf_buffer $build/final.def"
-command = "make -o $build/final.def -o $build/13_change_slow.spef -o $build/13_change_fast.spef check-clocks CHANGE=1 REVISION=r1 CHANGE_build/mdu=build/mdu FLOW_OUT=$build"
+command = "make -o $build/final.def -o $build/13_change_slow.spef -o $build/13_change_fast.spef check-clocks CHANGE=1 REVISION=r1 CHANGE_BASE=build/mdu FLOW_OUT=$build"
 says = "check: FAIL"
 needs = ["$build/final.def", "$build/13_change_slow.spef", "$build/13_change_fast.spef"]
 release = true
@@ -70,7 +70,7 @@ release = true
 [[fault]]
 name = "model_arc_shifted"
 build = "tclsh tests/cases/faults/plant.tcl shift_arc $build/views/mdu_ss_100C_1v60.lib"
-command = "make check-views CHANGE=1 REVISION=r1 CHANGE_build/mdu=build/mdu FLOW_OUT=$build"
+command = "make check-views CHANGE=1 REVISION=r1 CHANGE_BASE=build/mdu FLOW_OUT=$build"
 says = "MISS dec_valid clock_to_output_max"
 needs = [
     "$build/final.def", "$build/views/mdu.lef",
