@@ -95,9 +95,10 @@ early-r2:
 # Both bases are laid out, the change is made in metal on each as its own stage, and the changed
 # layouts are signed off. Every step runs even when an earlier one fails; the failed steps are
 # listed at the end. RECORD=r1 or RECORD=r2 records that level's figures in runs/signoff.csv.
-# RELEASE=1 applies the release bars to both levels in place of recording: nothing may be open,
-# the own checks' faults must be caught, and the figures are compared with the recorded ones, so
-# a recording run of the same layouts comes first. make signoff-base signs off the two bases.
+# RELEASE=1 applies the release bars to both levels: nothing may be open, the own checks' faults
+# must be caught, and the figures are compared with the recorded ones, so a recording run of the
+# same layouts comes first; given RECORD as well, the release run records its own figures.
+# make signoff-base signs off the two bases.
 .PHONY: signoff signoff-base signoff-level compare-pins-final
 SIGNOFF_FAILED := $(SIGNOFF_OUT)/failed_steps.txt
 
