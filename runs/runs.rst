@@ -288,3 +288,12 @@ record in this folder gives the run's reports and what followed from it.
      - ``mdu`` 0, ``mdu_r2`` 0 (bases)
      - 0
      - 648,896 (``mdu``)
+   * - 31 bases and change again, six layouts
+     - 79b22c1, 8291ce1, d065030
+     - register kits beside their inputs' drivers, chains across the passage box at fixed stops, met1 share 0.15, the change with a wire budget a net, views tabulated again; changed layouts pass ``electrical``, ``slack`` and ``frozen`` (``--only``)
+     - +0.769 (``mdu``), +0.902 (``mdu_r2``), changed layouts
+     - 0
+     - +0.087 (``mdu``), +0.102 (``mdu_r2``), changed layouts
+     - ``mdu`` 0, ``mdu_r2`` 0; 3, 1 and 63 to 76 in the layouts that failed
+     - router 0
+     - 17,404 (``mdu``) and 16,528 (``mdu_r2``) of spares, ties and chains
