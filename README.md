@@ -120,6 +120,7 @@ make change-report CHANGE=1   # the change's nets with their spans and slacks
 make signoff        # both bases and both changed layouts to GDS, the whole sign-off of each changed layout and the own checks
 make signoff RECORD="r1 r2"   # the same, recording both levels' figures in runs/signoff.csv
 make signoff RELEASE=1        # the same under the release bars, after a recording run
+make signoff RELEASE=1 RECORD="r1 r2"   # the release bars, recording the run's figures as well
 make signoff-base   # the whole sign-off of the two bases
 make check-clocks check-utilization check-floorplan-final check-views   # own checks of the final layout
 make layout-picture # picture of the routed layout for doc/
@@ -207,15 +208,24 @@ Open:
 
 Weaknesses:
 
-- The spare cells are 5.0 % of the cells, not about 1 %: covering every cell
-  of synthesis within 100 um takes over 200 clusters (run 29). They add 0.30
-  points of starting utilization to `mdu` and 0.31 to `mdu_r2`.
+- The spare cells are 5.0 % of the cells in `mdu` and 4.7 % in `mdu_r2`,
+  not about 1 %: covering every cell of synthesis within 100 um takes over
+  200 clusters. They add 0.30 points of starting utilization to `mdu` and
+  0.31 to `mdu_r2`.
 - The floorplan check's 100 um rule covers the cells of the synthesized
   netlist outside the placement blockages and two keep-out boxes; the
   buffers that layout adds later and the cells in those areas are left out.
+- The register kits stand beside the drivers of their registers' inputs as
+  placed when the spares are added, some inside the keep-out boxes and by
+  memory corners. A driver that a later change of the base moves, or a
+  register whose input gains a repair buffer, can leave its kit farther off.
+- met1 keeps back 0.15 of its tracks in the global route, less than the
+  platform's 0.2; the router found pin access with no violation in both
+  revisions, but the passage above `u_quant_mem` and the first channel's
+  mouth have held single-track margins in every layout (run 31).
 - The change's gates are chosen by a nearest-spare search; the reach of a
   net of the change is measured on a 20 um grid round the memories, so a
-  span can exceed 250 um by a few microns (257.1 um at most).
+  span can exceed 250 um by a few microns (261.2 um at most, run 31).
 - No planted mutant of sign-off's draw falls in the new logic; the planted
   RTL faults of run 30's record (eight, each caught by the 1.1 runs) stand in.
 - The base netlist has 40,381 cells against 39,751 in Release 1.0, since
