@@ -297,3 +297,12 @@ record in this folder gives the run's reports and what followed from it.
      - ``mdu`` 0, ``mdu_r2`` 0; 3, 1 and 63 to 76 in the layouts that failed
      - router 0
      - 17,404 (``mdu``) and 16,528 (``mdu_r2``) of spares, ties and chains
+   * - 32 whole sign-off of both bases
+     - b9c36fc (layouts of 79b22c1)
+     - ``make signoff-base RECORD="r1 r2"``: SIGNOFF PASS at both levels (29 passed each); own clock check misses ``mdu_r2``'s clk register skew (0.537 ns, spare flip-flops earliest); three attempts on it, none better
+     - +0.770 (``mdu``), +0.904 (``mdu_r2``)
+     - 0
+     - +0.087 (``mdu``), +0.102 (``mdu_r2``)
+     - ``mdu`` 0, ``mdu_r2`` 0
+     - 0
+     - 639,043 (``mdu``), 641,640 (``mdu_r2``)
