@@ -180,7 +180,7 @@ came from that reading; E5 comes from the layout tools' notes on ECO rounds.
      - model self-tests and the ``fixed`` case (codes 1, 8, 20, 31 and 0 in
        both scale types, I and P pictures) on the changed RTL: pass; a copy of
        the RTL with the code mapped fails ``fixed`` (run 30); the same runs in
-       the bench of the changed layout's sign-off (run 30)
+       the bench of the changed layouts' sign-off (runs 30 and 33)
    * - E2
      - The change's two ends lie 1.3 to 1.6 mm apart along the way round the
        memories; a spare flip-flop reaches the 0.75 ns slew limit at about
@@ -188,13 +188,13 @@ came from that reading; E5 comes from the layout tools' notes on ECO rounds.
        ``u_quant_mem`` has little routing to spare.
      - blocks sign-off
      - Eight reserved chains of repeaters from the register file to the
-       decision unit in the base, repeater kits along their path, and a reach
-       of 240 um from any driver of the change, 60 um from a weak one.
-     - floorplan check of the bases and changed layouts; sign-off
-       ``electrical`` and ``slack`` of the changed layouts; the change's nets
-       with their spans and slacks in the record of run 30. ``mdu_r2``'s
-       chains step up to 283.6 um over the passage box (a miss, see the
-       README)
+       decision unit in the base, repeater kits along their path, a reach of
+       240 um from any driver of the change, 60 um from a weak one, and at
+       most one and a half reaches of wire on one net of the change.
+     - floorplan check of the bases and changed layouts, longest chain step
+       250.2 um (``mdu``) and 255.3 um (``mdu_r2``) (runs 31 and 33); sign-off
+       ``electrical`` and ``slack`` of the changed layouts (run 33); the
+       change's nets with their spans and slacks in the record of run 31
    * - E3
      - One mux to a cluster cannot hold the change: each of the 12 new register
        bits needs a 2:1 mux, plus 5 for the override, 12 of them at the
@@ -202,8 +202,8 @@ came from that reading; E5 comes from the layout tools' notes on ECO rounds.
      - blocks sign-off
      - Local kits: at least 16 flip-flops, 16 muxes and 40 simple gates
        within 150 um of the register file, 8 muxes and 16 simple gates within
-       150 um of the scale-code register, and a small kit beside each
-       register whose input a change takes over.
+       150 um of the scale-code register, and a small kit beside the driver
+       of each register input that a change takes over.
      - floorplan check of both bases, which counts each kind in each zone and
        fails on a short kit (planted fault ``spare_kit_short``): pass (run 29)
    * - E4
@@ -216,16 +216,17 @@ came from that reading; E5 comes from the layout tools' notes on ECO rounds.
        with base layers, pins, ports and outline kept, ``equiv`` against the
        resynthesized changed RTL, and ``rtl`` against the changed RTL.
      - ``frozen``, ``equiv`` and ``rtl`` of the changed layouts' sign-off
-       (run 30); the resynthesized netlist proved equal, so the frozen
-       netlist with a patch was not needed as the reference
+       (runs 30 and 33); the resynthesized netlist proved equal, so the
+       frozen netlist with a patch was not needed as the reference
    * - E5
      - An ECO round that runs antenna repair adds diodes, which are base-layer
        cells, so the change would no longer be metal-only.
      - blocks sign-off
      - The change runs no repair of any kind; an antenna violation would be
        mended by layer changes or by a spare diode of the kits.
-     - the router's own antenna count after the change: 0 in both revisions;
-       sign-off ``frozen`` (base layers) and ``antenna`` (run 30)
+     - the router's own antenna count after the change: 0 in both revisions
+       (run 31); sign-off ``frozen`` (base layers) and ``antenna`` (runs 30
+       and 33)
 
 Found sound
 -----------

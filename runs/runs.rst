@@ -306,3 +306,12 @@ record in this folder gives the run's reports and what followed from it.
      - ``mdu`` 0, ``mdu_r2`` 0
      - 0
      - 639,043 (``mdu``), 641,640 (``mdu_r2``)
+   * - 33 one clean run, recorded
+     - f475ee1 (layouts of 79b22c1, 8291ce1, d065030)
+     - fresh clone, ``make signoff RECORD="r1 r2"``: both bases and the change built from committed files, SIGNOFF PASS on both changed layouts (29 passed each), ``frozen`` all 0; own checks pass but for ``mdu_r2``'s clk register skew (0.542 ns)
+     - +0.769 (``mdu``), +0.902 (``mdu_r2``)
+     - 0
+     - +0.087 (``mdu``), +0.102 (``mdu_r2``)
+     - ``mdu`` 0, ``mdu_r2`` 0
+     - 0
+     - 639,043 (``mdu``), 641,640 (``mdu_r2``)
