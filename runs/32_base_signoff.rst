@@ -85,8 +85,10 @@ nearest flip-flop                                                  ns): the tree
 
 Attempts 1 and 2 share a fault (clock gates taken for leaves); attempt 3 is
 the idea done right, and shows that a spare flip-flop hung off the tree's
-balance moves the leaves it joins. What is left to try: the spares'
-flip-flops kept off the clock altogether in the base (clock pin tied low),
-each taken onto the leaf net of the nearest flip-flop by the change that uses
-it, so that the base tree balances only the design's registers (in this layout
-they alone spread over 0.490 ns).
+balance moves the leaves it joins. A fourth layout tied the spares' clock
+pins low in the base, to be taken onto the clock by the change that uses
+them: the flow stopped at detailed placement, since the 248 spare flip-flops
+are then unclocked registers and leave endpoints untimed, which the flow's
+constraint check refuses (sign-off was not run on it). What is left to
+try is in the tree builder itself: the spares as sinks that it balances with
+the registers near them rather than on branches of their own.
