@@ -53,8 +53,10 @@ The miss
 (0.436 ns in run 29). Its 14 earliest sinks are all spare flip-flops, from
 4.305 ns; the earliest register of the design is at 4.352 ns and the latest at
 4.842 ns, 0.490 ns apart. Each spare flip-flop of a general cluster stands
-alone, and the tree builder gives it a short branch. The changed layout of
-``mdu_r2`` has the same tree.
+alone, and the tree builder gives it a short branch: each of the five
+earliest is the only sink of a ``clkbuf_4`` leaf of its own, four along the
+west edge of ``mdu_r2`` (x from 214 to 339 um) and one at the far east, where
+no register is near. The changed layout of ``mdu_r2`` has the same tree.
 
 Attempts on the miss
 --------------------
