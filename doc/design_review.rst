@@ -205,7 +205,8 @@ came from that reading; E5 comes from the layout tools' notes on ECO rounds.
        150 um of the scale-code register, and a small kit beside the driver
        of each register input that a change takes over.
      - floorplan check of both bases, which counts each kind in each zone and
-       fails on a short kit (planted fault ``spare_kit_short``): pass (run 29)
+       fails on a short kit: pass (runs 31 to 33); the planted fault
+       ``spare_kit_short`` caught at both levels of the release run (run 34)
    * - E4
      - An own component-list check and netlist equivalence would repeat
        sign-off's ``frozen`` and equivalence checks; a fresh synthesis of the

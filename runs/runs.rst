@@ -315,3 +315,12 @@ record in this folder gives the run's reports and what followed from it.
      - ``mdu`` 0, ``mdu_r2`` 0
      - 0
      - 639,043 (``mdu``), 641,640 (``mdu_r2``)
+   * - 34 release bars
+     - f475ee1 (the layouts of run 33)
+     - ``make signoff RELEASE=1`` in run 33's clone: SIGNOFF PASS at both levels (32 passed each), every planted fault caught, every recorded figure equal; own checks as in run 33
+     - +0.769 (``mdu``), +0.902 (``mdu_r2``)
+     - 0
+     - +0.087 (``mdu``), +0.102 (``mdu_r2``)
+     - ``mdu`` 0, ``mdu_r2`` 0
+     - 0
+     - 639,043 (``mdu``), 641,640 (``mdu_r2``)

@@ -14,7 +14,7 @@ Release 1.1 adds a fixed-quantizer mode (register `RC_FIXED`), made as a
 change in the metal layers alone on a new base of each revision that carries
 spare cells, reserved repeater chains and revision bits on tie cells.
 
-![Routed layout of mdu: the eight memories, the notch at the north-east and the met4/met5 grid](doc/mdu_layout.png)
+![Routed layout of the changed mdu: the eight memories, the notch at the north-east and the met4/met5 grid](doc/mdu_layout.png)
 
 **Status.** **Release 1.0** is commit ac7b76b, and both of its revisions
 are **signed off** (run 28): one `make signoff RELEASE=1` from a clean
@@ -23,40 +23,47 @@ check passing. To rebuild it, check out ac7b76b into a fresh clone and run
 `make signoff RELEASE=1` there with `build/` empty; its README and records
 describe it.
 
-**Release 1.1** is in progress. Both bases with spare cells are laid out
-(run 29), the change is made in metal on each (run 30), and the changed
-layout of `mdu` is signed off with SIGNOFF PASS, `frozen` showing no cell
-added, removed, resized or moved (run 30). The changed `mdu_r2` fails
-sign-off on two nets' slew alone. Open: see Status below.
+**Release 1.1** is not released yet. Both bases with spare cells are signed
+off (run 32), and one `make signoff RECORD="r1 r2"` from a clean checkout of
+commit f475ee1 built both bases from committed files, made the change in
+metal on each as its own stage, and signed off both changed layouts with
+SIGNOFF PASS, `frozen` showing no cell added, removed, resized or moved
+(run 33); under the release bars both passed again, every planted fault
+caught (run 34). One target is missed: the clk register skew at ss of `mdu_r2`,
+0.537 ns in the base and 0.542 ns after the change, against 0.5 ns (own
+clock check). Open: see Status below.
 
 ## Targets
 
 ### Release 1.1, changed layouts
 
 Figures come from the sign-off command unless the row names one of the
-project's own checks; all are from run 30 (the layouts of commit 1fcafef),
-recorded in `runs/signoff.csv` as `mdu_eco` and `mdu_r2_eco`.
+project's own checks; all are from run 33, the clean run of commit f475ee1
+(layout files of commits 79b22c1, 8291ce1 and d065030), recorded in
+`runs/signoff.csv` as `mdu_eco` and `mdu_r2_eco`.
 
 | target | specification | `mdu` | `mdu_r2` |
 |---|---|---|---|
-| core clock | 75 MHz at ss, 5 % OCV, 0.4 ns uncertainty | setup slack +0.444 ns | +0.792 ns |
-| hold | at ff | +0.106 ns | +0.089 ns |
-| change in metal only | `frozen`: base layers, pins, ports, outline | cells added, removed, resized, moved 0; 193 nets rerouted | all 0; 225 nets rerouted |
+| core clock | 75 MHz at ss, 5 % OCV, 0.4 ns uncertainty | setup slack +0.769 ns | +0.902 ns |
+| hold | at ff | +0.087 ns | +0.102 ns |
+| change in metal only | `frozen`: base layers, pins, ports, outline | cells added, removed, resized, moved 0; 201 nets rerouted | all 0; 244 nets rerouted |
 | change against the RTL | `equiv` with the resynthesized changed RTL, `rtl` with the changed RTL | both pass | both pass |
-| nets of the change | about 250 um between drivers | longest span 257.1 um; worst slack through them +1.857 ns setup, +0.256 ns hold | 254.4 um; +1.396 ns, +0.225 ns |
-| electrical | slew 0.75 ns, load and fanout limits | all 19 items pass | **miss**: 2 nets over the slew limit, from weak drivers of the read path (1.847 and 0.791 ns) |
-| clock tree | clk register skew at ss at most 0.5 ns (own check) | 0.488 ns, memory clock pins 0.274 ns from the register mean | 0.436 ns, memory clock pins 0.223 ns |
+| nets of the change | about 250 um between drivers | longest span 261.2 um; worst slack through them +0.527 ns setup (a path of the base), +0.273 ns hold (flow, run 31) | 256.4 um; +1.093 ns, +0.229 ns |
+| electrical | slew 0.75 ns, load and fanout limits | all 19 items pass | all 19 items pass |
+| clock tree | clock slew at most 150 ps at tt (sign-off); clk register skew at ss at most 0.5 ns (own check) | 102.2 ps; skew 0.452 ns, memory clock pins 0.225 ns from the register mean | 134.4 ps; **skew 0.542 ns: miss**, the earliest sinks spare flip-flops; memory clock pins 0.275 ns |
 | antenna, DRC, LVS | clean | pass | pass |
-| static IR drop | within 3 % | 0.361 % | 0.350 % |
-| power | reported | 120.9 mW (workload, tt) | 120.6 mW |
-| spares | a kit within 100 um of every cell; local kits (own check) | worst 95.3 um; 21 flip-flops, 33 muxes, 120 gates at the register file; 15 muxes, 48 gates at the scale code | worst 94.2 um; 20, 28, 95; 19, 63 |
-| reserved chains | 8, about 250 um between repeaters (own check) | 9 repeaters a chain, longest step 249.2 um | 11 a chain, longest step 283.6 um: **miss**, listed |
+| static IR drop | within 3 % | 0.359 % | 0.343 % |
+| power | reported | 119.1 mW (workload, tt) | 118.7 mW |
+| spares | a kit within 100 um of every cell; local kits (own check) | worst 95.3 um; 21 flip-flops, 33 muxes, 120 gates at the register file; 16 muxes, 51 gates at the scale code | worst 93.8 um; 20, 29, 97; 18, 60 |
+| reserved chains | 8, about 250 um between repeaters (own check) | 9 repeaters a chain, longest step 250.2 um | 11 a chain, longest step 255.3 um |
 | starting utilization | 45 % (`mdu`), 48 % (`mdu_r2`), spares counted (own check) | 45.33 % | 48.34 % |
 | global route | no track over capacity (flow) | 0 | 0 |
-| hand-off views | models within 10 ps of flat timing (own check) | **miss**: 10.4 ps at `pready` (the base's own) | every arc within 10 ps, largest 7.8 ps |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 passed | **SIGNOFF FAIL** on `electrical` alone, 29 passed |
+| hand-off views | models within 10 ps of flat timing (own check) | every arc within 10 ps, largest 1.1 ps | largest 1.1 ps |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed; under the release bars 32 passed (run 34) | **SIGNOFF PASS**, 29 passed; release bars 32 passed (run 34) |
 
-Both bases are signed off as well: SIGNOFF PASS, 29 passed each (run 29).
+The bases are signed off as well: SIGNOFF PASS, 29 passed each (run 32),
+`mdu` setup +0.770 ns and hold +0.087 ns, `mdu_r2` +0.904 and +0.102 ns; the
+own checks pass on both but for `mdu_r2`'s clk register skew, 0.537 ns.
 
 ### Release 1.0
 
@@ -84,7 +91,7 @@ files) measured each again and found it equal. Runs are recorded in [runs/](runs
 | hand-off views | models within 10 ps of flat timing | every arc within 10 ps at ss, tt and ff, largest 6.8 ps (own check) | same, largest 9.0 ps |
 | sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed (run 26); release run **SIGNOFF PASS**, 31 passed (run 28) | **SIGNOFF PASS**, 29 passed (run 26); release run **SIGNOFF PASS**, 30 passed (run 28) |
 
-![Routed layout of mdu_r2, drawn by make layout-picture: the ceded west strip at the left](doc/mdu_r2_layout.png)
+![Routed layout of the changed mdu_r2, drawn by make layout-picture: the ceded west strip at the left](doc/mdu_r2_layout.png)
 
 Figures that do not depend on the layout:
 
@@ -168,43 +175,48 @@ the fixed-quantizer mode: the base's `ID` revision bits come from tie cells
 (commit 60c0685), and the change itself is `eco/fixed_quantizer.patch`, which
 `make eco-rtl` applies to a copy, so `rtl/` still builds the base.
 
-Release 1.1, closed (figures of runs 29 and 30):
+Release 1.1, closed:
 
 - The change in the specification, interface, integration notes, reference
   model and testbench: twelve runs on the changed RTL, among them `fixed`
   (codes 1, 8, 20, 31 and 0 in both scale types) and `registers_1_1`, each
   failing on the base RTL; coverage 98.6 % of lines and 97.6 % of branches,
-  mutants 27 of 30 and 18 of 20.
-- Both bases with spare cells, local kits, reserved chains and revision ties,
-  routed with no gcell edge over capacity and 0 router violations, each
-  with SIGNOFF PASS (29 passed) in its whole sign-off (run 29),
-  and the spare kits held by the floorplan check, which fails on a short kit.
+  mutants 27 of 30 and 18 of 20 (run 30).
+- Both bases with spare cells, local kits beside the drivers of the
+  registers a change takes over, reserved chains with a repeater on each side
+  of the passage box, and revision ties, routed with no gcell edge over
+  capacity and 0 router violations (run 31), each with SIGNOFF PASS (29
+  passed) in its whole sign-off, figures recorded (run 32). The floorplan
+  check holds the kits and chains and fails on a short kit.
 - The change made in metal on both bases as its own stage, with no cell
   added, removed, resized or moved, every net of the change listed with its
-  span and slacks (run 30).
-- The whole sign-off of the changed `mdu`: SIGNOFF PASS, 30 passed, with
-  `frozen`, `equiv` and `rtl` (run 30). The changed `mdu_r2` passes 29
-  checks, `frozen`, `equiv` and `rtl` among them.
+  span and slacks (run 31).
+- One clean `make signoff RECORD="r1 r2"` of commit f475ee1: both bases from
+  committed files, the change as its own stage, SIGNOFF PASS on both changed
+  layouts with `frozen`, `equiv` and `rtl`, figures recorded (run 33).
+- The hand-off views of all four layouts: every arc within 1.1 ps of flat
+  timing, since the clock-to-output tables are timed again on their full axes
+  (run 31; 10.4 ps at `pready` in run 30).
+- The second revision's misses of run 30: the two weak read-path drivers
+  over the slew limit, and the chain steps of up to 283.6 um over the passage
+  box, now at most 255.3 um (run 31).
 
 Open:
 
-- The changed `mdu_r2` fails `electrical`: two gates of the base that drove
-  read-data registers' inputs (`o21ai_0`) now drive a spare mux 124 um and
-  54 um away, with slews of 1.847 and 0.791 ns at ss against 0.75 ns. The
-  first stands in the keep-out box above `u_quant_mem`, where no spare may
-  stand; the register kits stand by the register, not by its input's driver
-  (run 30). The base needs its kits beside those drivers.
-- The hand-off views of `mdu`, base and changed alike, miss the 10 ps
-  tolerance by 0.4 ps: `pready`'s clock-to-output at ss is 10.4 ps slower in
-  the model than in flat timing (run 30). every arc within 10 ps, largest 7.8 ps_OPEN
-- In `mdu_r2` six of the eight reserved chains have a step between repeaters
-  longer than the floorplan check's 260 um, at most 283.6 um, where they pass
-  the spares' keep-out box above `u_quant_mem`; with repeaters allowed into
-  the box the global route ended a track over capacity (run 29). The check
-  lists these rows in `scripts/listed_misses.txt`.
-- The release run of Release 1.1 (`make signoff RELEASE=1` from a clean
-  checkout, with the planted fault `spare_kit_short` among the release
-  faults) has not run; it waits for the misses above.
+- `mdu_r2` misses the clk register skew target at ss: 0.537 ns in the base
+  (run 32) and 0.542 ns after the change (run 33), against 0.5 ns. Its
+  earliest sinks are spare flip-flops, up to 47 ps before the first register;
+  the design's registers alone spread over 0.490 ns. Three attempts to hang
+  the spares' clocks on the tree after it is built made it worse (0.662 to
+  1.825 ns), and spares with their clock pins tied low leave untimed
+  registers, which the flow refuses (run 32). Left to try: the tree builder
+  balancing the spares with the registers near them. It is listed in
+  `signoff/pending` as an own row.
+- The release bars are met by the sign-off on those layouts: `make signoff
+  RELEASE=1` on them ended with SIGNOFF PASS at both levels, 32 passed each,
+  every planted fault caught (`spare_kit_short` among them) and every
+  recorded figure equal (run 34); but `make signoff` fails on the skew above.
+- Release 1.1 is not marked in the specification, since a target is missed.
 
 Weaknesses:
 
