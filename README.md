@@ -31,7 +31,8 @@ SIGNOFF PASS, `frozen` showing no cell added, removed, resized or moved
 (run 33); under the release bars both passed again, every planted fault
 caught (run 34). One target is missed: the clk register skew at ss of `mdu_r2`,
 0.537 ns in the base and 0.542 ns after the change, against 0.5 ns (own
-clock check). Open: see Status below.
+clock check). The commits after f475ee1 change records, documents, pictures
+and `signoff/pending` only. Open: see Status below.
 
 ## Targets
 
