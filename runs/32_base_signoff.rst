@@ -91,6 +91,11 @@ balance moves the leaves it joins. A fourth layout tied the spares' clock
 pins low in the base, to be taken onto the clock by the change that uses
 them: the flow stopped at detailed placement, since the 248 spare flip-flops
 are then unclocked registers and leave endpoints untimed, which the flow's
-constraint check refuses (sign-off was not run on it). What is left to
-try is in the tree builder itself: the spares as sinks that it balances with
-the registers near them rather than on branches of their own.
+constraint check refuses (sign-off was not run on it). A fifth layout left
+the spares to the tree builder and then gave each of the 108 leaf buffers
+that drive spare flip-flops alone a ``clkbuf_1`` in place of its own size:
+0.579 ns, the earliest sinks still spares (from 4.285 ns). So 108 of the
+tree's leaves serve spares alone. What is left to try is to keep the spare
+flip-flops off branches of their own: each general cluster's flip-flop beside
+a register of the design, or a tree built with the spares clustered with the
+registers near them.

@@ -210,9 +210,10 @@ Open:
   the design's registers alone spread over 0.490 ns. Three attempts to hang
   the spares' clocks on the tree after it is built made it worse (0.662 to
   1.825 ns), and spares with their clock pins tied low leave untimed
-  registers, which the flow refuses (run 32). Left to try: the tree builder
-  balancing the spares with the registers near them. It is listed in
-  `signoff/pending` as an own row.
+  registers, which the flow refuses, and slower leaf buffers for the 108
+  leaves that drive spares alone did not help (run 32). Left to try: each
+  spare flip-flop beside a register of the design, so that the tree builder
+  clusters them together. It is listed in `signoff/pending` as an own row.
 - The release bars are met by the sign-off on those layouts: `make signoff
   RELEASE=1` on them ended with SIGNOFF PASS at both levels, 32 passed each,
   every planted fault caught (`spare_kit_short` among them) and every
