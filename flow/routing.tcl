@@ -21,6 +21,10 @@ set clock_cluster_diameter 60
 set memory_clock_buffer sky130_fd_sc_hd__clkbuf_4
 set clock_delay_cell sky130_fd_sc_hd__clkdlybuf4s50_1
 set clock_balance_tolerance 0.4
+# Spare flip-flops whose clock comes before the registers' first arrival plus this, in ns, get a
+# clock buffer of these sizes ahead of them in each routed round
+set spare_clock_guard 0.04
+set spare_clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
 
 # Repair
 set setup_margin 0.05
