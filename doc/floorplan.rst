@@ -309,6 +309,24 @@ balances them with the registers. A change that uses a spare flip-flop
 therefore never has to reach a clock net in metal, and the tree's skew
 already includes it.
 
+A spare flip-flop far from any register of the design, as most general
+clusters along the second revision's west edge and in the corners are, gets a
+leaf buffer of the tree to itself, and such a lightly loaded leaf comes
+early: in the second revision's base of run 32, 24 spares reached the clock
+before the first register, the earliest 47 ps before, and set the register
+skew at 0.537 ns where the registers alone span 0.490 ns. Each routed repair
+round therefore times the clock on the extracted parasitics and, for each
+leaf that clocks early spare flip-flops alone (those before the registers'
+first arrival plus 40 ps at the slow corner), inserts one clock buffer
+(``clock_spare_delay<n>``, of the size among ``clkbuf_4``, ``clkbuf_2`` and
+``clkbuf_1`` that brings them nearest the middle of the registers' span) at
+the flip-flops. The buffers are held in place through that round's repairs.
+In run 35 the first round gave 23 spares of ``mdu`` and 51 of ``mdu_r2`` such
+a buffer (all ``clkbuf_4``) and the second round one more in ``mdu_r2``; in
+each revision one early spare shares its leaf with a register of the design
+and is left as it is. The spares' data pins are tied and their outputs open,
+so the added delay reaches no timed path until a change uses them.
+
 The bases of run 31 hold:
 
 ==============================================  ===========  ===========

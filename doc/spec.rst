@@ -926,6 +926,13 @@ corner, which keeps the register clock pins under the 150 ps limit at the
 typical corner (the slow corner's slews on leaf nets are about 1.6 times the
 typical ones).
 
+From Release 1.1 the spare flip-flops are sinks of the same tree. A spare
+that the tree gives a leaf of its own, far from any register, comes early, so
+each routed repair round puts one clock buffer ahead of each leaf that clocks
+early spares alone, sized to bring them to the middle of the registers' span
+(see the floorplan's spare plan). The own clock check holds the register
+skew, spares included, to 0.5 ns at the slow corner.
+
 The SRAM clock pins join the register tree rather than a tree of their own.
 Each clock pin gets a ``clkbuf_4`` at the macro edge, driven from the input
 net of the ``clk`` tree's leaf buffer nearest the pin. The inputs of the

@@ -324,3 +324,12 @@ record in this folder gives the run's reports and what followed from it.
      - ``mdu`` 0, ``mdu_r2`` 0
      - 0
      - 639,043 (``mdu``), 641,640 (``mdu_r2``)
+   * - 35 spare clock buffers
+     - 758fbb7 (trials in a copy of db148d7)
+     - a clock buffer ahead of each leaf that clocks early spare flip-flops alone, timed on the routed round's parasitics; clk register skew at ss 0.433 ns (``mdu``) and 0.488 ns (``mdu_r2``) in the bases, 0.433 and 0.493 ns after the change; a first trial without holding the buffers in place 1.827 ns
+     - +0.641 (``mdu``), +0.781 (``mdu_r2``), flow
+     - 0
+     - +0.102 (``mdu``), +0.108 (``mdu_r2``), flow
+     - ``mdu`` 0, ``mdu_r2`` 0
+     - router 0
+     - not measured
