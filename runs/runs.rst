@@ -333,3 +333,12 @@ record in this folder gives the run's reports and what followed from it.
      - ``mdu`` 0, ``mdu_r2`` 0
      - router 0
      - not measured
+   * - 36 whole sign-off of both bases, again
+     - 22c7d60 (layouts of 758fbb7)
+     - ``make signoff-base RECORD="r1 r2"``: SIGNOFF PASS at both levels (29 passed each), every own check passes; clk register skew at ss 0.433 ns (``mdu``), 0.488 ns (``mdu_r2``)
+     - +0.770 (``mdu``), +0.903 (``mdu_r2``)
+     - 0
+     - +0.087 (``mdu``), +0.102 (``mdu_r2``)
+     - ``mdu`` 0, ``mdu_r2`` 0
+     - 0
+     - 639,209 (``mdu``), 642,032 (``mdu_r2``)
