@@ -180,7 +180,7 @@ came from that reading; E5 comes from the layout tools' notes on ECO rounds.
      - model self-tests and the ``fixed`` case (codes 1, 8, 20, 31 and 0 in
        both scale types, I and P pictures) on the changed RTL: pass; a copy of
        the RTL with the code mapped fails ``fixed`` (run 30); the same runs in
-       the bench of the changed layouts' sign-off (runs 30 and 33)
+       the bench of the changed layouts' sign-off (runs 30, 33 and 37)
    * - E2
      - The change's two ends lie 1.3 to 1.6 mm apart along the way round the
        memories; a spare flip-flop reaches the 0.75 ns slew limit at about
@@ -192,9 +192,9 @@ came from that reading; E5 comes from the layout tools' notes on ECO rounds.
        240 um from any driver of the change, 60 um from a weak one, and at
        most one and a half reaches of wire on one net of the change.
      - floorplan check of the bases and changed layouts, longest chain step
-       250.2 um (``mdu``) and 255.3 um (``mdu_r2``) (runs 31 and 33); sign-off
-       ``electrical`` and ``slack`` of the changed layouts (run 33); the
-       change's nets with their spans and slacks in the record of run 31
+       250.2 um (``mdu``) and 255.3 um (``mdu_r2``) (runs 31, 33 and 37); sign-off
+       ``electrical`` and ``slack`` of the changed layouts (runs 33 and 37); the
+       change's nets with their spans and slacks in the records of runs 31 and 37
    * - E3
      - One mux to a cluster cannot hold the change: each of the 12 new register
        bits needs a 2:1 mux, plus 5 for the override, 12 of them at the
@@ -205,8 +205,9 @@ came from that reading; E5 comes from the layout tools' notes on ECO rounds.
        150 um of the scale-code register, and a small kit beside the driver
        of each register input that a change takes over.
      - floorplan check of both bases, which counts each kind in each zone and
-       fails on a short kit: pass (runs 31 to 33); the planted fault
-       ``spare_kit_short`` caught at both levels of the release run (run 34)
+       fails on a short kit: pass (runs 31 to 33, 36 and 37); the planted fault
+       ``spare_kit_short`` caught at both levels of the release runs (runs 34
+       and 38)
    * - E4
      - An own component-list check and netlist equivalence would repeat
        sign-off's ``frozen`` and equivalence checks; a fresh synthesis of the
@@ -217,7 +218,7 @@ came from that reading; E5 comes from the layout tools' notes on ECO rounds.
        with base layers, pins, ports and outline kept, ``equiv`` against the
        resynthesized changed RTL, and ``rtl`` against the changed RTL.
      - ``frozen``, ``equiv`` and ``rtl`` of the changed layouts' sign-off
-       (runs 30 and 33); the resynthesized netlist proved equal, so the
+       (runs 30, 33 and 37); the resynthesized netlist proved equal, so the
        frozen netlist with a patch was not needed as the reference
    * - E5
      - An ECO round that runs antenna repair adds diodes, which are base-layer
@@ -226,8 +227,8 @@ came from that reading; E5 comes from the layout tools' notes on ECO rounds.
      - The change runs no repair of any kind; an antenna violation would be
        mended by layer changes or by a spare diode of the kits.
      - the router's own antenna count after the change: 0 in both revisions
-       (run 31); sign-off ``frozen`` (base layers) and ``antenna`` (runs 30
-       and 33)
+       (runs 31 and 37); sign-off ``frozen`` (base layers) and ``antenna``
+       (runs 30, 33 and 37)
 
 Found sound
 -----------

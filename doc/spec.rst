@@ -40,6 +40,21 @@ of one model arc of ``mdu_r2``, the compare points that the sign-off
 comparison covers with random cycles, the surviving mutants and the absence
 of metal fill.
 
+Release 1.1 is commit 5ace0b3. It adds the fixed-quantizer mode (register
+``RC_FIXED``) as a change in the metal layers alone, made on a new base of
+each revision that carries spare cells, eight reserved repeater chains and
+the ``ID`` revision bits on tie cells. Run 37, ``make signoff RECORD="r1 r2"``
+from a clean checkout of 5ace0b3 with an empty build folder, built both bases
+from the base RTL, made the change on each routed base as its own stage, and
+signed off both changed layouts with SIGNOFF PASS, the frozen-layer check
+showing no cell added, removed, resized or moved, and every own check
+passing; run 38, ``make signoff RELEASE=1`` on the same layouts, passed the
+release bars at both levels, every planted fault caught and every recorded
+figure equal. Both bases were signed off on their own in run 36. Release 1.0
+stays buildable from its own commit. The weaknesses that remain are listed in
+the README's status, among them the second revision's register skew margin
+of 7 ps after the change and the spare cells' share of 5 % of the cells.
+
 RTL freeze
 ----------
 

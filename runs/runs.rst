@@ -342,3 +342,21 @@ record in this folder gives the run's reports and what followed from it.
      - ``mdu`` 0, ``mdu_r2`` 0
      - 0
      - 639,209 (``mdu``), 642,032 (``mdu_r2``)
+   * - 37 one clean run, recorded
+     - 5ace0b3 (layouts of 79b22c1, 8291ce1, d065030, 758fbb7)
+     - fresh clone, ``make signoff RECORD="r1 r2"``: both bases and the change built from committed files, SIGNOFF PASS on both changed layouts (30 passed each), ``frozen`` all 0, every own check and every step passing; clk register skew at ss 0.433 and 0.493 ns
+     - +0.769 (``mdu``), +0.901 (``mdu_r2``)
+     - 0
+     - +0.087 (``mdu``), +0.102 (``mdu_r2``)
+     - ``mdu`` 0, ``mdu_r2`` 0
+     - 0
+     - 639,209 (``mdu``), 642,032 (``mdu_r2``)
+   * - 38 release bars
+     - 5ace0b3 (the layouts of run 37)
+     - ``make signoff RELEASE=1`` in run 37's clone: SIGNOFF PASS at both levels (32 passed each), every planted fault caught, every recorded figure equal, every own check and every step passing
+     - +0.769 (``mdu``), +0.901 (``mdu_r2``)
+     - 0
+     - +0.087 (``mdu``), +0.102 (``mdu_r2``)
+     - ``mdu`` 0, ``mdu_r2`` 0
+     - 0
+     - 639,209 (``mdu``), 642,032 (``mdu_r2``)

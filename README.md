@@ -23,48 +23,50 @@ check passing. To rebuild it, check out ac7b76b into a fresh clone and run
 `make signoff RELEASE=1` there with `build/` empty; its README and records
 describe it.
 
-**Release 1.1** is not released yet. Both bases with spare cells are signed
-off (run 32), and one `make signoff RECORD="r1 r2"` from a clean checkout of
-commit f475ee1 built both bases from committed files, made the change in
-metal on each as its own stage, and signed off both changed layouts with
-SIGNOFF PASS, `frozen` showing no cell added, removed, resized or moved
-(run 33); under the release bars both passed again, every planted fault
-caught (run 34). One target is missed: the clk register skew at ss of `mdu_r2`,
-0.537 ns in the base and 0.542 ns after the change, against 0.5 ns (own
-clock check). The commits after f475ee1 change records, documents, pictures
-and `signoff/pending` only. Open: see Status below.
+**Release 1.1** is commit 5ace0b3, and both of its revisions are **signed
+off**. One `make signoff RECORD="r1 r2"` from a clean checkout of that commit,
+with `build/` empty, built both bases with spare cells from committed files,
+made the change in metal on each as its own stage, and signed off both
+changed layouts with SIGNOFF PASS, `frozen` showing no cell added, removed,
+resized or moved, and every own check passing (run 37); `make signoff
+RELEASE=1` on the same layouts then passed the release bars at both levels,
+every planted fault caught and every recorded figure equal (run 38). Both
+bases are signed off as well (run 36). To rebuild it, check out 5ace0b3 into
+a fresh clone and run `make signoff RECORD="r1 r2"` there with `build/`
+empty. The commits after 5ace0b3 change records, documents and pictures only.
 
 ## Targets
 
 ### Release 1.1, changed layouts
 
 Figures come from the sign-off command unless the row names one of the
-project's own checks; all are from run 33, the clean run of commit f475ee1
-(layout files of commits 79b22c1, 8291ce1 and d065030), recorded in
-`runs/signoff.csv` as `mdu_eco` and `mdu_r2_eco`.
+project's own checks; all are from run 38, the release run of commit 5ace0b3
+on the layouts of its clean run 37 (layout files of commits 79b22c1, 8291ce1,
+d065030 and 758fbb7), recorded in `runs/signoff.csv` as `mdu_eco` and
+`mdu_r2_eco`.
 
 | target | specification | `mdu` | `mdu_r2` |
 |---|---|---|---|
-| core clock | 75 MHz at ss, 5 % OCV, 0.4 ns uncertainty | setup slack +0.769 ns | +0.902 ns |
+| core clock | 75 MHz at ss, 5 % OCV, 0.4 ns uncertainty | setup slack +0.769 ns | +0.901 ns |
 | hold | at ff | +0.087 ns | +0.102 ns |
-| change in metal only | `frozen`: base layers, pins, ports, outline | cells added, removed, resized, moved 0; 201 nets rerouted | all 0; 244 nets rerouted |
+| change in metal only | `frozen`: base layers, pins, ports, outline | cells added, removed, resized, moved 0; 201 nets rerouted | all 0; 243 nets rerouted |
 | change against the RTL | `equiv` with the resynthesized changed RTL, `rtl` with the changed RTL | both pass | both pass |
-| nets of the change | about 250 um between drivers | longest span 261.2 um; worst slack through them +0.527 ns setup (a path of the base), +0.273 ns hold (flow, run 31) | 256.4 um; +1.093 ns, +0.229 ns |
+| nets of the change | about 250 um between drivers | longest span 261.2 um; worst slack through them +0.528 ns setup (a path of the base), +0.273 ns hold (flow, run 37) | 256.4 um; +1.105 ns, +0.229 ns |
 | electrical | slew 0.75 ns, load and fanout limits | all 19 items pass | all 19 items pass |
-| clock tree | clock slew at most 150 ps at tt (sign-off); clk register skew at ss at most 0.5 ns (own check) | 102.2 ps; skew 0.452 ns, memory clock pins 0.225 ns from the register mean | 134.4 ps; **skew 0.542 ns: miss**, the earliest sinks spare flip-flops; memory clock pins 0.275 ns |
+| clock tree | clock slew at most 150 ps at tt (sign-off); clk register skew at ss at most 0.5 ns (own check) | 101.9 ps; skew 0.433 ns, memory clock pins 0.226 ns from the register mean | 134.4 ps; skew 0.493 ns; memory clock pins 0.272 ns |
 | antenna, DRC, LVS | clean | pass | pass |
 | static IR drop | within 3 % | 0.359 % | 0.343 % |
-| power | reported | 119.1 mW (workload, tt) | 118.7 mW |
+| power | reported | 119.2 mW (workload, tt) | 118.9 mW |
 | spares | a kit within 100 um of every cell; local kits (own check) | worst 95.3 um; 21 flip-flops, 33 muxes, 120 gates at the register file; 16 muxes, 51 gates at the scale code | worst 93.8 um; 20, 29, 97; 18, 60 |
 | reserved chains | 8, about 250 um between repeaters (own check) | 9 repeaters a chain, longest step 250.2 um | 11 a chain, longest step 255.3 um |
 | starting utilization | 45 % (`mdu`), 48 % (`mdu_r2`), spares counted (own check) | 45.33 % | 48.34 % |
 | global route | no track over capacity (flow) | 0 | 0 |
 | hand-off views | models within 10 ps of flat timing (own check) | every arc within 10 ps, largest 1.1 ps | largest 1.1 ps |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed; under the release bars 32 passed (run 34) | **SIGNOFF PASS**, 29 passed; release bars 32 passed (run 34) |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 passed (run 37); under the release bars 32 passed (run 38) | **SIGNOFF PASS**, 30 passed (run 37); release bars 32 passed (run 38) |
 
-The bases are signed off as well: SIGNOFF PASS, 29 passed each (run 32),
-`mdu` setup +0.770 ns and hold +0.087 ns, `mdu_r2` +0.904 and +0.102 ns; the
-own checks pass on both but for `mdu_r2`'s clk register skew, 0.537 ns.
+The bases are signed off as well: SIGNOFF PASS, 29 passed each (run 36),
+`mdu` setup +0.770 ns and hold +0.087 ns, `mdu_r2` +0.903 and +0.102 ns; every
+own check passes on both, clk register skew at ss 0.433 and 0.488 ns.
 
 ### Release 1.0
 
@@ -186,15 +188,23 @@ Release 1.1, closed:
 - Both bases with spare cells, local kits beside the drivers of the
   registers a change takes over, reserved chains with a repeater on each side
   of the passage box, and revision ties, routed with no gcell edge over
-  capacity and 0 router violations (run 31), each with SIGNOFF PASS (29
-  passed) in its whole sign-off, figures recorded (run 32). The floorplan
-  check holds the kits and chains and fails on a short kit.
+  capacity and 0 router violations (runs 31 and 36), each with SIGNOFF PASS
+  (29 passed) in its whole sign-off and every own check passing, figures
+  recorded (run 36). The floorplan check holds the kits and chains and fails
+  on a short kit.
+- The second revision's clk register skew at ss, missed in runs 32 and 33
+  (0.537 and 0.542 ns): spare flip-flops far from any register had leaves of
+  their own and came up to 47 ps before the first register. Each routed repair
+  round now puts a clock buffer ahead of such leaves, timed on the extracted
+  parasitics (run 35): 0.488 ns in the base and 0.493 ns after the change.
 - The change made in metal on both bases as its own stage, with no cell
   added, removed, resized or moved, every net of the change listed with its
-  span and slacks (run 31).
-- One clean `make signoff RECORD="r1 r2"` of commit f475ee1: both bases from
+  span and slacks (run 37).
+- One clean `make signoff RECORD="r1 r2"` of commit 5ace0b3: both bases from
   committed files, the change as its own stage, SIGNOFF PASS on both changed
-  layouts with `frozen`, `equiv` and `rtl`, figures recorded (run 33).
+  layouts with `frozen`, `equiv` and `rtl`, every own check and every step
+  passing, figures recorded (run 37); the release bars on those layouts with
+  SIGNOFF PASS at both levels (run 38).
 - The hand-off views of all four layouts: every arc within 1.1 ps of flat
   timing, since the clock-to-output tables are timed again on their full axes
   (run 31; 10.4 ps at `pready` in run 30).
@@ -202,26 +212,17 @@ Release 1.1, closed:
   over the slew limit, and the chain steps of up to 283.6 um over the passage
   box, now at most 255.3 um (run 31).
 
-Open:
-
-- `mdu_r2` misses the clk register skew target at ss: 0.537 ns in the base
-  (run 32) and 0.542 ns after the change (run 33), against 0.5 ns. Its
-  earliest sinks are spare flip-flops, up to 47 ps before the first register;
-  the design's registers alone spread over 0.490 ns. Three attempts to hang
-  the spares' clocks on the tree after it is built made it worse (0.662 to
-  1.825 ns), and spares with their clock pins tied low leave untimed
-  registers, which the flow refuses, and slower leaf buffers for the 108
-  leaves that drive spares alone did not help (run 32). Left to try: each
-  spare flip-flop beside a register of the design, so that the tree builder
-  clusters them together. It is listed in `signoff/pending` as an own row.
-- The release bars are met by the sign-off on those layouts: `make signoff
-  RELEASE=1` on them ended with SIGNOFF PASS at both levels, 32 passed each,
-  every planted fault caught (`spare_kit_short` among them) and every
-  recorded figure equal (run 34); but `make signoff` fails on the skew above.
-- Release 1.1 is not marked in the specification, since a target is missed.
+Open: nothing; `signoff/pending` lists no item.
 
 Weaknesses:
 
+- The second revision's clk register skew at ss has 7 ps to spare after the
+  change (0.493 ns against 0.5) and 12 ps in the base: its own registers
+  span 0.488 ns. One early spare flip-flop in each revision shares its leaf
+  with a register of the design and keeps its early clock (run 35).
+- The spare clock buffers are chosen on the routed round's parasitics and
+  held in place through its repairs; a repair that could move them took one
+  600 um away in a trial (run 35).
 - The spare cells are 5.0 % of the cells in `mdu` and 4.7 % in `mdu_r2`,
   not about 1 %: covering every cell of synthesis within 100 um takes over
   200 clusters. They add 0.30 points of starting utilization to `mdu` and
