@@ -42,18 +42,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +case=workload",
-      "+test=backpressure +case=workload +seed=1 +pclk_phase_ns=11.3",
-      "+test=backpressure +case=modes +seed=2 +pclk_phase_ns=6.1",
-      "+test=modes +case=modes",
-      "+test=ratecontrol +case=ratecontrol +pclk_phase_ns=14.9",
-      "+test=edges +case=edges +pclk_phase_ns=8.4",
-      "+test=registers +case=registers",
-      "+test=registers +case=registers +seed=3 +pclk_phase_ns=13.1",
-      "+test=core_reset +case=small",
-      "+test=core_reset +case=modes +seed=2 +pclk_phase_ns=17.9",
-      "+test=apb_reset +case=small",
-      "+test=apb_reset +case=small +seed=4 +pclk_phase_ns=0.6"
+      "+test=workload +case=workload +revision=3",
+      "+test=backpressure +case=workload +seed=1 +pclk_phase_ns=11.3 +revision=3",
+      "+test=backpressure +case=modes +seed=2 +pclk_phase_ns=6.1 +revision=3",
+      "+test=modes +case=modes +revision=3",
+      "+test=ratecontrol +case=ratecontrol +pclk_phase_ns=14.9 +revision=3",
+      "+test=edges +case=edges +pclk_phase_ns=8.4 +revision=3",
+      "+test=registers +case=registers_1_1 +revision=3",
+      "+test=registers +case=fixed +seed=3 +pclk_phase_ns=13.1 +revision=3",
+      "+test=core_reset +case=small +revision=3",
+      "+test=core_reset +case=modes +seed=2 +pclk_phase_ns=17.9 +revision=3",
+      "+test=apb_reset +case=small +revision=3",
+      "+test=apb_reset +case=small +seed=4 +pclk_phase_ns=0.6 +revision=3"
     ]
   },
   "spec": "doc/spec.rst",

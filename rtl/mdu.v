@@ -57,6 +57,8 @@ module mdu #(
     wire [15:0] cfg_rc_target;
     wire [15:0] cfg_r_inv;
     wire [15:0] cfg_avg_act;
+    wire cfg_fixed_enable;
+    wire [4:0] cfg_fixed_code;
     wire rc_full_i_load;
     wire rc_full_p_load;
     wire [23:0] rc_full_wdata;
@@ -280,6 +282,8 @@ module mdu #(
         .cfg_rc_target (cfg_rc_target),
         .cfg_r_inv (cfg_r_inv),
         .cfg_avg_act (cfg_avg_act),
+        .cfg_fixed_enable (cfg_fixed_enable),
+        .cfg_fixed_code (cfg_fixed_code),
         .rc_full_i_load (rc_full_i_load),
         .rc_full_p_load (rc_full_p_load),
         .rc_full_wdata (rc_full_wdata),
@@ -627,6 +631,8 @@ module mdu #(
         .cfg_rc_target (cfg_rc_target),
         .cfg_r_inv (cfg_r_inv),
         .cfg_avg_act (cfg_avg_act),
+        .cfg_fixed_enable (cfg_fixed_enable),
+        .cfg_fixed_code (cfg_fixed_code),
         .rc_full_i_load (rc_full_i_load),
         .rc_full_p_load (rc_full_p_load),
         .rc_full_wdata (rc_full_wdata),

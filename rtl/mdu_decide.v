@@ -11,6 +11,8 @@ module mdu_decide #(
     input  wire [15:0] cfg_rc_target,
     input  wire [15:0] cfg_r_inv,
     input  wire [15:0] cfg_avg_act,
+    input  wire        cfg_fixed_enable,
+    input  wire [4:0]  cfg_fixed_code,
     input  wire        rc_full_i_load,
     input  wire        rc_full_p_load,
     input  wire [23:0] rc_full_wdata,
@@ -460,7 +462,7 @@ module mdu_decide #(
         product_high <= fullness[22:0] * factor[13:7];
         negative6 <= fullness[23];
         scale7 <= negative6 ? 13'd0 : product[36:24];
-        code8 <= cfg_q_scale_type ? code_table[clipped] : clipped;
+        code8 <= cfg_fixed_enable ? cfg_fixed_code : (cfg_q_scale_type ? code_table[clipped] : clipped);
     end
 
     // The record register must be free when a decision lands

@@ -63,7 +63,7 @@ module mdu_regs_apb (
     wire aligned = (paddr[1:0] == 2'b00);
     wire status_hit = aligned & (paddr[11:2] == 10'h010);
     wire enable_hit = aligned & (paddr[11:2] == 10'h011);
-    wire register_hit = aligned & (paddr[11:6] == 6'd0) & (paddr[5:2] != 4'hF);
+    wire register_hit = aligned & (paddr[11:6] == 6'd0);
     wire table_hit = aligned & (paddr[11:9] == 3'b010);
     wire core_hit = register_hit | table_hit;
     wire local_hit = status_hit | enable_hit;

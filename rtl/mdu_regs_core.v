@@ -27,6 +27,8 @@ module mdu_regs_core #(
     output reg  [15:0] cfg_rc_target,
     output reg  [15:0] cfg_r_inv,
     output reg  [15:0] cfg_avg_act,
+    output reg         cfg_fixed_enable,
+    output reg  [4:0]  cfg_fixed_code,
     output reg         rc_full_i_load,
     output reg         rc_full_p_load,
     output wire [23:0] rc_full_wdata,
@@ -70,6 +72,7 @@ module mdu_regs_core #(
     localparam [3:0] INDEX_FIELD_COST = 4'd12;
     localparam [3:0] INDEX_ACT_SUM = 4'd13;
     localparam [3:0] INDEX_MB_COUNT = 4'd14;
+    localparam [3:0] INDEX_RC_FIXED = 4'd15;
 
     wire        request;
 
@@ -93,6 +96,8 @@ module mdu_regs_core #(
     reg  [15:0] rc_target;
     reg  [15:0] r_inv;
     reg  [15:0] avg_act;
+    reg         fixed_enable;
+    reg  [4:0]  fixed_code;
 
     reg  [31:0] read_value;
     reg         register_error;
@@ -100,7 +105,9 @@ module mdu_regs_core #(
     wire [7:0]  revision;
 
     // Revision bits of ID, each from its own tie cell
-    mdu_rev_id u_rev (
+    mdu_rev_id #(
+        .REVISION (8'h03)
+    ) u_rev (
         .revision (revision)
     );
 
@@ -148,6 +155,7 @@ module mdu_regs_core #(
             INDEX_FIELD_COST: read_value = field_cost;
             INDEX_ACT_SUM:    read_value = act_sum;
             INDEX_MB_COUNT:   read_value = {16'd0, mb_count};
+            INDEX_RC_FIXED:   read_value = {26'd0, table_access ? 6'd0 : {fixed_enable, fixed_code}};
             default:          read_value = 32'd0;
         endcase
     end
@@ -164,7 +172,6 @@ module mdu_regs_core #(
             INDEX_FIELD_COST: register_error = write_copy;
             INDEX_ACT_SUM:    register_error = write_copy;
             INDEX_MB_COUNT:   register_error = write_copy;
-            4'd15:            register_error = 1'b1;
             default:          register_error = 1'b0;
         endcase
     end
@@ -281,6 +288,8 @@ module mdu_regs_core #(
             rc_target <= 16'd0;
             r_inv <= 16'd0;
             avg_act <= 16'd0;
+            fixed_enable <= 1'b0;
+            fixed_code <= 5'd0;
         end else if (register_write) begin
             case (index)
                 INDEX_PIC_CONFIG: begin
@@ -307,6 +316,10 @@ module mdu_regs_core #(
                 end
                 INDEX_RC_AVG_ACT: begin
                     avg_act <= wdata_copy[15:0];
+                end
+                INDEX_RC_FIXED: begin
+                    fixed_enable <= wdata_copy[5];
+                    fixed_code <= wdata_copy[4:0];
                 end
                 default: begin
                 end
@@ -342,6 +355,8 @@ module mdu_regs_core #(
             cfg_rc_target <= 16'd0;
             cfg_r_inv <= 16'd0;
             cfg_avg_act <= 16'd0;
+            cfg_fixed_enable <= 1'b0;
+            cfg_fixed_code <= 5'd0;
         end else if (start) begin
             cfg_p_picture <= p_picture;
             cfg_alt_scan <= alt_scan;
@@ -356,6 +371,8 @@ module mdu_regs_core #(
             cfg_rc_target <= rc_target;
             cfg_r_inv <= r_inv;
             cfg_avg_act <= avg_act;
+            cfg_fixed_enable <= fixed_enable;
+            cfg_fixed_code <= (fixed_code == 5'd0) ? 5'd1 : fixed_code;
         end
     end
 
