@@ -4,19 +4,11 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 # Layout folder of the revision, named here because the includes use it in their rules
-# CHANGE=1 names the layout with the Release 1.1 change made in metal on the revision's base.
 REVISION ?= r1
-CHANGE ?=
 ifeq ($(REVISION),r2)
-CHANGE_BASE ?= build/mdu_r2
+FLOW_OUT ?= build/mdu_r2
 else
-CHANGE_BASE ?= build/mdu
-endif
-ifeq ($(CHANGE),1)
-FLOW_OUT ?= $(CHANGE_BASE)_eco
-FINAL_STAGE ?= 13_change
-else
-FLOW_OUT ?= $(CHANGE_BASE)
+FLOW_OUT ?= build/mdu
 endif
 
 include tools/tools.mk
@@ -24,7 +16,6 @@ include tools/sim.mk
 include flow/flow.mk
 include tools/scan.mk
 include scripts/checks.mk
-include eco/eco.mk
 
 SIGNOFF_OUT ?= build/signoff
 JOBS ?= 4
@@ -32,25 +23,21 @@ JOBS ?= 4
 .PHONY: help test model-check cases bench functional lanes early early-r2 revision-r2 ci-layout
 
 help:
-	@echo "make test          what CI runs: model, testbench, coverage, mutants, layout to placement, equivalence, early sign-off,"
-	@echo "                   the changed RTL's bench and the metal change on the first revision's routed base"
+	@echo "make test          what CI runs: model, testbench, coverage, mutants, layout to placement, equivalence, early sign-off"
+	@echo "                   and the workload at the lane counts that are not laid out"
 	@echo "make cases         regenerate tests/cases from the reference model"
 	@echo "make bench         the testbench runs on the RTL"
 	@echo "make sim           the testbench runs in the four-state simulator with the RTL's assertions"
-	@echo "make lanes         the workload at the lane counts that are not laid out"
+	@echo "make lanes         the workload and the schedule cases at the lane counts that are not laid out"
 	@echo "make synth-lanes   cell counts at 2, 4 and 8 lanes"
 	@echo "make place         synthesis and the layout stages through detailed placement"
 	@echo "make picture       picture of the placed layout"
 	@echo "make views         hand-off views of the final layout (REVISION=r2 for the second revision)"
 	@echo "make check-views   the abstract against the layout, and each timing model against flat timing"
-	@echo "make eco-rtl       the Release 1.1 change applied to a copy of the RTL in build/eco/rtl"
-	@echo "make functional-eco  testbench, coverage and mutants on the changed RTL"
-	@echo "make change-r1     the change made in metal on the first revision's routed base (change-r2: second)"
-	@echo "make signoff       both bases and both changed layouts to GDS, the whole sign-off of each changed layout"
-	@echo "                   and the project's own checks (signoff-base: the bases)"
+	@echo "make signoff       both revisions to GDS, the whole sign-off of each and the project's own checks"
 
 # Everything CI runs
-test: model-check functional functional-eco sim sim-eco ci-layout ci-change lanes
+test: model-check functional sim ci-layout lanes
 	@echo "test: all steps passed"
 
 # Reference model self-test and the committed cases against their generator
@@ -76,12 +63,6 @@ lanes:
 ci-layout: synth place check-floorplan scan-sim equiv revision-r2 compare-pins
 	$(MAKE) early early-r2 -j 2
 
-# The first revision's base routed and changed in metal, with the floorplan check of both
-ci-change:
-	$(MAKE) final
-	$(MAKE) final CHANGE=1 REVISION=r1 CHANGE_BASE=build/mdu FLOW_OUT=build/mdu_eco
-	$(MAKE) check-floorplan-final CHANGE=1 REVISION=r1 CHANGE_BASE=build/mdu FLOW_OUT=build/mdu_eco
-
 revision-r2:
 	$(MAKE) place check-floorplan REVISION=r2 FLOW_OUT=build/mdu_r2
 
@@ -91,35 +72,17 @@ early:
 early-r2:
 	signoff run signoff/mdu_r2.toml --early build/mdu_r2/6_detail_place.def -j 2 --out $(SIGNOFF_OUT)/early_r2
 
-# Whole sign-off of Release 1.1, from a clean checkout to GDS, with the project's own checks
-# Both bases are laid out, the change is made in metal on each as its own stage, and the changed
-# layouts are signed off. Every step runs even when an earlier one fails; the failed steps are
-# listed at the end. RECORD=r1 or RECORD=r2 records that level's figures in runs/signoff.csv.
-# RELEASE=1 applies the release bars to both levels: nothing may be open, the own checks' faults
-# must be caught, and the figures are compared with the recorded ones, so a recording run of the
-# same layouts comes first; given RECORD as well, the release run records its own figures.
-# make signoff-base signs off the two bases.
-.PHONY: signoff signoff-base signoff-level compare-pins-final
+# Whole sign-off, from a clean checkout to GDS, with the project's own checks
+# Both revisions are laid out side by side, then each is signed off in turn. Every step runs even
+# when an earlier one fails; the failed steps are listed at the end. RECORD=r1 or RECORD=r2 records
+# that level's figures in runs/signoff.csv. RELEASE=1 applies the release bars to both levels:
+# nothing may be open, the own checks' faults must be caught, and the figures are compared with
+# the recorded ones, so a recording run of the same layouts comes first; given RECORD as well, the
+# release run records its own figures.
+.PHONY: signoff signoff-level compare-pins-final
 SIGNOFF_FAILED := $(SIGNOFF_OUT)/failed_steps.txt
 
 signoff:
-	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_FAILED)
-	$(MAKE) synth
-	$(MAKE) eco-synth
-	-$(MAKE) -j 2 signoff-layout-r1 signoff-layout-r2
-	-$(MAKE) -j 2 signoff-change-r1 signoff-change-r2
-	-$(MAKE) signoff-level CHANGE=1 REVISION=r1 CHANGE_BASE=build/mdu FLOW_OUT=build/mdu_eco \
-		SIGNOFF_RECORD=$(if $(filter r1,$(RECORD)),--record)
-	-$(MAKE) signoff-level CHANGE=1 REVISION=r2 CHANGE_BASE=build/mdu_r2 FLOW_OUT=build/mdu_r2_eco \
-		SIGNOFF_RECORD=$(if $(filter r2,$(RECORD)),--record)
-	$(MAKE) compare-pins-final PINS_FINAL_FIRST=build/mdu_eco/final.def PINS_FINAL_SECOND=build/mdu_r2_eco/final.def \
-		|| echo "compare-pins-final" >> $(SIGNOFF_FAILED)
-	$(MAKE) sim-eco || echo "sim" >> $(SIGNOFF_FAILED)
-	$(MAKE) lanes || echo "lanes" >> $(SIGNOFF_FAILED)
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed steps:"; cat $(SIGNOFF_FAILED); exit 1; fi
-	@echo "signoff: every step passed"
-
-signoff-base:
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_FAILED)
 	$(MAKE) synth
 	-$(MAKE) -j 2 signoff-layout-r1 signoff-layout-r2
@@ -127,22 +90,17 @@ signoff-base:
 	-$(MAKE) signoff-level REVISION=r2 FLOW_OUT=build/mdu_r2 SIGNOFF_RECORD=$(if $(filter r2,$(RECORD)),--record)
 	$(MAKE) compare-pins-final || echo "compare-pins-final" >> $(SIGNOFF_FAILED)
 	$(MAKE) sim || echo "sim" >> $(SIGNOFF_FAILED)
+	$(MAKE) lanes || echo "lanes" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed steps:"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: every step passed"
 
 # Layouts side by side, ahead of the sign-off runs, which go one at a time
-.PHONY: signoff-layout-r1 signoff-layout-r2 signoff-change-r1 signoff-change-r2
+.PHONY: signoff-layout-r1 signoff-layout-r2
 signoff-layout-r1:
 	$(MAKE) final final-spef gds views || echo "mdu: layout" >> $(SIGNOFF_FAILED)
 
 signoff-layout-r2:
 	$(MAKE) final final-spef gds views REVISION=r2 FLOW_OUT=build/mdu_r2 || echo "mdu_r2: layout" >> $(SIGNOFF_FAILED)
-
-signoff-change-r1:
-	$(MAKE) change-r1 || echo "mdu_eco: layout" >> $(SIGNOFF_FAILED)
-
-signoff-change-r2:
-	$(MAKE) change-r2 || echo "mdu_r2_eco: layout" >> $(SIGNOFF_FAILED)
 
 signoff-level:
 	@mkdir -p $(SIGNOFF_OUT)
