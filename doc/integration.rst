@@ -160,8 +160,8 @@ port      period    notes
                     at the slow corner, those of ``mdu_r2`` 3.77 to 4.17 ns
                     (run 26); balance
                     the chip's tree to that insertion delay.
-``pclk``  20 ns     APB clock, asynchronous to ``clk``. The crossing needs a
-                    ``pclk`` period of at least half the ``clk`` period.
+``pclk``  20 ns     APB clock, asynchronous to ``clk``, at up to 50 MHz, the
+                    rate at which the block is timed.
 ========= ========= ==========================================================
 
 ``rst_n`` and ``presetn`` may be asserted at any time and released in either
@@ -220,6 +220,8 @@ bits 7:0  revision
 ========= ==========================================================
 0x01      Release 1.0, and the base layout of Release 1.1
 0x02      Release 1.1 with the fixed-quantizer change
+0x03      the fixed-quantizer mode in the RTL, with the repairs of the
+          interrupt crossing, of ``quant`` and of the record interval
 ========= ==========================================================
 
 From revision 0x02 each unit has the register ``RC_FIXED`` at 0x03C. When

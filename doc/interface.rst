@@ -27,7 +27,7 @@ port                dir   width clock  meaning
 ``dec_valid``       out   1     clk    decision record offered
 ``dec_ready``       in    1     clk    record taken when both are high
 ``dec_data``        out   64    clk    decision record
-``pclk``            in    1            APB clock, 50 MHz, asynchronous to ``clk``
+``pclk``            in    1            APB clock, up to 50 MHz, asynchronous
 ``presetn``         in    1            APB reset, asserted low, asynchronous
 ``psel``            in    1     pclk   APB3
 ``penable``         in    1     pclk
@@ -49,9 +49,8 @@ moves on a rising edge of ``clk`` at which valid and ready are both high. A
 sender must hold valid and data until the word moves. Ready may rise and fall
 at any time, with or without valid.
 
-``pclk`` may run at any rate whose period is at least half the ``clk``
-period (6.67 ns at 75 MHz). The reset rules of the register crossing need
-that ratio (:doc:`spec`, Crossings).
+``pclk`` runs at up to 50 MHz, the rate at which the block is timed. Any
+slower rate may be used.
 
 Picture sequence
 ----------------
@@ -117,6 +116,12 @@ dual-prime vector. It removes the dual-prime candidate without an error, and
 the dual-prime vectors of that record are not checked. A vector outside the
 window's range or the picture removes its candidate (:doc:`spec`, Vector
 checks) and sets the vector-error status.
+
+Every vector of a record must also lie within the range of the picture's
+``f_code`` for its component (ITU-T H.262, section 7.6.3.1), which the unit
+does not check: a candidate that uses a vector outside it cannot be coded,
+and the bitstream would be wrong. For vectors anywhere in the window,
+``f_code_h`` must be at least 4 and ``f_code_v`` at least 3.
 
 Reference refill
 ----------------
@@ -189,7 +194,7 @@ Addresses are byte addresses on ``paddr``. Accesses are 32 bits wide.
 ======= ================ ====== ============ ===================================
 address name             access reset        contents
 ======= ================ ====== ============ ===================================
-0x000   ``ID``           RO     0x4D445502   bits 31:8 0x4D4455, bits 7:0
+0x000   ``ID``           RO     0x4D445503   bits 31:8 0x4D4455, bits 7:0
                                              revision
 0x004   ``CONTROL``      WO     0            bit 0 ``START``: start a picture.
                                              Reads 0.
@@ -227,21 +232,23 @@ address name             access reset        contents
 Unused bits read 0 and ignore writes. A write of ``CONTROL`` with bit 0
 clear completes normally and does nothing. The cost sums, ``ACT_SUM`` and
 ``MB_COUNT`` are cleared by ``START``. ``RC_FULL_I`` and ``RC_FULL_P`` follow
-the rate control while a picture runs. ``RC_FIXED`` reads back as written,
-a ``code`` of 0 included.
+the rate control while a picture runs. Read during a picture, the cost sums,
+``ACT_SUM`` and ``MB_COUNT`` give partial values. ``RC_FIXED`` reads back as
+written, a ``code`` of 0 included.
 
-Bits 7:0 of ``ID`` give the revision. They read 0x01 in Release 1.0 and in
-the base layout of Release 1.1, and 0x02 once the fixed-quantizer change of
-Release 1.1 is made. ``RC_FIXED`` exists from revision 0x02. At revision
-0x01, 0x03C is outside the map and is refused like any other unmapped
-address.
+Bits 7:0 of ``ID`` give the revision. They read 0x03 in this layout, 0x02
+in Release 1.1 once its fixed-quantizer change is made, and 0x01 in Release
+1.0 and in the base layout of Release 1.1. ``RC_FIXED`` exists from revision
+0x02. At revision 0x01, 0x03C is outside the map and is refused like any
+other unmapped address.
 
 Picture settings
 ~~~~~~~~~~~~~~~~
 
 ``START`` copies the picture settings into working registers, and the
 picture runs on those copies alone. A settings write during a picture is
-taken and applies from the next ``START``.
+taken and applies from the next ``START``. A read returns the value last
+written, not the working copy.
 
 ================ ==========================================================
 register         copied at ``START``
@@ -263,7 +270,8 @@ Wait states
 ~~~~~~~~~~~
 
 ``IRQ_STATUS`` and ``IRQ_ENABLE`` are held on the APB side and answer with no
-wait state, as do the refusals of the APB side's own decode (below). Every
+wait state, as do the refusals of the APB side's own decode (below), once the
+APB side is out of reset (see Resets). Every
 other register is in the core. Its access crosses the handshake of
 :doc:`spec`, Crossings, whose request and acknowledge each pass a two-flop
 synchronizer, and it completes with ``pready`` after at least two wait
@@ -319,8 +327,8 @@ and stay low until firmware starts a picture. ``dec_valid`` falls, and a
 record not yet taken is lost. Senders discard a transfer cut by the reset and
 start again at the first word of that picture. While ``rst_n`` is held, the
 APB side answers every core-register access at once with ``pslverr``, the
-interrupt registers work as usual, and an access that was waiting for the
-core ends with ``pslverr`` at the next ``pclk`` edge. The core leaves reset
+interrupt registers work as usual, and for an access that was waiting for
+the core, ``pready`` and ``pslverr`` rise at the next ``pclk`` edge. The core leaves reset
 at the second rising edge of ``clk`` after ``rst_n`` rises, and the APB side
 sees it out of reset at the second rising edge of ``pclk`` after that. A
 core-register access whose setup phase ends at or before that ``pclk`` edge
@@ -334,9 +342,14 @@ An APB reset alone (``presetn``) clears the APB side: ``pready``,
 ``pslverr``, ``prdata`` and ``irq`` go low, and ``IRQ_STATUS`` and
 ``IRQ_ENABLE`` are cleared. The core keeps running, and a picture in progress
 goes on. A core-register access cut by the reset is performed once or not at
-all, so firmware rereads or rewrites it. The first core-register access
-after ``presetn`` is released completes normally, after a few extra wait
-states while the APB side checks that the core's acknowledge is low.
+all, so firmware rereads or rewrites it. A master may begin an access at any
+``pclk`` edge after ``presetn`` rises. An access whose setup phase ends at or
+before the second rising edge of ``pclk`` after ``presetn`` rises gets wait
+states while the APB side leaves reset, and then completes normally (an
+``IRQ_ENABLE`` write whose setup phase ends at that second edge gets one). The
+first core-register access after ``presetn`` is released completes normally,
+after a few extra wait states while the APB side checks that the core's
+acknowledge is low.
 
 Requests that meet
 ------------------
@@ -362,11 +375,15 @@ APB access while the core is in reset   ``pslverr`` at once, except the
 APB reset during a core access          The access is performed once or not
                                         at all. The next access is never
                                         answered by the old acknowledge.
-Core reset during a core access         The access ends with ``pslverr`` at
-                                        the next ``pclk`` edge, or has
+Core reset during a core access         ``pready`` and ``pslverr`` rise at the
+                                        next ``pclk`` edge, or the access has
                                         completed before the reset. Either
                                         way the reset clears what it wrote,
                                         except a ``QTABLE`` word.
+``START`` whose core access meets the    Refused with ``pslverr`` if the core
+last record of the running picture      performs it before ``busy`` falls, and
+                                        starts the next picture otherwise.
+                                        Either can happen.
 Picture done and vector error in one    Both status bits are set.
 cycle
 Clear of an ``IRQ_STATUS`` bit in the   The set wins.

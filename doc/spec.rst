@@ -818,16 +818,16 @@ rules:
 - The core reset reaches the APB side through a reset synchronizer of its
   own, which asserts at once and releases two ``pclk`` edges after the core's
   own release. While it is asserted the APB side answers every core-register
-  access at once with ``pslverr``, and an access that is waiting for ``ack``
-  ends with ``pslverr`` at the next ``pclk`` edge.
+  access at once with ``pslverr``, and for an access that is waiting for
+  ``ack``, ``pready`` and ``pslverr`` rise at the next ``pclk`` edge.
 
-These rules need a ``pclk`` period of at least half the ``clk`` period
-(6.67 ns at 75 MHz). A request raised in the first cycles after a core reset
-then reaches the core only after its three reads of ``req`` low, and after an
-APB reset the four reads of ``ack`` outlast an acknowledge that the core
-gives late to a request cut by the reset. There is no upper limit on the
-``pclk`` period. The register testbench runs ``pclk`` periods from 7.3 ns to
-150 ns against ``clk`` at 13.333 ns.
+These rules rely on a ``pclk`` period of at least half the ``clk`` period,
+which ``pclk`` at up to 50 MHz always has. A request raised in the first
+cycles after a core reset then reaches the core only after its three reads of
+``req`` low, and after an APB reset the four reads of ``ack`` outlast an
+acknowledge that the core gives late to a request cut by the reset. There is
+no upper limit on the ``pclk`` period. The register testbench runs ``pclk``
+periods from 7.3 ns to 150 ns against ``clk`` at 13.333 ns.
 
 Interrupt events (picture done, vector error) cross from the core as toggles
 through two-flop synchronizers. The APB side takes an event only after it has
