@@ -298,13 +298,37 @@ Interrupts
 ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set, and it
 follows a change of either at the same ``pclk`` edge. The picture-done bit is
 set when ``busy`` falls, and the vector-error bit when a record removes a
-candidate by the vector checks, each one ``clk`` cycle and up to four ``pclk``
-cycles later. Writing 1 to a bit of ``IRQ_STATUS`` clears it.
+candidate by the vector checks. Writing 1 to a bit of ``IRQ_STATUS`` clears
+it.
+
+Each kind of event changes a level in the core, which the APB side samples.
+Counted from the ports, the level changes at a rising edge of ``clk`` as
+follows, and the status bit is set at the third or fourth rising edge of
+``pclk`` after that ``clk`` edge.
+
+================ ==============================================================
+event            level changes at
+================ ==============================================================
+picture done     the second ``clk`` edge after the stripe's last record moves
+                 on ``dec_*``
+vector error     the third ``clk`` edge after the failing record moves on
+                 ``mv_*``
+================ ==============================================================
+
+The core changes a level again only after the APB side has seen the last
+change, which it learns at the third or fourth rising edge of ``clk`` after
+the ``pclk`` edge that set the bit. An event of the same kind that comes
+before then waits in the core and changes the level at that ``clk`` edge,
+and the events that wait together set the bit once. No event is lost to the
+period or phase of ``pclk``, and events that come while ``pclk`` is stopped
+set their bits once it runs again.
 
 A reset of either domain alone sets no status bit. A core reset keeps
-``IRQ_STATUS`` and ``IRQ_ENABLE``. An APB reset clears both, and an event
-that reaches the APB side before the first ``pclk`` edge after that reset is
-released is lost.
+``IRQ_STATUS`` and ``IRQ_ENABLE``, and clears the events waiting in the core.
+An APB reset clears both registers, and an event that reaches the APB side
+before the first ``pclk`` edge after that reset is released is lost. An event
+that waits in the core through the APB reset reaches the APB side later and
+sets its bit.
 
 Resets
 ------
@@ -369,6 +393,9 @@ Core reset during a core access         The access ends with ``pslverr`` at
                                         except a ``QTABLE`` word.
 Picture done and vector error in one    Both status bits are set.
 cycle
+Events of one kind closer together      The status bit is set. The later
+than the crossing can pass them, or     events wait in the core and merge
+while ``pclk`` is stopped               into the bit (see Interrupts).
 Clear of an ``IRQ_STATUS`` bit in the   The set wins.
 ``pclk`` cycle in which it is set
 Two stream inputs offered at once       Independent; each port takes its word

@@ -830,12 +830,28 @@ gives late to a request cut by the reset. There is no upper limit on the
 150 ns against ``clk`` at 13.333 ns.
 
 Interrupt events (picture done, vector error) cross from the core as toggles
-through two-flop synchronizers. The APB side takes an event only after it has
-seen the core out of reset for three ``pclk`` cycles, so the toggles cleared
-by a core reset set no status bit. Events in the core reset and in those
-three cycles are ignored, as are events before the first ``pclk`` edge after
-an APB reset is released. No event can come from the core in those cycles in
-practice, because a picture needs ``START`` first.
+through two-flop synchronizers, one for each kind. The APB side sets the
+status bit when its synchronized toggle differs from the level it saw last,
+and it returns that seen level to the core through a two-flop synchronizer on
+``clk``. The core toggles again only while the returned level equals its own
+toggle. An event that comes while they differ is kept pending and sent once
+they match, and pending events of one kind are sent as one toggle. Two
+toggles therefore never fall between two samples of the APB side's
+synchronizer at any ``pclk`` period or phase, and events merge into the
+sticky status bit instead of cancelling.
+
+The APB side takes an event only after it has seen the core out of reset for
+three ``pclk`` cycles, so the toggles cleared by a core reset set no status
+bit. It follows the toggles during a core reset and in those cycles too, so
+its seen level returns to the core's toggle after a reset of either side, and
+the handshake never stops. A core reset clears the toggles and the pending
+events. Events in the core reset and in those three cycles are ignored, as
+are toggles that reach the APB side before the first ``pclk`` edge after an
+APB reset is released. An event that the core keeps pending through an APB
+reset is sent after it and sets its bit. For two ``clk`` cycles after a core
+reset the returned level reads its synchronizer's reset value, which equals
+the cleared toggles. No event can come from the core in any of these cycles
+in practice, because a picture needs ``START`` first.
 
 Test mode
 ---------

@@ -60,6 +60,8 @@ module mdu_regs #(
     wire        access_error;
     wire        done_toggle;
     wire        vector_toggle;
+    wire        done_seen;
+    wire        vector_seen;
 
     mdu_regs_apb u_apb (
         .pclk          (pclk),
@@ -82,7 +84,9 @@ module mdu_regs #(
         .access_rdata  (access_rdata),
         .access_error  (access_error),
         .done_toggle   (done_toggle),
-        .vector_toggle (vector_toggle)
+        .vector_toggle (vector_toggle),
+        .done_seen     (done_seen),
+        .vector_seen   (vector_seen)
     );
 
     mdu_regs_core #(
@@ -99,6 +103,8 @@ module mdu_regs #(
         .access_error     (access_error),
         .done_toggle      (done_toggle),
         .vector_toggle    (vector_toggle),
+        .done_seen        (done_seen),
+        .vector_seen      (vector_seen),
         .pic_start        (pic_start),
         .cfg_p_picture    (cfg_p_picture),
         .cfg_alt_scan     (cfg_alt_scan),

@@ -20,7 +20,9 @@ module mdu_regs_apb (
     input  wire [31:0] access_rdata,
     input  wire        access_error,
     input  wire        done_toggle,
-    input  wire        vector_toggle
+    input  wire        vector_toggle,
+    output wire        done_seen,
+    output wire        vector_seen
 );
 
     wire       ack_synced;
@@ -137,6 +139,10 @@ module mdu_regs_apb (
     // Detect core events once both synchronizers carry real samples
     wire events_live = (settle_count == 2'd3);
     wire [1:0] event_set = (toggle_synced ^ toggle_seen) & {2{events_live}};
+
+    // Return the seen levels to the core
+    assign done_seen = toggle_seen[0];
+    assign vector_seen = toggle_seen[1];
 
     always @(posedge pclk or negedge apb_rst_n) begin
         if (!apb_rst_n) begin

@@ -13,6 +13,8 @@ module mdu_regs_core #(
     output reg         access_error,
     output reg         done_toggle,
     output reg         vector_toggle,
+    input  wire        done_seen,
+    input  wire        vector_seen,
     output reg         pic_start,
     output reg         cfg_p_picture,
     output reg         cfg_alt_scan,
@@ -75,6 +77,7 @@ module mdu_regs_core #(
     localparam [3:0] INDEX_RC_FIXED = 4'd15;
 
     wire        request;
+    wire [1:0]  seen_synced;
 
     reg  [2:0]  state;
     reg  [1:0]  low_count;
@@ -102,6 +105,8 @@ module mdu_regs_core #(
     reg  [31:0] read_value;
     reg         register_error;
 
+    reg  [1:0]  event_pending;
+
     wire [7:0]  revision;
 
     // Revision bits of ID, each from its own tie cell
@@ -119,6 +124,16 @@ module mdu_regs_core #(
         .rst_n (rst_n),
         .d     (access_req),
         .q     (request)
+    );
+
+    // Synchronize the levels that the APB side has seen
+    mdu_sync #(
+        .WIDTH (2)
+    ) u_seen_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     ({vector_seen, done_seen}),
+        .q     (seen_synced)
     );
 
     // Drive the table port and the fullness load from the copied fields
@@ -377,13 +392,21 @@ module mdu_regs_core #(
     end
 
     // Turn events into toggles for the APB side
+    // A toggle is sent only once the APB side has seen the last one. An event that
+    // meets an unseen toggle waits, so events merge instead of restoring the level.
+    wire [1:0] events = {vec_err, pic_done} | event_pending;
+    wire [1:0] seen_all = ~({vector_toggle, done_toggle} ^ seen_synced);
+    wire [1:0] send = events & seen_all;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             done_toggle <= 1'b0;
             vector_toggle <= 1'b0;
+            event_pending <= 2'b00;
         end else begin
-            done_toggle <= done_toggle ^ pic_done;
-            vector_toggle <= vector_toggle ^ vec_err;
+            done_toggle <= done_toggle ^ send[0];
+            vector_toggle <= vector_toggle ^ send[1];
+            event_pending <= events & ~seen_all;
         end
     end
 

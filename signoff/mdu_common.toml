@@ -52,6 +52,11 @@ reason = "The APB side's request, seen by the core through a two-flop synchroniz
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_regs.u_apb.toggle_seen*"]
+reason = "The event levels that the APB side has seen, returned to the core through a two-flop synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_regs.u_core.access_ack*", "u_regs.u_core.done_toggle*", "u_regs.u_core.vector_toggle*"]
 reason = "The core's acknowledge and event toggles, seen by the APB side through two-flop synchronizers."
 
