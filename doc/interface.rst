@@ -165,9 +165,12 @@ bits     field       meaning
 43:28    bits        cost of the chosen candidate in bits
 51:44    removed     bit ``c`` set when candidate ``c`` was removed or not tried
 52       quant       the header's ``quant``: 1 when the scale code differs
-                     from the previous macroblock's in the same row and the
-                     chosen candidate sends it (intra, or non-intra with a
-                     coded block), and 0 for the first macroblock of a row
+                     from the last code sent in the same row and the chosen
+                     candidate sends it (intra, or non-intra with a coded
+                     block), and 0 for the first macroblock of a row. The
+                     last code sent is the first macroblock's (in the slice
+                     header), or that of the latest earlier record of the
+                     row with ``quant`` 1.
 53       p_picture   1 in P pictures
 54       last        last macroblock of the stripe
 63:55                0

@@ -460,9 +460,13 @@ zero. Both are zero at the start of every row.
 Macroblock header
 ~~~~~~~~~~~~~~~~~
 
-``quant`` is 1 when the macroblock's scale code differs from that of the
-previous macroblock of the same row, and 0 for the first macroblock of a row
-(its slice header carries the code). The header costs the sum of:
+``quant`` is 1 when the macroblock's scale code differs from the last code
+sent in its row, and 0 for the first macroblock of a row. The slice header
+sends the first macroblock's code, and a later macroblock sends its own when
+``quant`` is 1 and its chosen candidate is intra or has a coded block. A code
+that only non-intra macroblocks with no coded block have used was never sent,
+so the next macroblock compares with the code sent before it.
+The header costs the sum of:
 
 - ``macroblock_address_increment``: 1 bit.
 - ``macroblock_type``: in I pictures 1 bit, or 2 with ``quant``. In P
@@ -562,13 +566,16 @@ cycle unit         step
 1     bit counter  code lengths
 2     bit counter  beat sum into the candidate totals, cost report of the pass
 3     decision     compare with the best candidate so far
-4     decision     virtual-buffer update, picture sums and record
+4     decision     virtual-buffer update, picture sums, record, last code sent
 5     decision     ``d`` times ``k``, two partial products
 6     decision     sum, shift by 24, 0 when ``d`` is negative
 7     decision     clip to 1 .. 31, map to the scale code or take the fixed code
-8     decision     scale reciprocal from its table, ``scale_valid`` rises
+8     decision     scale reciprocal and ``quant``, ``scale_valid`` rises
 9     quantizer    takes the scale
 ===== ============ =============================================================
+
+``quant`` of macroblock ``n + 1`` compares its code with the last code sent,
+which cycle 4 updates from the decision of macroblock ``n``.
 
 The scale crosses from the decision unit to the quantizer by a handshake:
 

@@ -348,6 +348,7 @@ module mdu_decide #(
     wire [7:0] luma_end = decided_cand[0] ? intra_dc[15:8] : intra_dc[7:0];
 
     reg [4:0] code;
+    reg [4:0] sent_code;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -426,6 +427,7 @@ module mdu_decide #(
             scale_passes <= 2'd0;
             hdr_quant <= 1'b0;
             code <= 5'd0;
+            sent_code <= 5'd0;
         end else if (pic_start) begin
             first_owed <= 1'b1;
             issued0 <= 1'b0;
@@ -444,11 +446,19 @@ module mdu_decide #(
                 scale_valid <= 1'b1;
                 scale_recip <= recip_table[{cfg_q_scale_type, code8}];
                 scale_passes <= passes;
-                hdr_quant <= !e0_row_first && (code8 != code);
+                hdr_quant <= !e0_row_first && (code8 != sent_code);
                 code <= code8;
             end else if (scale_taken) begin
                 scale_valid <= 1'b0;
             end
+
+            // Keep the last code sent in the row
+            // The slice header sends the first macroblock's code, and a later one sends its
+            // own only with quant and a coded block. The next scale comes after this decision.
+            if (decided && (e0_row_first || (hdr_quant && decided_coded))) begin
+                sent_code <= code;
+            end
+
             if (scale_taken) begin
                 issued0 <= 1'b1;
             end else if (pop) begin
