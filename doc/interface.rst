@@ -170,9 +170,12 @@ bits     field       meaning
 43:28    bits        cost of the chosen candidate in bits
 51:44    removed     bit ``c`` set when candidate ``c`` was removed or not tried
 52       quant       the header's ``quant``: 1 when the scale code differs
-                     from the previous macroblock's in the same row and the
-                     chosen candidate sends it (intra, or non-intra with a
-                     coded block), and 0 for the first macroblock of a row
+                     from the last code sent in the same row and the chosen
+                     candidate sends it (intra, or non-intra with a coded
+                     block), and 0 for the first macroblock of a row. The
+                     last code sent is the first macroblock's (in the slice
+                     header), or that of the latest earlier record of the
+                     row with ``quant`` 1.
 53       p_picture   1 in P pictures
 54       last        last macroblock of the stripe
 63:55                0
@@ -306,13 +309,37 @@ Interrupts
 ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set, and it
 follows a change of either at the same ``pclk`` edge. The picture-done bit is
 set when ``busy`` falls, and the vector-error bit when a record removes a
-candidate by the vector checks, each one ``clk`` cycle and up to four ``pclk``
-cycles later. Writing 1 to a bit of ``IRQ_STATUS`` clears it.
+candidate by the vector checks. Writing 1 to a bit of ``IRQ_STATUS`` clears
+it.
+
+Each kind of event changes a level in the core, which the APB side samples.
+Counted from the ports, the level changes at a rising edge of ``clk`` as
+follows, and the status bit is set at the third or fourth rising edge of
+``pclk`` after that ``clk`` edge.
+
+================ ==============================================================
+event            level changes at
+================ ==============================================================
+picture done     the second ``clk`` edge after the stripe's last record moves
+                 on ``dec_*``
+vector error     the third ``clk`` edge after the failing record moves on
+                 ``mv_*``
+================ ==============================================================
+
+The core changes a level again only after the APB side has seen the last
+change, which it learns at the third or fourth rising edge of ``clk`` after
+the ``pclk`` edge that set the bit. An event of the same kind that comes
+before then waits in the core and changes the level at that ``clk`` edge,
+and the events that wait together set the bit once. No event is lost to the
+period or phase of ``pclk``, and events that come while ``pclk`` is stopped
+set their bits once it runs again.
 
 A reset of either domain alone sets no status bit. A core reset keeps
-``IRQ_STATUS`` and ``IRQ_ENABLE``. An APB reset clears both, and an event
-that reaches the APB side before the first ``pclk`` edge after that reset is
-released is lost.
+``IRQ_STATUS`` and ``IRQ_ENABLE``, and clears the events waiting in the core.
+An APB reset clears both registers, and an event that reaches the APB side
+before the first ``pclk`` edge after that reset is released is lost. An event
+that waits in the core through the APB reset reaches the APB side later and
+sets its bit.
 
 Resets
 ------
@@ -386,6 +413,9 @@ last record of the running picture      performs it before ``busy`` falls, and
                                         Either can happen.
 Picture done and vector error in one    Both status bits are set.
 cycle
+Events of one kind closer together      The status bit is set. The later
+than the crossing can pass them, or     events wait in the core and merge
+while ``pclk`` is stopped               into the bit (see Interrupts).
 Clear of an ``IRQ_STATUS`` bit in the   The set wins.
 ``pclk`` cycle in which it is set
 Two stream inputs offered at once       Independent; each port takes its word

@@ -460,9 +460,13 @@ zero. Both are zero at the start of every row.
 Macroblock header
 ~~~~~~~~~~~~~~~~~
 
-``quant`` is 1 when the macroblock's scale code differs from that of the
-previous macroblock of the same row, and 0 for the first macroblock of a row
-(its slice header carries the code). The header costs the sum of:
+``quant`` is 1 when the macroblock's scale code differs from the last code
+sent in its row, and 0 for the first macroblock of a row. The slice header
+sends the first macroblock's code, and a later macroblock sends its own when
+``quant`` is 1 and its chosen candidate is intra or has a coded block. A code
+that only non-intra macroblocks with no coded block have used was never sent,
+so the next macroblock compares with the code sent before it.
+The header costs the sum of:
 
 - ``macroblock_address_increment``: 1 bit.
 - ``macroblock_type``: in I pictures 1 bit, or 2 with ``quant``. In P
@@ -562,13 +566,16 @@ cycle unit         step
 1     bit counter  code lengths
 2     bit counter  beat sum into the candidate totals, cost report of the pass
 3     decision     compare with the best candidate so far
-4     decision     virtual-buffer update, picture sums and record
+4     decision     virtual-buffer update, picture sums, record, last code sent
 5     decision     ``d`` times ``k``, two partial products
 6     decision     sum, shift by 24, 0 when ``d`` is negative
 7     decision     clip to 1 .. 31, map to the scale code or take the fixed code
-8     decision     scale reciprocal from its table, ``scale_valid`` rises
+8     decision     scale reciprocal and ``quant``, ``scale_valid`` rises
 9     quantizer    takes the scale
 ===== ============ =============================================================
+
+``quant`` of macroblock ``n + 1`` compares its code with the last code sent,
+which cycle 4 updates from the decision of macroblock ``n``.
 
 The scale crosses from the decision unit to the quantizer by a handshake:
 
@@ -830,12 +837,28 @@ no upper limit on the ``pclk`` period. The register testbench runs ``pclk``
 periods from 7.3 ns to 150 ns against ``clk`` at 13.333 ns.
 
 Interrupt events (picture done, vector error) cross from the core as toggles
-through two-flop synchronizers. The APB side takes an event only after it has
-seen the core out of reset for three ``pclk`` cycles, so the toggles cleared
-by a core reset set no status bit. Events in the core reset and in those
-three cycles are ignored, as are events before the first ``pclk`` edge after
-an APB reset is released. No event can come from the core in those cycles in
-practice, because a picture needs ``START`` first.
+through two-flop synchronizers, one for each kind. The APB side sets the
+status bit when its synchronized toggle differs from the level it saw last,
+and it returns that seen level to the core through a two-flop synchronizer on
+``clk``. The core toggles again only while the returned level equals its own
+toggle. An event that comes while they differ is kept pending and sent once
+they match, and pending events of one kind are sent as one toggle. Two
+toggles therefore never fall between two samples of the APB side's
+synchronizer at any ``pclk`` period or phase, and events merge into the
+sticky status bit instead of cancelling.
+
+The APB side takes an event only after it has seen the core out of reset for
+three ``pclk`` cycles, so the toggles cleared by a core reset set no status
+bit. It follows the toggles during a core reset and in those cycles too, so
+its seen level returns to the core's toggle after a reset of either side, and
+the handshake never stops. A core reset clears the toggles and the pending
+events. Events in the core reset and in those three cycles are ignored, as
+are toggles that reach the APB side before the first ``pclk`` edge after an
+APB reset is released. An event that the core keeps pending through an APB
+reset is sent after it and sets its bit. For two ``clk`` cycles after a core
+reset the returned level reads its synchronizer's reset value, which equals
+the cleared toggles. No event can come from the core in any of these cycles
+in practice, because a picture needs ``START`` first.
 
 Test mode
 ---------
