@@ -26,8 +26,10 @@ module mdu_tb;
   localparam logic [11:0] QTABLE_ADDR     = 12'h400;
   localparam logic [23:0] ID_BLOCK        = 24'h4D_4455;
 
-  // ID bits 7:0 read 1 in Release 1.0 and 2 once the fixed-quantizer change is made
+  // ID bits 7:0 read 1 in Release 1.0, 2 once the fixed-quantizer change is made in metal
+  // and 3 with that change in the RTL
   localparam int REVISION_FIXED   = 2;
+  localparam int REVISION_LAST    = 3;
 
   // Program operations
   localparam int OP_WRITE         = 1;
@@ -36,6 +38,10 @@ module mdu_tb;
   localparam int OP_READ_ERROR    = 4;
   localparam int OP_START         = 5;
   localparam int OP_IDLE          = 6;
+  localparam int OP_PCLK_ALIGN    = 7;
+  localparam int OP_RECEIVER      = 8;
+  localparam int OP_START_HELD    = 9;
+  localparam int OP_PCLK_STRETCH  = 10;
 
   // Output receiver modes
   localparam int READY_ALWAYS     = 0;
@@ -166,6 +172,11 @@ module mdu_tb;
   int        seed;
   real       clk_period_ns;
   real       pclk_phase_ns;
+  real       pclk_align_ns;
+  real       pclk_delay_ns;
+  real       pclk_stretch_ns;
+  real       access_stretch_ns;
+  bit        pclk_hold;
   longint    max_cycles;
   bit [63:0] random_state;
 
@@ -195,6 +206,8 @@ module mdu_tb;
   longint    ref_through [0:PICTURE_DEPTH-1];
   bit        record_first [0:RECORD_DEPTH-1];
   int        hook_picture;
+  int        aligned_picture;
+  longint    aligned_mv_cycle;
 
   // Stream and record state
   longint    cur_moved;
@@ -215,6 +228,7 @@ module mdu_tb;
   longint    previous_record_cycle;
   longint    longest_interval;
   int        ready_mode;
+  int        ready_mode_default;
   int        ready_delay;
   bit        output_pending;
   reg [63:0] output_pending_data;
@@ -234,6 +248,7 @@ module mdu_tb;
   logic [31:0] apb_request_wdata;
   int          apb_request_cut;
   int          apb_request_cut_wait;
+  bit          apb_request_hold;
   logic [31:0] apb_result_rdata;
   bit          apb_result_error;
   int          apb_result_waits;
@@ -358,14 +373,36 @@ module mdu_tb;
     end
   end
 
+  // A case can move the next rising edge of pclk to a set time after a clk edge, or hold pclk
+  // low. Both only lengthen a low phase, and pclk_delay_ns keeps the sum for the edge arithmetic.
   initial begin
+    real low_from;
     pclk = 1'b0;
+    pclk_align_ns = -1.0;
+    pclk_delay_ns = 0.0;
+    pclk_stretch_ns = 0.0;
+    access_stretch_ns = -1.0;
+    pclk_hold = 1'b0;
     pclk_phase_ns = 3.7;
     void'($value$plusargs("pclk_phase_ns=%f", pclk_phase_ns));
     #(pclk_phase_ns * 1ns);
     forever begin
       #(10ns);
-      pclk = ~pclk;
+      low_from = $realtime;
+      if (pclk_align_ns >= 0.0) begin
+        @(posedge clk);
+        #(pclk_align_ns * 1ns);
+        pclk_align_ns = -1.0;
+      end
+      if (pclk_stretch_ns > 0.0) begin
+        #(pclk_stretch_ns * 1ns);
+        pclk_stretch_ns = 0.0;
+      end
+      wait (!pclk_hold);
+      pclk_delay_ns = pclk_delay_ns + ($realtime - low_from);
+      pclk = 1'b1;
+      #(10ns);
+      pclk = 1'b0;
     end
   end
 
@@ -492,6 +529,15 @@ module mdu_tb;
         mv_moved = mv_moved + 1;
         last_progress = clk_cycle;
         check_input("mv", mv_moved, mv_allowed);
+
+        // Report how far apart the first two records of an aligned picture came
+        if (aligned_picture == current_picture && picture_p[current_picture]) begin
+          if (mv_moved == mv_through[current_picture] - picture_size[current_picture] + 1) begin
+            aligned_mv_cycle = clk_cycle;
+          end else if (mv_moved == mv_through[current_picture] - picture_size[current_picture] + 2) begin
+            note($sformatf("motion-vector records 0 and 1 taken %0d clk cycles apart", clk_cycle - aligned_mv_cycle));
+          end
+        end
       end
       if (ref_valid && ref_ready === 1'b1) begin
         ref_moved = ref_moved + 1;
@@ -775,6 +821,7 @@ module mdu_tb;
     logic [31:0] rdata;
     bit          error_response;
     apb_pending = 1'b0;
+    apb_request_hold = 1'b0;
     psel = 1'b0;
     penable = 1'b0;
     pwrite = 1'b0;
@@ -806,6 +853,14 @@ module mdu_tb;
         penable <= 1'b1;
         forever begin
           @(posedge pclk);
+          if (apb_request_hold) begin
+            pclk_hold = 1'b1;
+            apb_request_hold = 1'b0;
+          end
+          if (access_stretch_ns >= 0.0) begin
+            pclk_stretch_ns = access_stretch_ns;
+            access_stretch_ns = -1.0;
+          end
           if (pready === 1'b1) begin
             apb_result_completed = 1'b1;
             break;
@@ -935,7 +990,7 @@ module mdu_tb;
 
   // Count a START written by op 01 as a picture too
   function automatic bit starts_picture(input logic [63:0] operation);
-    if (operation[63:56] == OP_START) begin
+    if (operation[63:56] == OP_START || operation[63:56] == OP_START_HELD) begin
       return 1'b1;
     end
     return operation[63:56] == OP_WRITE && operation[43:32] == CONTROL_ADDR && operation[0];
@@ -1153,15 +1208,7 @@ module mdu_tb;
   // ------------------------------------------------------------------
   // Program
 
-  task automatic start_picture(input int picture, input logic [11:0] address, input logic [31:0] data);
-    logic [31:0] unused;
-    bit          error_response;
-    int          waits;
-    if (picture >= picture_count) begin
-      fail("the program starts more pictures than dec.hex holds");
-      abort_run = 1'b1;
-      return;
-    end
+  function automatic void begin_picture(input int picture);
     current_picture = picture;
     picture_running = 1'b1;
     streams_quiet = 1'b0;
@@ -1173,6 +1220,18 @@ module mdu_tb;
     irq_touch();
     note($sformatf("picture %0d started: %s picture, %0d macroblocks", picture,
                    choose(picture_p[picture], "P", "I"), picture_size[picture]));
+  endfunction
+
+  task automatic start_picture(input int picture, input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit          error_response;
+    int          waits;
+    if (picture >= picture_count) begin
+      fail("the program starts more pictures than dec.hex holds");
+      abort_run = 1'b1;
+      return;
+    end
+    begin_picture(picture);
     apb_access(1'b1, address, data, unused, error_response, waits);
     if (error_response) begin
       fail($sformatf("START of picture %0d answered with pslverr", picture));
@@ -1244,6 +1303,68 @@ module mdu_tb;
     note($sformatf("picture %0d done: %0d records checked, IRQ_STATUS %08h", picture, received, status));
   endtask
 
+  // Write START while the picture before it still holds its record on dec_*. pclk stops low at the
+  // edge that first samples the access phase and dec_ready rises at once, so the core takes START
+  // just after busy falls. pclk runs again once both pictures are done.
+  task automatic start_held_picture(input int picture);
+    int earlier;
+    int timeout;
+    if (picture >= picture_count || !picture_running) begin
+      fail("the program holds a START with no picture in progress to wait for");
+      abort_run = 1'b1;
+      return;
+    end
+    earlier = current_picture;
+    if (dec_valid !== 1'b1 || dec_ready !== 1'b0) begin
+      fail($sformatf("no record of picture %0d waits on dec_* when START of picture %0d is written", earlier, picture));
+    end
+    apb_request_write = 1'b1;
+    apb_request_address = CONTROL_ADDR;
+    apb_request_wdata = 32'h1;
+    apb_request_cut = CUT_NONE;
+    apb_request_cut_wait = 0;
+    apb_request_hold = 1'b1;
+    apb_pending = 1'b1;
+    wait (pclk_hold || !apb_pending);
+    if (!pclk_hold) begin
+      fail($sformatf("START of picture %0d completed before pclk could be held", picture));
+      apb_request_hold = 1'b0;
+      return;
+    end
+    dec_ready = 1'b1;
+    ready_mode = ready_mode_default;
+    note($sformatf("pclk held low at the access phase of START for picture %0d, dec_ready raised", picture));
+
+    // Wait for the record of the earlier picture, then for this one's, with pclk held
+    timeout = 0;
+    while (received < picture_first[earlier] + picture_size[earlier] && timeout < 1000) begin
+      @(posedge clk);
+      timeout = timeout + 1;
+    end
+    if (received < picture_first[earlier] + picture_size[earlier]) begin
+      fail($sformatf("picture %0d keeps its record after dec_ready rose", earlier));
+    end
+    begin_picture(picture);
+    timeout = 0;
+    while (received < picture_first[picture] + picture_size[picture] && timeout < 20000) begin
+      @(posedge clk);
+      timeout = timeout + 1;
+    end
+    if (received < picture_first[picture] + picture_size[picture]) begin
+      fail($sformatf("picture %0d did not run while pclk was held", picture));
+    end
+    repeat (20) begin
+      @(posedge clk);
+    end
+    note("pclk runs again");
+    pclk_hold = 1'b0;
+    wait (!apb_pending);
+    if (!apb_result_completed || apb_result_error) begin
+      fail($sformatf("START of picture %0d written with pclk held %s", picture,
+                     choose(apb_result_completed, "answered with pslverr", "never completed")));
+    end
+  endtask
+
   task automatic run_program(input int pass, output bit interrupted);
     logic [7:0]  operation;
     logic [11:0] address;
@@ -1308,6 +1429,24 @@ module mdu_tb;
             @(posedge pclk);
             last_progress = clk_cycle;
           end
+        end
+        OP_PCLK_ALIGN: begin
+          pclk_align_ns = real'(data) / 1000.0;
+          wait (pclk_align_ns < 0.0);
+          aligned_picture = picture;
+          note($sformatf("pclk rises %0d ps after a clk edge", data));
+        end
+        OP_PCLK_STRETCH: begin
+          access_stretch_ns = real'(data) / 1000.0;
+          note($sformatf("pclk low for %0d ps longer after the next access phase begins", data));
+        end
+        OP_RECEIVER: begin
+          ready_mode = data[0] ? READY_HOLD_LOW : ready_mode_default;
+          note($sformatf("dec_ready %s", choose(data[0], "held low", "released")));
+        end
+        OP_START_HELD: begin
+          start_held_picture(picture);
+          picture = picture + 1;
         end
         default: begin
           fail($sformatf("prog %0d: unknown operation %02h", index, operation));
@@ -1552,7 +1691,7 @@ module mdu_tb;
   // Distance from a time to the nearest rising edge of pclk
   function automatic real pclk_edge_distance(input real time_ns);
     real offset;
-    offset = time_ns - pclk_phase_ns - 10.0;
+    offset = time_ns - pclk_phase_ns - pclk_delay_ns - 10.0;
     offset = offset - 20.0 * $floor(offset / 20.0);
     return (offset < 10.0) ? offset : 20.0 - offset;
   endfunction
@@ -1814,6 +1953,7 @@ module mdu_tb;
 
   task automatic configure_test();
     ready_mode = READY_ALWAYS;
+    ready_mode_default = READY_ALWAYS;
     gap_percent = 7'd0;
     interval_limited = 1'b0;
     case (test_name)
@@ -1944,6 +2084,8 @@ module mdu_tb;
     reset_injected = 1'b0;
     settings_altered = 1'b0;
     refused_qtable_word = 0;
+    aligned_picture = -1;
+    aligned_mv_cycle = 0;
     for (int word = 0; word < 128; word = word + 1) begin
       qtable_shadow[word] = 32'd0;
       qtable_written[word] = 1'b0;
@@ -1973,7 +2115,7 @@ module mdu_tb;
     random_state = {32'h2545_F491, seed} | 64'h1;
     $display("MDU testbench: test %s, case %s, revision %0d, seed %0d, clk %0.3f ns, pclk phase %0.3f ns",
              test_name, case_name, revision, seed, clk_period_ns, pclk_phase_ns);
-    if (revision != 1 && revision != REVISION_FIXED) begin
+    if (revision < 1 || revision > REVISION_LAST) begin
       fail($sformatf("unknown revision %0d", revision));
       abort_run = 1'b1;
     end
