@@ -4,6 +4,7 @@
 import math
 import sys
 
+import gen_cases as cases
 import mdu_model as model
 import mdu_tables as tables
 
@@ -157,7 +158,8 @@ check("flat macroblock fullness", unit.rc_full[0], 0)
 
 # Registers of each release
 # ID bits 7:0 give the revision, and 0x03C is RC_FIXED from 1.1 on
-for release, revision in ((model.RELEASE_1_0, 0x4D445501), (model.RELEASE_1_1, 0x4D445502)):
+for release, revision in ((model.RELEASE_1_0, 0x4D445501), (model.RELEASE_1_1, 0x4D445502),
+                          (model.RELEASE_1_1_RTL, 0x4D445503)):
     registers = model.RegisterFile(model.Model(release=release))
     check("ID of revision %d" % release, hex(registers.read(model.ID)), hex(revision))
     check("0x03D refused, revision %d" % release, (registers.read(0x03D), registers.write(0x03D, 1)),
@@ -252,6 +254,24 @@ try:
 except model.ModelError:
     refused = True
 check("fixed mode refused in 1.0", refused, True)
+
+# quant after uncoded macroblocks
+# Macroblocks 2 to 5 take code 4 but send no code, so the decoder still holds code 2 from the slice
+# header. Intra macroblock 6 at code 4 must send it: macroblock_type 6 bits instead of 5, and 5 bits of
+# quantiser_scale_code, so 2421 bits without quant become 2427.
+check("intra header in P, quant adds 6 bits", model.header_bits(1, True, 1, True, 0, 63)
+      - model.header_bits(1, True, 0, True, 0, 63), 6)
+check("uncoded header, quant adds nothing", model.header_bits(1, False, 1, False, 2, 0)
+      - model.header_bits(1, False, 0, False, 2, 0), 0)
+unit = model.Model(2, model.RELEASE_1_1_RTL)
+unit.qtable = list(cases.QUANT_QTABLE)
+current, reference = cases.quant_frames()
+result = unit.run_picture(cases.QUANT_SETTINGS, current, reference, [model.MotionRecord() for _ in range(7)])
+check("quant row: candidate, code, cbp, quant",
+      [(mb["chosen"], mb["code"], mb["patterns"][mb["chosen"]], mb["coded_quant"]) for mb in result.macroblocks],
+      [(2, 2, 0, 0), (0, 2, 63, 0)] + [(2, 4, 0, 0)] * 4 + [(0, 4, 63, 1)])
+check("quant row: uncoded candidates would send", [mb["quant"] for mb in result.macroblocks[2:6]], [1] * 4)
+check("quant row: record of macroblock 6", hex(result.records[6]), hex(0x007C0097BFC80006))
 
 failed = results.count(False)
 print("%d passed, %d failed" % (len(results) - failed, failed))

@@ -27,6 +27,10 @@ READ = 0x03
 READ_ERROR = 0x04
 PICTURE = 0x05
 IDLE = 0x06
+PCLK_ALIGN = 0x07
+RECEIVER = 0x08
+HELD_PICTURE = 0x09
+PCLK_STRETCH = 0x0A
 
 LANES = 2
 
@@ -390,15 +394,25 @@ class Case:
             self.write(model.RC_FULL_P, full_p & 0xFFFFFFFF)
 
     def picture(self, settings, current, reference=None, records=(), full_i=None, full_p=None, wait=True,
-                title="", write_fixed=True):
+                title="", write_fixed=True, held=False, align=None, stretch=None):
         self.configure(settings, full_i, full_p, write_fixed)
         if self.registers.picture_settings() != settings:
             raise AssertionError("%s: picture settings do not survive the registers" % self.name)
         fullness = list(self.unit.rc_full)
+
+        # A held START waits in the crossing until the picture before it is done
+        if held:
+            if self.pending is None:
+                raise AssertionError("%s: a held START needs a picture in progress" % self.name)
+            self.complete_pending()
         outcome = self.registers.write(model.CONTROL, 1)
         if outcome != "start":
             raise AssertionError("%s: START refused" % self.name)
-        self.operation(PICTURE if wait else WRITE, model.CONTROL, 1)
+        if align is not None:
+            self.operation(PCLK_ALIGN, 0, align)
+        if stretch is not None:
+            self.operation(PCLK_STRETCH, 0, stretch)
+        self.operation(HELD_PICTURE if held else PICTURE if wait else WRITE, model.CONTROL, 1)
         records = list(records)
         result = self.unit.run_picture(settings, current, reference, records, detail_first=True)
 
@@ -422,14 +436,18 @@ class Case:
             self.registers.busy = True
         return result
 
-    def finish_picture(self, idle=0, clear=True):
-        if idle:
-            self.idle(idle)
+    def complete_pending(self):
         self.registers.busy = False
         self.registers.irq_status |= 1 | (2 if self.pending.vector_error else 0)
         self.pending = None
-        for address in (model.FRAME_COST, model.FIELD_COST, model.ACT_SUM, model.MB_COUNT,
-                        model.RC_FULL_I, model.RC_FULL_P, model.IRQ_STATUS):
+
+    def finish_picture(self, idle=0, clear=True, status_first=False):
+        if idle:
+            self.idle(idle)
+        self.complete_pending()
+        addresses = [model.FRAME_COST, model.FIELD_COST, model.ACT_SUM, model.MB_COUNT, model.RC_FULL_I,
+                     model.RC_FULL_P]
+        for address in [model.IRQ_STATUS] + addresses if status_first else addresses + [model.IRQ_STATUS]:
             self.read(address)
         if clear:
             self.write(model.IRQ_STATUS, 3)
@@ -589,6 +607,43 @@ def modes_case():
     return case
 
 
+# Intra weights of 20 and flat non-intra weights of 16
+QUANT_QTABLE = qtable_words(tuple(tuple(20 for _ in range(8)) for _ in range(8)), tables.FLAT_NONINTRA_MATRIX)
+QUANT_SEED = 781
+QUANT_TEXTURED = (1, 6)
+
+
+def quant_frames(seed=QUANT_SEED):
+    """Reference pels of 100 to 102, and current pels equal to them but for two macroblocks of random luma."""
+    rng = random.Random(seed)
+    reference = noise_frame(rng, 7, 1, 100, 102)
+    current = copy.deepcopy(reference)
+    for mb_x in QUANT_TEXTURED:
+        for line in range(16):
+            for x in range(16):
+                current.luma[line][16 * mb_x + x] = rng.randint(0, 255)
+    return current, reference
+
+
+QUANT_SETTINGS = PictureSettings(p_picture=1, width_mb=7, height_mb=1, row_count=1, q_scale_type=1,
+                                 intra_vlc_format=1, f_code_h=5, f_code_v=4, rc_target=12, r_inv=50222,
+                                 avg_act=0)
+
+
+def quant_picture(case):
+    """Uncoded macroblocks change the scale code without sending it, and a coded one then must."""
+    case.load_qtable(QUANT_QTABLE)
+    current, reference = quant_frames()
+    result = case.picture(QUANT_SETTINGS, current, reference, [MotionRecord() for _ in range(7)], full_p=0,
+                          title="quant after uncoded macroblocks")
+    seen = [(mb["chosen"], mb["code"], mb["patterns"][mb["chosen"]], mb["coded_quant"])
+            for mb in result.macroblocks]
+    wanted = [(2, 2, 0, 0), (0, 2, 63, 0)] + [(2, 4, 0, 0)] * 4 + [(0, 4, 63, 1)]
+    if seen != wanted:
+        raise AssertionError("ratecontrol: quant picture gives %s, aimed at %s" % (seen, wanted))
+    return result
+
+
 def ratecontrol_case():
     case = Case("ratecontrol", 3, qtable=STEEP_QTABLE)
     rng = case.rng
@@ -648,6 +703,9 @@ def ratecontrol_case():
     if case.unit.rc_full[1] != (1 << 23) - 1 or not any(mb["fullness"] == -(1 << 23)
                                                         for mb in codes["P, linear, saturated low"].macroblocks):
         raise AssertionError("ratecontrol: fullness does not saturate")
+
+    # The last code sent, not the previous macroblock's, decides quant
+    quant_picture(case)
     case.summary = "scale codes used %s" % " ".join(str(c) for c in sorted(seen))
     return case
 
@@ -706,6 +764,40 @@ def check_removed(name, result, expected, vector_error):
                                                                                  sorted(removed), sorted(modes)))
 
 
+# pclk's rising edge before START, in ps after a clk edge, and the lengthened low phases of pclk after
+# START's access phase, in ps, over one pclk period
+PCLK_ALIGNMENT = 3300
+PCLK_STRETCHES = tuple(range(0, 20000, 2500))
+
+# pclk cycles in which a 1 x 1 I picture reaches its record at 2 lanes or more
+HELD_WAIT = 3000
+
+
+def crossing_pictures(case, scene):
+    """Interrupt events close together: two vector errors a cycle apart, two pictures done with pclk held."""
+
+    # Two failing records in a row, at pclk phases over one clk period
+    settings = PictureSettings(p_picture=1, width_mb=3, height_mb=2, first_row=1, row_count=1, rc_target=300,
+                               r_inv=6000, avg_act=400)
+    for stretch in PCLK_STRETCHES:
+        records = [MotionRecord(frame=(127, 0), dm=(-2, 0)), MotionRecord(frame=(127, 0), dm=(-2, 0)),
+                   MotionRecord(dm=(0, -1))]
+        result = case.picture(settings, scene.frame(3, 2, 6), scene.frame(3, 2, 5), records,
+                              align=PCLK_ALIGNMENT, stretch=stretch,
+                              title="two vector errors a cycle apart, pclk low %d ps longer at START" % stretch)
+        check_removed("edges", result, [{model.FRAME, model.DUAL_PRIME}] * 2 + [set()], vector_error=True)
+
+    # Picture A waits on dec_* while START of picture B waits in the crossing with pclk held
+    settings = PictureSettings(p_picture=0, width_mb=1, height_mb=1, row_count=1, rc_target=300, r_inv=6000,
+                               avg_act=400)
+    case.operation(RECEIVER, 0, 1)
+    case.picture(settings, scene.frame(1, 1, 7), wait=False, title="record held on dec_*")
+    case.idle(HELD_WAIT)
+    case.picture(settings, scene.frame(1, 1, 8), wait=False, held=True, align=PCLK_ALIGNMENT,
+                 title="START taken with pclk held")
+    case.finish_picture(idle=10, status_first=True)
+
+
 def edges_case():
     case = Case("edges", 4)
     rng = case.rng
@@ -746,6 +838,8 @@ def edges_case():
                                avg_act=400)
     records = scene_records(scene, rng, settings, 5)
     case.picture(settings, scene.frame(4, 5, 5), scene.frame(4, 5, 4), records, title="narrow stripe")
+
+    crossing_pictures(case, scene)
     return case
 
 
@@ -979,7 +1073,7 @@ CASES = {
     "edges": edges_case,
     "small": small_case,
     "registers": registers_case,
-    "registers_1_1": lambda: registers_case(model.RELEASE_1_1),
+    "registers_1_1": lambda: registers_case(model.RELEASE_1_1_RTL),
     "fixed": fixed_case,
 }
 
@@ -1050,6 +1144,17 @@ operation meaning
 05        write ``CONTROL`` = 1 (START), expect OKAY, then wait until
           the picture is done
 06        idle for ``data`` ``pclk`` cycles
+07        wait for a ``clk`` edge in a low phase of ``pclk``, and raise
+          ``pclk`` ``data`` ps after it
+08        hold ``dec_ready`` low (``data`` 1), or let the testbench's
+          receiver drive it again (``data`` 0)
+09        write ``CONTROL`` = 1 (START) while the picture before it holds
+          its record on ``dec_*``: ``pclk`` stops low after the edge
+          that first samples the access phase, ``dec_ready`` rises at
+          once, and ``pclk`` runs again once both pictures have given
+          every record. Expect OKAY
+0A        lengthen by ``data`` ps the low phase of ``pclk`` that
+          follows the first edge of the next access phase
 ========= ============================================================
 
 Every case starts after both resets, writes ``QTABLE`` first and sets
@@ -1063,16 +1168,33 @@ write (01), accessed while it is busy and then given 4,000 idle ``pclk``
 cycles, so ``cur_data`` must be offered without long gaps there. The
 ``STATUS`` reads of ``registers`` expect ``LANES`` = {lanes}.
 
+The last pictures of ``edges`` bring interrupt events close together. Eight
+P pictures of 3 x 1 macroblocks each have two records in a row that fail the
+vector checks, so two vector-error events come one ``clk`` cycle apart. Each
+picture starts with ``pclk`` at the same place against ``clk`` (07) and
+lengthens the low phase at its ``START`` (0A) by 0 to 17.5 ns in steps of
+2.5 ns, which moves ``pclk`` over a whole period against the events. The
+program then expects ``IRQ_STATUS`` = 3. Two 1 x 1 I pictures follow, the
+first with its record held on ``dec_*`` (08) and the second started by 09,
+so both pictures are done while ``pclk`` is stopped. Ten ``pclk`` cycles
+after that ``START``, the program expects ``IRQ_STATUS`` = 1.
+
+The last picture of ``ratecontrol`` is a P picture of 7 x 1 macroblocks on a
+nearly flat reference (pels 100 to 102) with zero vectors. Macroblocks 1 and
+6 have random luma and are coded intra, the others are not coded. The rate
+control moves the scale code from 2 to 4 at macroblock 2, which sends no
+code, so macroblock 6 must send code 4 with ``quant``.
+
 The release column says which revision of the unit a case is written for.
 ``registers`` reads ``ID`` as revision 0x01 and expects 0x03C to be refused,
-and ``registers_1_1`` is its form for revision 0x02 (Release 1.1 with the
-fixed-quantizer change), which also checks ``RC_FIXED`` and the addresses
-around it. ``fixed`` runs whole I and P pictures in fixed-quantizer mode with
+and ``registers_1_1`` is its form for revision 0x03 (Release 1.1 with the
+fixed-quantizer change in the RTL), which also checks ``RC_FIXED`` and the
+addresses around it. ``fixed`` runs whole I and P pictures in fixed-quantizer mode with
 codes 1, 8, 20, 31 and 0 in both scale types, clears the mode between
 pictures, and writes ``RC_FIXED`` during two pictures that were started by a
 plain write, each followed by 3,000 idle ``pclk`` cycles. The other cases
-never write ``RC_FIXED`` and hold for both revisions. Give the testbench
-``+revision=2`` for the changed unit.
+never write ``RC_FIXED`` and hold for every revision. Give the testbench
+``+revision=3`` for the unit with the change in its RTL.
 
 {table}
 

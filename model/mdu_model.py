@@ -22,10 +22,12 @@ FIELD_RANGE = (-96, 95, -24, 23)
 # The window word count is held to two words a cycle per memory at the plan's four lanes
 WINDOW_CHECK_LANES = 4
 
-# Releases, named by the revision that ID bits 7:0 read
+# Releases, named by the revision that ID bits 7:0 read. Revision 0x03 is the Release 1.1 change
+# made in the RTL rather than in metal, with the same register map.
 RELEASE_1_0 = 0x01
 RELEASE_1_1 = 0x02
-RELEASES = (RELEASE_1_0, RELEASE_1_1)
+RELEASE_1_1_RTL = 0x03
+RELEASES = (RELEASE_1_0, RELEASE_1_1, RELEASE_1_1_RTL)
 
 
 class ModelError(Exception):
@@ -515,7 +517,7 @@ class Model:
         fullness = self.rc_full[p_picture]
         word_limit = 2 * 64 // WINDOW_CHECK_LANES
         slot_base = 0
-        previous_code = None
+        sent_code = None
         macroblocks = list(settings.macroblocks())
         if p_picture and len(records) != len(macroblocks):
             raise ModelError("one motion-vector record per macroblock is needed")
@@ -525,7 +527,7 @@ class Model:
             if row_first:
                 dc_predictors = [128, 128, 128]
                 pmv = [[0, 0], [0, 0]]
-                previous_code = None
+                sent_code = None
                 if index:
                     slot_base = (slot_base + settings.width_mb) % 8
 
@@ -540,7 +542,9 @@ class Model:
             if settings.fixed_enable:
                 code = settings.working_fixed_code()
 
-            quant = 0 if previous_code is None else int(code != previous_code)
+            # The slice header sends the row's first code, and a macroblock sends its own only when its
+            # header has macroblock_quant, so an uncoded macroblock leaves the decoder's code as it was
+            quant = 0 if sent_code is None else int(code != sent_code)
             scale = quantiser_scale(code, settings.q_scale_type)
 
             # Modes to run
@@ -670,7 +674,8 @@ class Model:
                 "costs": costs, "patterns": patterns, "removed": removed, "chosen": chosen,
                 "fullness": fullness, "record": record, "details": details,
             })
-            previous_code = code
+            if sent_code is None or coded_quant:
+                sent_code = code
 
         self.rc_full[p_picture] = fullness
         return result
