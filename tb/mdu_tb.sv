@@ -26,8 +26,9 @@ module mdu_tb;
   localparam logic [11:0] QTABLE_ADDR     = 12'h400;
   localparam logic [23:0] ID_BLOCK        = 24'h4D_4455;
 
-  // ID bits 7:0 read 1 in Release 1.0 and 2 once the fixed-quantizer change is made
+  // ID bits 7:0 read 1 in Release 1.0, and 2 or later with the fixed-quantizer change
   localparam int REVISION_FIXED   = 2;
+  localparam int REVISION_LAST    = 3;
 
   // Program operations
   localparam int OP_WRITE         = 1;
@@ -1973,7 +1974,7 @@ module mdu_tb;
     random_state = {32'h2545_F491, seed} | 64'h1;
     $display("MDU testbench: test %s, case %s, revision %0d, seed %0d, clk %0.3f ns, pclk phase %0.3f ns",
              test_name, case_name, revision, seed, clk_period_ns, pclk_phase_ns);
-    if (revision != 1 && revision != REVISION_FIXED) begin
+    if (revision < 1 || revision > REVISION_LAST) begin
       fail($sformatf("unknown revision %0d", revision));
       abort_run = 1'b1;
     end
