@@ -972,6 +972,53 @@ def fixed_case():
     return case
 
 
+# Record intervals: pass counts that make the refill wait
+
+INTRA_WIDTHS = range(1, 9)
+ALTERNATING_PASSES = ((1, 4), (2, 4))
+
+
+def with_passes(record, passes):
+    """Remove modes with out-of-range vectors and a differential of -2, leaving this many passes."""
+    if passes <= 2:
+        record.field0 = (127,) + tuple(record.field0[1:])
+        record.dm = (record.dm[0], -2)
+    if passes == 1:
+        record.frame = (127, record.frame[1])
+    return record
+
+
+def pass_counts(result):
+    return [4 - bin(mb["removed"]).count("1") // 2 for mb in result.macroblocks]
+
+
+def interval_picture(case, width_mb, height_mb, passes, title):
+    scene = Scene(case.rng, velocity=(1.0, 0.5), noise=2.0)
+    settings = PictureSettings(p_picture=1, width_mb=width_mb, height_mb=height_mb, row_count=height_mb,
+                               rc_target=400, r_inv=6000, avg_act=300)
+    records = [with_passes(record, count)
+               for record, count in zip(scene_records(scene, case.rng, settings, 1, wild=0), passes)]
+    result = case.picture(settings, scene.frame(width_mb, height_mb, 1), scene.frame(width_mb, height_mb, 0),
+                          records, full_p=120000 if case.pictures == 0 else None, title=title)
+    if pass_counts(result) != passes:
+        raise AssertionError("%s: passes %s, aimed at %s" % (case.name, pass_counts(result), passes))
+
+
+def intra_pass_case(width_mb):
+    case = Case("intra_pass_%d" % width_mb, 20 + width_mb)
+    interval_picture(case, width_mb, 3, [1] * (3 * width_mb), "intra pass alone")
+    return case
+
+
+def alternating_case(short, long):
+    """Both orders of the two pass counts, each in a picture of its own."""
+    case = Case("passes_%d_%d" % (short, long), 30 + short)
+    for first, second in ((short, long), (long, short)):
+        passes = [(first, second)[index % 2] for index in range(24)]
+        interval_picture(case, 12, 2, passes, "%d and %d passes alternating" % (first, second))
+    return case
+
+
 CASES = {
     "workload": workload_case,
     "modes": modes_case,
@@ -982,6 +1029,8 @@ CASES = {
     "registers_1_1": lambda: registers_case(model.RELEASE_1_1),
     "fixed": fixed_case,
 }
+CASES.update({"intra_pass_%d" % width: (lambda width=width: intra_pass_case(width)) for width in INTRA_WIDTHS})
+CASES.update({"passes_%d_%d" % pair: (lambda pair=pair: alternating_case(*pair)) for pair in ALTERNATING_PASSES})
 
 
 # Window summary
@@ -1073,6 +1122,17 @@ pictures, and writes ``RC_FIXED`` during two pictures that were started by a
 plain write, each followed by 3,000 idle ``pclk`` cycles. The other cases
 never write ``RC_FIXED`` and hold for both revisions. Give the testbench
 ``+revision=2`` for the changed unit.
+
+The interval cases set the number of passes of every macroblock through its
+record. A frame vector and a first field vector with an x of 127, outside the
+window's range, remove frame and field prediction, and a dual-prime
+differential of -2 removes dual-prime. In ``intra_pass_W`` every macroblock of
+a P picture of 3 rows and W macroblocks runs the intra pass alone. In
+``passes_1_4`` and ``passes_2_4`` macroblocks of one pass (or two, intra and
+frame) alternate with macroblocks of four passes, in two P pictures of 12 x 2
+macroblocks, the shorter first in the first picture and second in the other.
+``make lanes`` runs them at 2, 4 and 8 lanes with every input offered without
+gaps and ``dec_ready`` high, and judges the longest interval between records.
 
 {table}
 
