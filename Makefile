@@ -37,7 +37,8 @@ help:
 	@echo "make cases         regenerate tests/cases from the reference model"
 	@echo "make bench         the testbench runs on the RTL"
 	@echo "make sim           the testbench runs in the four-state simulator with the RTL's assertions"
-	@echo "make lanes         the workload at the lane counts that are not laid out"
+	@echo "make lanes         record intervals: the workload at the lane counts that are not laid out,"
+	@echo "                   the interval cases at 2, 4 and 8 lanes"
 	@echo "make synth-lanes   cell counts at 2, 4 and 8 lanes"
 	@echo "make place         synthesis and the layout stages through detailed placement"
 	@echo "make picture       picture of the placed layout"
@@ -68,7 +69,7 @@ bench:
 functional:
 	signoff run signoff/mdu.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(SIGNOFF_OUT)/functional
 
-# Workload at the other lane counts against 2560 / L + 80
+# Record intervals against 2560 / L + 80
 lanes:
 	BUILD_DIR=build/lanes tests/run_lanes.sh
 

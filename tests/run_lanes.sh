@@ -1,5 +1,5 @@
 #!/bin/sh
-# Workload throughput at the lane counts that are not laid out
+# Record intervals at every lane count
 
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -7,21 +7,33 @@ build=${BUILD_DIR:-$root/build/lanes}
 jobs=${JOBS:-4}
 failed=0
 
-# Every lane count but the one that is laid out (the top's default)
+# The workload runs at the lane counts that are not laid out (the layout's own runs in the bench),
+# and the interval cases at all three
 laid=$(sed -n 's/^ *parameter LANES = \([0-9][0-9]*\)$/\1/p' "$root/rtl/mdu.v" | head -n 1)
 if [ -z "$laid" ]; then
     echo "run_lanes: FAIL, no default LANES found in rtl/mdu.v"
     exit 1
 fi
-echo "run_lanes: LANES $laid is laid out; running the others"
+interval_cases="intra_pass_1 intra_pass_2 intra_pass_3 intra_pass_4 intra_pass_5 intra_pass_6 intra_pass_7
+intra_pass_8 passes_1_4 passes_2_4"
+echo "run_lanes: LANES $laid is laid out; the workload runs at the others, the interval cases at 2, 4 and 8"
 
-# A known miss stands in signoff/pending under the key lanesN
-pending() {
-    grep -q "^lanes$1[[:space:]]" "$root/signoff/pending" 2>/dev/null
+# Run at the revision that the bench runs of design.json give
+revision=$(sed -n 's/.*+revision=\([0-9][0-9]*\).*/\1/p' "$root/design.json" | head -n 1)
+if [ -z "$revision" ]; then
+    echo "run_lanes: FAIL, no +revision in the bench runs of design.json"
+    exit 1
+fi
+
+# A known interval miss stands in signoff/pending, under lanesN for every case at N lanes
+# or under lanesN-CASE for one case
+pending=$root/signoff/pending
+listed() {
+    grep -q "^lanes$1[[:space:]]" "$pending" 2>/dev/null || grep -q "^lanes$1-$2[[:space:]]" "$pending" 2>/dev/null
 }
+missed=" "
 
 for lanes in 2 4 8; do
-    [ "$lanes" = "$laid" ] && continue
     dir=$build/lanes$lanes
     limit=$((2560 / lanes + 80))
     rm -rf "$dir"
@@ -35,7 +47,7 @@ for lanes in 2 4 8; do
         continue
     fi
 
-    # Build the copy against the RTL and the memory and cell models
+    # Build the copy once against the RTL and the memory and cell models
     echo "lanes $lanes: building in $dir"
     if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j "$jobs" \
         -I"$root/tb" --top mdu_tb --Mdir "$dir/obj" -o sim \
@@ -47,39 +59,64 @@ for lanes in 2 4 8; do
         continue
     fi
 
-    # Run the workload from the project root, where the case files are found
-    echo "lanes $lanes: running the workload"
-    (cd "$root" && "$dir/obj/sim" +test=workload +case=workload +period_ns=13.333) > "$dir/run.log" 2>&1
-    grep '^FIGURE ' "$dir/run.log"
-    seen=$(sed -n 's/^FIGURE lanes \([0-9][0-9]*\)$/\1/p' "$dir/run.log")
-    interval=$(sed -n 's/^FIGURE mb_interval_cycles \([0-9][0-9]*\)$/\1/p' "$dir/run.log")
-    verdict=$(grep '^BENCH ' "$dir/run.log" | tail -n 1)
+    cases=$interval_cases
+    [ "$lanes" != "$laid" ] && cases="workload $cases"
+    for case in $cases; do
+        log=$dir/$case.log
 
-    # Judge the figures and the bench's own verdict
-    miss=""
-    if [ "$seen" != "$lanes" ]; then
-        miss="STATUS reports ${seen:-no} lanes"
-    elif [ -z "$interval" ]; then
-        miss="no interval figure (see $dir/run.log)"
-    elif [ "$interval" -gt "$limit" ]; then
-        miss="$interval cycles between records exceeds the limit of $limit"
-    elif [ "$verdict" != "BENCH PASS" ]; then
-        miss="${verdict:-no verdict} (see $dir/run.log)"
-    fi
+        # Run from the project root, where the case files are found, with gapless inputs and dec_ready high
+        echo "lanes $lanes $case: running"
+        (cd "$root" && timeout 600 "$dir/obj/sim" +test=workload +case="$case" +revision="$revision" \
+            +period_ns=13.333) > "$log" 2>&1
+        status=$?
+        seen=$(sed -n 's/^FIGURE lanes \([0-9][0-9]*\)$/\1/p' "$log")
+        interval=$(sed -n 's/^FIGURE mb_interval_cycles \([0-9][0-9]*\)$/\1/p' "$log")
+        verdict=$(grep '^BENCH ' "$log" | tail -n 1)
+        others=$(grep '^ERROR' "$log" | grep -v 'longest macroblock interval [0-9]* cycles exceeds the limit' \
+            | head -n 1)
 
-    # Count a miss unless signoff/pending lists it, and never keep a row that no longer fails
-    if [ -z "$miss" ]; then
-        echo "lanes $lanes: PASS, $interval cycles between records, limit $limit"
-        if pending "$lanes"; then
-            echo "lanes $lanes: FAIL, signoff/pending lists lanes$lanes although it passes"
+        # Judge the figures, then the bench's other checks, which no row of signoff/pending excuses
+        miss=""
+        fault=""
+        if [ "$status" = 124 ]; then
+            fault="the run timed out (see $log)"
+        elif [ -n "$others" ]; then
+            fault="$others (see $log)"
+        elif [ "$seen" != "$lanes" ]; then
+            fault="STATUS reports ${seen:-no} lanes (see $log)"
+        elif [ -z "$interval" ]; then
+            fault="no interval figure (see $log)"
+        elif [ "$interval" -gt "$limit" ]; then
+            miss="$interval cycles between records exceeds the limit of $limit"
+        elif [ "$verdict" != "BENCH PASS" ]; then
+            fault="${verdict:-no verdict} (see $log)"
+        fi
+
+        # Count a miss unless signoff/pending lists it
+        if [ -n "$fault" ]; then
+            echo "lanes $lanes $case: FAIL, $fault"
+            failed=1
+        elif [ -z "$miss" ]; then
+            echo "lanes $lanes $case: PASS, $interval cycles between records, limit $limit"
+        elif listed "$lanes" "$case"; then
+            echo "lanes $lanes $case: MISS, $miss (listed in signoff/pending)"
+            missed="$missed$lanes $lanes-$case "
+        else
+            echo "lanes $lanes $case: FAIL, $miss"
             failed=1
         fi
-    elif pending "$lanes"; then
-        echo "lanes $lanes: MISS, $miss (listed in signoff/pending)"
-    else
-        echo "lanes $lanes: FAIL, $miss"
-        failed=1
-    fi
+    done
+done
+
+# Keep no row under which nothing fails
+for key in $(sed -n 's/^lanes\([^[:space:]]*\).*/\1/p' "$pending" 2>/dev/null); do
+    case "$missed" in
+        *" $key "*) ;;
+        *)
+            echo "run_lanes: FAIL, signoff/pending lists lanes$key, under which nothing misses"
+            failed=1
+            ;;
+    esac
 done
 
 if [ "$failed" != 0 ]; then
