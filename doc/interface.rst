@@ -138,17 +138,17 @@ beats        plane   contents
 Lines outside the picture carry any value; no candidate that reads them
 survives the vector checks.
 
-The unit writes each beat into the window as two words. Up to 4 lanes it
+The unit writes each beat into the window as two words. At 2 lanes it
 writes one word a cycle, so it takes at most one beat every two cycles on
-average and holds two beats. At 8 lanes it writes the words of two lines at
-once, takes up to one beat a cycle and holds eight beats. It writes a column
-only into a slot that no unfinished macroblock reads (:doc:`spec`, Window),
-so ``ref_ready`` also falls while the stripe's macroblocks catch up. A P
-macroblock starts when columns 0 to 3 of its row (or all of a narrower row)
-are written, so the first one starts about 1,544 ``clk`` cycles after
-``START`` (about 780 at 8 lanes) when ``ref_data`` is offered without
-gaps. The refill of the next row runs on without a pause across the end of a
-row.
+average and holds two beats. At 4 and 8 lanes it writes the words of two
+lines at once, takes up to one beat a cycle and holds eight beats. It writes
+a column only into a slot that no unfinished macroblock reads (:doc:`spec`,
+Window), so ``ref_ready`` also falls while the stripe's macroblocks catch up.
+Macroblock ``k`` of a P stripe starts when the stripe's columns 0 to
+``k + 3`` are written (one more for a macroblock of few passes), so the first
+one starts about 1,544 ``clk`` cycles after ``START`` at 2 lanes (about 780
+at 4 and 8 lanes) when ``ref_data`` is offered without gaps. The refill of
+the next row runs on without a pause across the end of a row.
 
 Decision record
 ---------------
@@ -349,9 +349,10 @@ window word in one cycle                a slot that no unfinished macroblock
                                         reads, through the read-write port in
                                         a cycle that the prediction former
                                         leaves free.
-Refill words of two window lines in     Both are written: at 8 lanes the two
-one cycle                               write channels take lines of opposite
-                                        parity, which never share a memory.
+Refill words of two window lines in     Both are written: at 4 and 8 lanes
+one cycle                               the two write channels take lines of
+                                        opposite parity, which never share a
+                                        memory.
 ``QTABLE`` access during a picture      Refused with ``pslverr``; the
                                         quantizer keeps both ports.
 Settings written during a picture       Taken; they apply from the next

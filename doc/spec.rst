@@ -65,8 +65,8 @@ area of that netlist sizes the floorplan).
 
 One change has been made since. The 8-lane workload missed its limit (847
 cycles against 400, run 04), so the refill at 8 lanes now writes two window
-words a cycle (commit 4af2fee, run 13). The new logic is generated only at
-``LANES = 8``. The 2-lane netlist that synthesis writes from the changed RTL
+words a cycle (commit 4af2fee, run 13). The second write channel is generated
+at 4 and 8 lanes only. The 2-lane netlist that synthesis writes from the changed RTL
 is byte for byte the frozen one, and the equivalence checker proves the two
 equal register by register, so the layout is not touched.
 
@@ -81,14 +81,15 @@ LANES  cells       limit, cycles workload, longest     decisions
                                  interval, cycles      per second
 ====== =========== ============= ===================== ==========
 2      39,642      1,360         1,294                 58,000
-4      46,000      720           654                   115,000
+4      47,665      720           654                   115,000
 8      83,392      400           384                   195,000
 ====== =========== ============= ===================== ==========
 
 The cell counts are those of the synthesis runs that chose the lane count,
-except at 8 lanes, whose count includes the refill's second write channel
-(run 13). The planned size is about 37,000 cells. The layout uses the count
-nearest that size, ``LANES = 2``, which is the default of the top module.
+except at 4 and 8 lanes, whose counts include the refill's second write
+channel (at 8 lanes from run 13). The planned size is about 37,000 cells.
+The layout uses the count nearest that size, ``LANES = 2``, which is the
+default of the top module.
 Decisions per second follow from the measured interval at 75 MHz. The other
 two lane counts are simulated on the same workload against their own limits
 (``make lanes``).
@@ -660,10 +661,9 @@ The prediction former fills its copy by watching the whole-word writes of
 tables (32 words each) when ``busy`` rises.
 
 The refill writes only into a memory whose read-write port the prediction
-former leaves free in that cycle. Up to 4 lanes it writes one window word a
-cycle, so a column of 192 beats, 384 words, takes at least 384 cycles, well
-within a macroblock's streaming time. At 8 lanes a macroblock streams in 320
-cycles, so the refill takes a beat a cycle and hands it to one of two write
+former leaves free in that cycle. At 2 lanes it writes one window word a
+cycle, so a column of 192 beats, 384 words, takes at least 384 cycles. At 4
+and 8 lanes the refill takes a beat a cycle and hands it to one of two write
 channels: the beats of even window lines go to memories 0, 2 and 4, those of
 odd lines to memories 1, 3 and 5, and each channel writes one word a cycle.
 A column then takes at least 192 cycles, the rate of ``ref_data``. A column
@@ -671,15 +671,37 @@ counts as written once both channels have written their last word of it.
 
 The longest interval between two decision records of one picture, with every
 input offered without gaps and ``dec_ready`` high, must not exceed the limit.
-This holds at every picture width, because the window rule lets the refill
-run ahead across row ends in a narrow stripe too. The workload run of the
-testbench measures the interval, and every run that offers its inputs
-without gaps and holds ``dec_ready`` high checks it against the limit. At 2
-and 4 lanes the interval comes out at exactly the streaming time plus the
-pause at the quantizer. At 8 lanes no P macroblock of the workload waits for
-the refill, and the plan's worst window reads (macroblocks (2, 2) and (5, 2)
-of both P pictures) hold the prediction former for up to 50 cycles, so the
-longest interval is 384 cycles.
+The window rule bounds it. The column that macroblock ``k + 1`` of the stripe
+needs last (``k + 4``) takes the slot of a column that macroblock ``k - 1``
+reads, so it is written only after ``k - 1`` is done, and it takes a column's
+write time ``C``. A macroblock that streams for less than ``C`` therefore
+waits for that column itself (see Window), so that the macroblock after it
+starts as soon as it ends. Its own interval is then about ``C`` plus its
+streaming time (704 cycles at 2 lanes, 352 at 4 and 8 lanes, before a few
+cycles of latency and window-port stalls), well within the limit. At 4 lanes a refill of one word a cycle would give 384 cycles
+plus window-port stalls per column, and a two-pass macroblock followed by a
+four-pass one would then exceed 720 cycles (747 measured with the plan's
+worst window reads), which is why 4 lanes uses the two write channels.
+
+The workload run of the testbench measures the interval, and every run that
+offers its inputs without gaps and holds ``dec_ready`` high checks it
+against the limit. At 2 and 4 lanes the workload's interval comes out at
+exactly the streaming time plus the pause at the quantizer. At 8 lanes the
+plan's worst window reads (macroblocks (2, 2) and (5, 2) of both P pictures)
+hold the prediction former for up to 50 cycles, so the longest interval is
+384 cycles. The pictures below were also run in simulation, each with every
+input offered without gaps and ``dec_ready`` high:
+
+========================================================= ======= ======= =======
+picture, longest interval in cycles                       L = 2   L = 4   L = 8
+========================================================= ======= ======= =======
+3 rows of width 1 to 8, every macroblock intra alone      708     360     280
+width 12, 2 rows, one-pass and four-pass alternating      1,294   654     342
+width 12, 2 rows, two-pass and four-pass alternating      1,294   654     360
+the same two with the plan's worst window reads           1,294   654     383
+random pass counts, widths 1 to 16, 1 to 4 rows           1,294   654     385
+limit, 2,560/L + 80                                       1,360   720     400
+========================================================= ======= ======= =======
 
 Memories
 --------
@@ -732,10 +754,22 @@ the slot of the current row's column ``width_mb - 8 + j``, which macroblock
 row.
 
 A macroblock at column ``x`` reads columns ``max(0, x - 3)`` to
-``min(width_mb - 1, x + 3)`` of its row. In a P picture it starts only when
-its pels and record are in and those columns are completely written. An I
-macroblock needs its pels alone. The sequencer loads at most one macroblock
-ahead of the one in the prediction former.
+``min(width_mb - 1, x + 3)`` of its row. In a P picture, macroblock ``k`` of
+the stripe (counted in raster order from 0) starts only when its pels and
+record are in and stripe columns 0 to ``k + 3`` are completely written, or
+all of the stripe's ``width_mb row_count`` columns where there are fewer.
+This holds at a row's end too, where the reads stop at the row's last
+column, so that the refill paces the last macroblocks of a row like the
+others and the next row's first columns are written in time. A macroblock
+that runs at most one pass (at 8 lanes, at most two passes) also waits for
+column ``k + 4``, which the next macroblock needs. Those are the macroblocks
+that stream for less than the time of a column write (see Macroblock
+schedule). An I macroblock needs its pels alone. The sequencer loads at most
+one macroblock ahead of the one in the prediction former.
+
+The start rule cannot deadlock. Once every macroblock before ``k`` is done,
+the rule below lets the refill write up to column ``k + 4``, which covers
+both cases.
 
 The refill writes column ``k`` of the stripe only when no unfinished
 macroblock reads column ``k - 8``, which that slot holds. With the oldest

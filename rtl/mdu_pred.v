@@ -165,7 +165,7 @@ module mdu_pred #(
 
     mdu_pred_ports #(
         .FREE_BITS      (INDEX_BITS + 1),
-        .WRITE_CHANNELS ((LANES == 8) ? 2 : 1)
+        .WRITE_CHANNELS ((LANES == 2) ? 1 : 2)
     ) u_ports (
         .clk              (clk),
         .rst_n            (rst_n),

@@ -92,8 +92,8 @@ module mdu_refill #(
     end
 
     generate
-        if (LANES != 8) begin : g_word
-            // Up to four lanes: one word a cycle on one channel
+        if (LANES == 2) begin : g_word
+            // Two lanes: one word a cycle on one channel
             // Issue a word when the slot of its column is free
             wire write_free = !win_wr_valid || win_wr_ready;
             wire column_open = ({1'b0, column} <= column_limit);
@@ -212,7 +212,7 @@ module mdu_refill #(
             assign win_wr_odd_addr = 9'd0;
             assign win_wr_odd_data = 32'd0;
         end else begin : g_pair
-            // Eight lanes: a beat a cycle, written as two words on the channel of its line's parity
+            // Four and eight lanes: a beat a cycle, written as two words on the channel of its line's parity
             wire        pair_ready;
             wire        even_valid;
             wire [2:0]  even_mem;

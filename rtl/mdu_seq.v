@@ -50,7 +50,6 @@ module mdu_seq #(
     reg [6:0]  mb_y;
     reg [6:0]  width_last;
     reg [6:0]  rows_left;
-    reg [6:0]  reach_left;
     reg [12:0] cols_needed;
     reg [12:0] go_cols;
     reg        load_half;
@@ -61,8 +60,15 @@ module mdu_seq #(
     reg [15:0] act_half1;
 
     wire [13:0] stripe_product = cfg_width_mb * cfg_row_count;
-    wire [6:0]  first_reach = (cfg_width_mb > 7'd4) ? cfg_width_mb - 7'd4 : 7'd0;
-    wire [6:0]  first_cols = (cfg_width_mb > 7'd4) ? 7'd4 : cfg_width_mb;
+
+    // Let a macroblock that streams for less time than the refill takes for a column (one pass at
+    // 2 and 4 lanes, two at 8) wait for one more column, the one that the next macroblock needs.
+    // That column can only start once the previous macroblock is done, so a longer macroblock after
+    // a short one would otherwise wait for it and then run all of its own passes.
+    localparam SHORT_PASSES = (LANES == 8) ? 2 : 1;
+
+    wire [1:0] kept_modes = {1'b0, !mv_in_removed[1]} + {1'b0, !mv_in_removed[2]} + {1'b0, !mv_in_removed[3]};
+    wire       short_mb = (kept_modes < SHORT_PASSES);
 
     wire record_in = !cfg_p_picture || mv_in_valid;
     wire load = walking && !staged && (pels_ready != 2'd0) && record_in;
@@ -70,7 +76,12 @@ module mdu_seq #(
     wire stripe_end = row_end && (rows_left == 7'd0);
     wire ctx_take = ctx_valid && ctx_ready;
     wire go_take = go_valid && go_ready;
-    wire window_in = !cfg_p_picture || (refill_cols >= go_cols);
+
+    // Let macroblock k of the stripe wait for stripe columns 0 to k + 3 even where its reads end at
+    // the row's end. The last macroblocks of a row are then paced by the refill like the others, and
+    // the next row's first columns are written in time.
+    wire stripe_written = (refill_cols == seq_mb_total);
+    wire window_in = !cfg_p_picture || (refill_cols >= go_cols) || stripe_written;
 
     // Track the picture in progress
     always @(posedge clk or negedge rst_n) begin
@@ -112,7 +123,6 @@ module mdu_seq #(
             mb_y <= 7'd0;
             width_last <= 7'd0;
             rows_left <= 7'd0;
-            reach_left <= 7'd0;
             cols_needed <= 13'd0;
             go_cols <= 13'd0;
             load_half <= 1'b0;
@@ -124,28 +134,22 @@ module mdu_seq #(
             mb_y <= cfg_first_row;
             width_last <= cfg_width_mb - 7'd1;
             rows_left <= cfg_row_count - 7'd1;
-            reach_left <= first_reach;
-            cols_needed <= {6'd0, first_cols};
+            cols_needed <= 13'd4;
             load_half <= 1'b0;
             load_slot <= 3'd0;
         end else if (load) begin
             staged <= 1'b1;
             walking <= !stripe_end;
-            go_cols <= cols_needed;
+            go_cols <= cols_needed + {12'd0, short_mb};
+            cols_needed <= cols_needed + 13'd1;
             load_half <= !load_half;
             load_slot <= load_slot + 3'd1;
             if (row_end) begin
                 mb_x <= 7'd0;
                 mb_y <= mb_y + 7'd1;
                 rows_left <= rows_left - 7'd1;
-                reach_left <= first_reach;
-                cols_needed <= cols_needed + {6'd0, first_cols};
             end else begin
                 mb_x <= mb_x + 7'd1;
-                if (reach_left != 7'd0) begin
-                    reach_left <= reach_left - 7'd1;
-                    cols_needed <= cols_needed + 13'd1;
-                end
             end
         end else if (go_take) begin
             staged <= 1'b0;
