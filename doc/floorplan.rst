@@ -273,7 +273,10 @@ which every wire between the register file and the decision unit takes.
 
 The anchor of a local kit is the median x and the median y of the registers
 that it serves, as placed. The median is used, not the mean, because one group
-of registers can sit on two sides of a memory.
+of registers can sit on two sides of a memory. Where the median falls in a
+memory's halo, a blockage or a keep-out box, the anchor is the nearest place
+where a spare may stand, up to 300 um off. The floorplan check reads the
+anchors as the spare stage chose them.
 
 =============  ==============================================  ==========  =================  =================
 anchor         registers                                       flip-flops  ``mdu`` (um)       ``mdu_r2`` (um)

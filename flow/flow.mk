@@ -175,12 +175,12 @@ $(FLOW_OUT)/placed.png: $(FLOW_OUT)/6_detail_place.odb flow/picture.tcl
 
 # Floorplan and scan targets held against the placed design
 check-floorplan: $(FLOW_OUT)/6_detail_place.odb
-	CHECK_FLOORPLAN_DEF=$(FLOW_OUT)/1_floorplan.def CHECK_DEF=$(FLOW_OUT)/6_detail_place.def \
+	CHECK_FLOORPLAN_DEF=$(FLOW_OUT)/1_floorplan.def CHECK_DEF=$(FLOW_OUT)/6_detail_place.def CHECK_ANCHORS=$(FLOW_OUT)/spare_anchors.txt \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # The same targets held against the final layout
 check-floorplan-final: $(FLOW_OUT)/final.def
-	CHECK_FLOORPLAN_DEF=$(FLOW_OUT)/1_floorplan.def CHECK_DEF=$(FLOW_OUT)/final.def \
+	CHECK_FLOORPLAN_DEF=$(FLOW_OUT)/1_floorplan.def CHECK_DEF=$(FLOW_OUT)/final.def CHECK_ANCHORS=$(FLOW_OUT)/spare_anchors.txt \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Feed points of the drop analysis, from the strap ends of the power stage

@@ -142,14 +142,19 @@ set spare_tight_clearance 15.0
 set spare_tight_corner_keepout 70.0
 set spare_tie_fanout 12
 set spare_general_kit {ff 1 mux 1 nand 1 nor 1 inv 1 buf 1 diode 1}
+# A kit's anchor may move this far from its registers' median to reach a free place
+set spare_anchor_reach 300.0
 set spare_file_kit {ff 4 mux 6 nand 4 nor 4 inv 3 buf 6 diode 1}
 set spare_code_kit {mux 4 nand 3 nor 3 inv 2 buf 4 diode 1}
 set spare_file_offsets {-40 -25 40 -25 -40 25 40 25}
 set spare_code_offsets {-30 0 30 0}
 set spare_register_kits {u_regs.u_core.access_rdata?\[0-7\]?$* u_regs.u_core.access_error$* u_decide.code8?\[0-4\]?$*}
 set spare_register_kit {mux 1 nor 1 inv 1 buf 1}
+# The register file's anchor is taken from its access registers alone. The read multiplexer pulls
+# the read-data and error registers towards the units whose values they return, in the second
+# revision across the passage, where the median of both groups would fall.
 set spare_register_file {u_regs.u_core.state* u_regs.u_core.addr_copy* u_regs.u_core.write_copy*
-    u_regs.u_core.wdata_copy* u_regs.u_core.access_rdata* u_regs.u_core.access_error* u_regs.u_core.pic_start*}
+    u_regs.u_core.wdata_copy* u_regs.u_core.pic_start*}
 set spare_scale_code {u_decide.code8*}
 set spare_chains 8
 # Legalization and the search for a free place move repeaters up to about 60 um, so they are set

@@ -212,11 +212,26 @@ proc register_centre {patterns} {
 }
 
 # Anchors of the local kits
-lassign [register_centre $spare_register_file] file_x file_y file_count
-lassign [register_centre $spare_scale_code] code_x code_y code_count
+# A group split by a memory or the passage can have its median where no cell may stand, so the
+# anchor then moves to the nearest free place. The floorplan check reads the anchors from here.
+lassign [register_centre $spare_register_file] file_median_x file_median_y file_count
+lassign [register_centre $spare_scale_code] code_median_x code_median_y code_count
 set anchors [open $out_dir/spare_anchors.txt w]
-puts $anchors "register_file [expr {$file_x / double($dbu)}] [expr {$file_y / double($dbu)}] $file_count"
-puts $anchors "scale_code [expr {$code_x / double($dbu)}] [expr {$code_y / double($dbu)}] $code_count"
+foreach {zone median_x median_y count} [list register_file $file_median_x $file_median_y $file_count \
+        scale_code $code_median_x $code_median_y $code_count] {
+    set point [nearest_free $median_x $median_y [expr {round($spare_anchor_reach * $dbu)}]]
+    if {$point eq ""} {
+        stage_fail "no free place within $spare_anchor_reach um of the $zone median"
+    }
+    lassign $point anchor_x anchor_y
+    puts $anchors [format "%s %.3f %.3f %d %.3f %.3f" $zone [expr {$anchor_x / double($dbu)}] [expr {$anchor_y / double($dbu)}] \
+        $count [expr {$median_x / double($dbu)}] [expr {$median_y / double($dbu)}]]
+    if {$zone eq "register_file"} {
+        lassign $point file_x file_y
+    } else {
+        lassign $point code_x code_y
+    }
+}
 close $anchors
 puts [format "spares: register file at (%.1f, %.1f) from %d flip-flops, scale code at (%.1f, %.1f) from %d" \
     [expr {$file_x / double($dbu)}] [expr {$file_y / double($dbu)}] $file_count \

@@ -628,8 +628,9 @@ if {$changed} {
     puts "check: no spare input on a signal net, taken for the base"
 }
 
-# Anchors of the local kits, the median of their registers as placed
-proc anchor {patterns} {
+# Anchors of the local kits, as the spare stage chose them
+# Each is the median of its registers as placed there, or the nearest free place to it.
+proc median {patterns} {
     set xs {}
     set ys {}
     foreach inst $::registers {
@@ -649,12 +650,33 @@ proc anchor {patterns} {
     }
     list [lindex [lsort -integer $xs] [expr {$n / 2}]] [lindex [lsort -integer $ys] [expr {$n / 2}]] $n
 }
+set planned [dict create]
+if {[info exists ::env(CHECK_ANCHORS)] && [file readable $::env(CHECK_ANCHORS)]} {
+    set file [open $::env(CHECK_ANCHORS)]
+    foreach line [split [read $file] "\n"] {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        if {[scan $line "%s %f %f %d" zone x y count] != 4} {
+            puts "check: FAIL, unparsed anchor line: $line"
+            exit 1
+        }
+        dict set planned $zone [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+    }
+    close $file
+}
 set anchors [dict create]
 foreach {zone patterns} [list register_file $spare_register_file scale_code $spare_scale_code] {
-    set point [anchor $patterns]
+    set point [median $patterns]
     figure "[string map {_ { }} $zone] anchor, registers" [expr {[llength $point] ? [lindex $point 2] : 0}] "> 0" [llength $point]
-    if {[llength $point]} {
-        dict set anchors $zone [lrange $point 0 1]
+    figure "[string map {_ { }} $zone] anchor, planned" [expr {[dict exists $planned $zone] ? "read" : "missing"}] "read" \
+        [dict exists $planned $zone]
+    if {[llength $point] && [dict exists $planned $zone]} {
+        lassign [dict get $planned $zone] ax ay
+        puts [format "check: %s median of the registers at (%.1f, %.1f), %.1f um from the anchor" [string map {_ { }} $zone] \
+            [um [lindex $point 0]] [um [lindex $point 1]] [um [expr {hypot([lindex $point 0] - $ax, [lindex $point 1] - $ay)}]]]
+        set point [list $ax $ay]
+        dict set anchors $zone $point
         puts [format "check: %s anchor at (%.1f, %.1f)" [string map {_ { }} $zone] [um [lindex $point 0]] [um [lindex $point 1]]]
     }
 }

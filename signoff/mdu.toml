@@ -18,7 +18,7 @@ name = "memory_turned"
 build = "tclsh tests/cases/faults/plant.tcl turn_macro build/mdu/6_detail_place.def"
 command = "make -o build/mdu/6_detail_place.odb check-floorplan"
 says = "FAIL, 1 misses"
-needs = ["build/mdu/6_detail_place.def", "build/mdu/1_floorplan.def"]
+needs = ["build/mdu/6_detail_place.def", "build/mdu/1_floorplan.def", "build/mdu/spare_anchors.txt"]
 release = true
 
 [[fault]]
@@ -50,7 +50,7 @@ name = "spare_kit_short"
 build = "tclsh tests/cases/faults/plant.tcl drop_file_muxes build/mdu/6_detail_place.def"
 command = "make -o build/mdu/6_detail_place.odb check-floorplan"
 says = "FAIL, 1 misses"
-needs = ["build/mdu/6_detail_place.def", "build/mdu/1_floorplan.def"]
+needs = ["build/mdu/6_detail_place.def", "build/mdu/1_floorplan.def", "build/mdu/spare_anchors.txt"]
 release = true
 
 [[fault]]
