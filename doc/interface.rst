@@ -274,12 +274,11 @@ Wait states
 
 ``IRQ_STATUS`` and ``IRQ_ENABLE`` are held on the APB side and answer with no
 wait state, as do the refusals of the APB side's own decode (below), once the
-APB side is out of reset (see Resets). Every
-other register is in the core. Its access crosses the handshake of
-:doc:`spec`, Crossings, whose request and acknowledge each pass a two-flop
-synchronizer, and it completes with ``pready`` after at least two wait
-states. The count depends on the phase of the two clocks, so a master must
-accept any count.
+APB side is out of reset (see Resets). Every other register is in the core.
+Its access crosses the handshake of :doc:`spec`, Crossings, whose request and
+acknowledge each pass a two-flop synchronizer, and it completes with
+``pready`` after at least two wait states. The count depends on the phase of
+the two clocks, so a master must accept any count.
 
 Error responses
 ~~~~~~~~~~~~~~~
@@ -337,9 +336,9 @@ set their bits once it runs again.
 A reset of either domain alone sets no status bit. A core reset keeps
 ``IRQ_STATUS`` and ``IRQ_ENABLE``, and clears the events waiting in the core.
 An APB reset clears both registers, and an event that reaches the APB side
-before the first ``pclk`` edge after that reset is released is lost. An event
-that waits in the core through the APB reset reaches the APB side later and
-sets its bit.
+before the third rising edge of ``pclk`` after ``presetn`` rises is lost. An
+event that waits in the core through the APB reset reaches the APB side later
+and sets its bit.
 
 Resets
 ------
@@ -354,12 +353,12 @@ and stay low until firmware starts a picture. ``dec_valid`` falls, and a
 record not yet taken is lost. Senders discard a transfer cut by the reset and
 start again at the first word of that picture. While ``rst_n`` is held, the
 APB side answers every core-register access at once with ``pslverr``, the
-interrupt registers work as usual, and for an access that was waiting for
-the core, ``pready`` and ``pslverr`` rise at the next ``pclk`` edge. The core leaves reset
-at the second rising edge of ``clk`` after ``rst_n`` rises, and the APB side
-sees it out of reset at the second rising edge of ``pclk`` after that. A
-core-register access whose setup phase ends at or before that ``pclk`` edge
-is answered at once with ``pslverr``, and a later one completes normally.
+interrupt registers work as usual, and for an access that was waiting for the
+core, ``pready`` and ``pslverr`` rise at the next ``pclk`` edge. The core
+leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises, and
+the APB side sees it out of reset at the second rising edge of ``pclk`` after
+that. A core-register access whose setup phase ends at or before that ``pclk``
+edge is answered at once with ``pslverr``, and a later one completes normally.
 
 ``QTABLE`` is in memory and is not reset. A table write cut by a core reset
 may or may not have reached the memory, so firmware rewrites the tables after

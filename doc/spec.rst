@@ -66,8 +66,8 @@ area of that netlist sizes the floorplan).
 One change has been made since. The 8-lane workload missed its limit (847
 cycles against 400, run 04), so the refill at 8 lanes now writes two window
 words a cycle (commit 4af2fee, run 13). The second write channel is generated
-at 4 and 8 lanes only. The 2-lane netlist that synthesis writes from the changed RTL
-is byte for byte the frozen one, and the equivalence checker proves the two
+at 4 and 8 lanes only. The 2-lane netlist that synthesis writes from the
+changed RTL is byte for byte the frozen one, and the equivalence checker proves the two
 equal register by register, so the layout is not touched.
 
 Parameters
@@ -685,10 +685,11 @@ write time ``C``. A macroblock that streams for less than ``C`` therefore
 waits for that column itself (see Window), so that the macroblock after it
 starts as soon as it ends. Its own interval is then about ``C`` plus its
 streaming time (704 cycles at 2 lanes, 352 at 4 and 8 lanes, before a few
-cycles of latency and window-port stalls), well within the limit. At 4 lanes a refill of one word a cycle would give 384 cycles
-plus window-port stalls per column, and a two-pass macroblock followed by a
-four-pass one would then exceed 720 cycles (747 measured with the plan's
-worst window reads), which is why 4 lanes uses the two write channels.
+cycles of latency and window-port stalls), well within the limit. At 4 lanes
+a refill of one word a cycle would take 384 cycles and more per column, and
+a two-pass macroblock followed by a four-pass one would then exceed 720
+cycles (747 with the plan's worst window reads), so 4 lanes uses the two
+write channels.
 
 The workload run of the testbench measures the interval, and every run that
 offers its inputs without gaps and holds ``dec_ready`` high checks it
@@ -696,19 +697,21 @@ against the limit. At 2 and 4 lanes the workload's interval comes out at
 exactly the streaming time plus the pause at the quantizer. At 8 lanes the
 plan's worst window reads (macroblocks (2, 2) and (5, 2) of both P pictures)
 hold the prediction former for up to 50 cycles, so the longest interval is
-384 cycles. The pictures below were also run in simulation, each with every
-input offered without gaps and ``dec_ready`` high:
+384 cycles. ``make lanes`` also runs the interval cases of ``tests/cases`` at
+2, 4 and 8 lanes, each with every input offered without gaps and
+``dec_ready`` high. Their longest intervals, in cycles (run 39):
 
-========================================================= ======= ======= =======
-picture, longest interval in cycles                       L = 2   L = 4   L = 8
-========================================================= ======= ======= =======
-3 rows of width 1 to 8, every macroblock intra alone      708     360     280
-width 12, 2 rows, one-pass and four-pass alternating      1,294   654     342
-width 12, 2 rows, two-pass and four-pass alternating      1,294   654     360
-the same two with the plan's worst window reads           1,294   654     383
-random pass counts, widths 1 to 16, 1 to 4 rows           1,294   654     385
-limit, 2,560/L + 80                                       1,360   720     400
-========================================================= ======= ======= =======
+============================================ ============= ======= ======= =======
+case                                         picture       L = 2   L = 4   L = 8
+============================================ ============= ======= ======= =======
+``intra_pass_1`` to ``intra_pass_8``:        3 rows,       708     360     280
+every macroblock intra alone                 width 1 to 8
+``passes_1_4``: one-pass and four-pass       2 rows,       1,294   654     354
+alternating                                  width 12
+``passes_2_4``: two-pass and four-pass       2 rows,       1,294   654     371
+alternating                                  width 12
+limit, 2,560/L + 80                                        1,360   720     400
+============================================ ============= ======= ======= =======
 
 Memories
 --------
@@ -886,13 +889,18 @@ three ``pclk`` cycles, so the toggles cleared by a core reset set no status
 bit. It follows the toggles during a core reset and in those cycles too, so
 its seen level returns to the core's toggle after a reset of either side, and
 the handshake never stops. A core reset clears the toggles and the pending
-events. Events in the core reset and in those three cycles are ignored, as
-are toggles that reach the APB side before the first ``pclk`` edge after an
-APB reset is released. An event that the core keeps pending through an APB
-reset is sent after it and sets its bit. For two ``clk`` cycles after a core
-reset the returned level reads its synchronizer's reset value, which equals
-the cleared toggles. No event can come from the core in any of these cycles
-in practice, because a picture needs ``START`` first.
+events. Events in the core reset and in those three cycles are ignored. For
+two ``clk`` cycles after a core reset the returned level reads its
+synchronizer's reset value, which equals the cleared toggles. No event can
+come from the core in these cycles, because a picture needs ``START`` first.
+
+After an APB reset, toggles that reach the APB side before the third rising
+edge of ``pclk`` after ``presetn`` rises are ignored, because the APB side
+leaves its own reset at the second edge and ignores the sample of the edge
+after. An event that the core keeps pending through an APB reset is sent
+after it and sets its bit. A picture runs on through an APB reset alone, so
+its done event or a vector error can fall in that window, and firmware reads
+``STATUS`` and ``IRQ_STATUS`` after an APB reset.
 
 Test mode
 ---------
