@@ -67,8 +67,18 @@ One change has been made since. The 8-lane workload missed its limit (847
 cycles against 400, run 04), so the refill at 8 lanes now writes two window
 words a cycle (commit 4af2fee, run 13). The second write channel is generated
 at 4 and 8 lanes only. The 2-lane netlist that synthesis writes from the
-changed RTL is byte for byte the frozen one, and the equivalence checker proves the two
-equal register by register, so the layout is not touched.
+changed RTL is byte for byte the frozen one, and the equivalence checker
+proves the two equal register by register, so the layout of Release 1.0 is
+not touched.
+
+Release 1.1 made the fixed-quantizer change in metal, and rtl/ now holds it
+(commit 241246c), with the ``ID`` revision bits at 0x03. Three repairs
+followed, each with a test that fails on the RTL before it: interrupt events
+that cancelled in the crossing to ``pclk`` (commit de37005), a ``quant``
+that compared with a scale code never sent (809951a), and record intervals
+over the limit at 4 and 8 lanes, and at 2 lanes for some inputs (0b54de7).
+They change the 2-lane netlist, so both layouts are made from it again
+(run 39).
 
 Parameters
 ----------
@@ -80,14 +90,15 @@ per cycle. A macroblock takes at most 2,560/LANES + 80 cycles:
 LANES  cells       limit, cycles workload, longest     decisions
                                  interval, cycles      per second
 ====== =========== ============= ===================== ==========
-2      39,642      1,360         1,294                 58,000
+2      39,687      1,360         1,294                 58,000
 4      47,665      720           654                   115,000
 8      83,392      400           384                   195,000
 ====== =========== ============= ===================== ==========
 
 The cell counts are those of the synthesis runs that chose the lane count,
-except at 4 and 8 lanes, whose counts include the refill's second write
-channel (at 8 lanes from run 13). The planned size is about 37,000 cells.
+except at 2 lanes, whose count is that of the layout (run 39), and at 4 and 8
+lanes, whose counts include the refill's second write channel (at 8 lanes
+from run 13). The planned size is about 37,000 cells.
 The layout uses the count nearest that size, ``LANES = 2``, which is the
 default of the top module.
 Decisions per second follow from the measured interval at 75 MHz. The other
