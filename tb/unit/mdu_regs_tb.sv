@@ -22,9 +22,11 @@ module mdu_regs_tb;
     localparam logic [11:0] ADDR_FIELD_COST = 12'h030;
     localparam logic [11:0] ADDR_ACT_SUM = 12'h034;
     localparam logic [11:0] ADDR_MB_COUNT = 12'h038;
+    localparam logic [11:0] ADDR_RC_FIXED = 12'h03C;
     localparam logic [11:0] ADDR_IRQ_STATUS = 12'h040;
     localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h044;
     localparam logic [11:0] ADDR_QTABLE = 12'h400;
+    localparam logic [31:0] ID_VALUE = 32'h4D44_5503;
 
     // Clocks
     real clk_half_ns = 13.333 / 2.0;
@@ -66,6 +68,8 @@ module mdu_regs_tb;
     wire  [15:0] cfg_rc_target;
     wire  [15:0] cfg_r_inv;
     wire  [15:0] cfg_avg_act;
+    wire         cfg_fixed_enable;
+    wire  [4:0]  cfg_fixed_code;
     wire         rc_full_i_load;
     wire         rc_full_p_load;
     wire  [23:0] rc_full_wdata;
@@ -132,6 +136,8 @@ module mdu_regs_tb;
         .cfg_rc_target    (cfg_rc_target),
         .cfg_r_inv        (cfg_r_inv),
         .cfg_avg_act      (cfg_avg_act),
+        .cfg_fixed_enable (cfg_fixed_enable),
+        .cfg_fixed_code   (cfg_fixed_code),
         .rc_full_i_load   (rc_full_i_load),
         .rc_full_p_load   (rc_full_p_load),
         .rc_full_wdata    (rc_full_wdata),
@@ -324,11 +330,14 @@ module mdu_regs_tb;
         logic [15:0] rc_target;
         logic [15:0] r_inv;
         logic [15:0] avg_act;
+        logic        fixed_enable;
+        logic [4:0]  fixed_code;
     } settings_t;
 
     wire settings_t cfg_now = {cfg_p_picture, cfg_alt_scan, cfg_q_scale_type, cfg_intra_vlc,
                                cfg_f_code_h, cfg_f_code_v, cfg_width_mb, cfg_height_mb,
-                               cfg_first_row, cfg_row_count, cfg_rc_target, cfg_r_inv, cfg_avg_act};
+                               cfg_first_row, cfg_row_count, cfg_rc_target, cfg_r_inv, cfg_avg_act,
+                               cfg_fixed_enable, cfg_fixed_code};
 
     settings_t cfg_before;
     settings_t settings_expected;
@@ -457,7 +466,7 @@ module mdu_regs_tb;
     // Answers made by the APB side itself carry no wait state
     function automatic bit answered_locally(input logic [11:0] addr);
         bit register_space;
-        register_space = (addr[1:0] == 2'b00) && ((addr <= 12'h038) || (addr >= 12'h400 && addr <= 12'h5FC));
+        register_space = (addr[1:0] == 2'b00) && ((addr <= ADDR_RC_FIXED) || (addr >= 12'h400 && addr <= 12'h5FC));
         return !register_space;
     endfunction
 
@@ -484,6 +493,7 @@ module mdu_regs_tb;
     logic [31:0] model_rc_target;
     logic [31:0] model_r_inv;
     logic [31:0] model_avg_act;
+    logic [31:0] model_rc_fixed;
     logic [1:0]  model_irq_status;
     logic [1:0]  model_irq_enable;
 
@@ -494,6 +504,7 @@ module mdu_regs_tb;
         model_rc_target = 32'd0;
         model_r_inv = 32'd0;
         model_avg_act = 32'd0;
+        model_rc_fixed = 32'd0;
     endtask
 
     task automatic model_apb_reset();
@@ -516,6 +527,8 @@ module mdu_regs_tb;
         settings.rc_target = model_rc_target[15:0];
         settings.r_inv = model_r_inv[15:0];
         settings.avg_act = model_avg_act[15:0];
+        settings.fixed_enable = model_rc_fixed[5];
+        settings.fixed_code = (model_rc_fixed[4:0] == 5'd0) ? 5'd1 : model_rc_fixed[4:0];
         return settings;
     endfunction
 
@@ -525,7 +538,7 @@ module mdu_regs_tb;
 
     function automatic logic [31:0] model_read(input logic [11:0] addr);
         case (addr)
-            ADDR_ID:         return 32'h4D44_5501;
+            ADDR_ID:         return ID_VALUE;
             ADDR_CONTROL:    return 32'd0;
             ADDR_STATUS:     return {24'd0, 4'(LANES), 3'd0, busy};
             ADDR_PIC_CONFIG: return model_pic_config;
@@ -540,6 +553,7 @@ module mdu_regs_tb;
             ADDR_FIELD_COST: return field_cost;
             ADDR_ACT_SUM:    return act_sum;
             ADDR_MB_COUNT:   return {16'd0, mb_count};
+            ADDR_RC_FIXED:   return model_rc_fixed;
             ADDR_IRQ_STATUS: return {30'd0, model_irq_status};
             ADDR_IRQ_ENABLE: return {30'd0, model_irq_enable};
             default:         return 32'd0;
@@ -580,7 +594,7 @@ module mdu_regs_tb;
                 expect_error = f_code_bad(data);
             ADDR_RC_FULL_I, ADDR_RC_FULL_P:
                 expect_error = busy;
-            ADDR_PIC_SIZE, ADDR_STRIPE, ADDR_RC_TARGET, ADDR_RC_R_INV, ADDR_RC_AVG_ACT, ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE:
+            ADDR_PIC_SIZE, ADDR_STRIPE, ADDR_RC_TARGET, ADDR_RC_R_INV, ADDR_RC_AVG_ACT, ADDR_RC_FIXED, ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE:
                 expect_error = 1'b0;
             default:
                 expect_error = (addr[1:0] != 0) || !(addr >= 12'h400 && addr <= 12'h5FC) || busy;
@@ -597,6 +611,7 @@ module mdu_regs_tb;
                 ADDR_RC_TARGET:  model_rc_target = data & 32'h0000_FFFF;
                 ADDR_RC_R_INV:   model_r_inv = data & 32'h0000_FFFF;
                 ADDR_RC_AVG_ACT: model_avg_act = data & 32'h0000_FFFF;
+                ADDR_RC_FIXED:   model_rc_fixed = data & 32'h0000_003F;
                 ADDR_IRQ_STATUS: model_irq_status = model_irq_status & ~data[1:0];
                 ADDR_IRQ_ENABLE: model_irq_enable = data[1:0];
                 default: begin
@@ -644,6 +659,7 @@ module mdu_regs_tb;
         model_check(ADDR_FIELD_COST);
         model_check(ADDR_ACT_SUM);
         model_check(ADDR_MB_COUNT);
+        model_check(ADDR_RC_FIXED);
         model_check(ADDR_IRQ_STATUS);
         model_check(ADDR_IRQ_ENABLE);
     endtask
@@ -670,8 +686,13 @@ module mdu_regs_tb;
 
     // Reset values
     task automatic test_reset_values();
+        settings_t reset_settings;
         $display("[regs] reset values");
-        if (cfg_now !== model_settings()) begin
+
+        // Take the working fixed code as it is, because only START gives it a value
+        reset_settings = model_settings();
+        reset_settings.fixed_code = cfg_fixed_code;
+        if (cfg_now !== reset_settings) begin
             fail("working settings differ from the reset values");
         end
         if (irq !== 1'b0 || pready !== 1'b0 || pslverr !== 1'b0 || prdata !== 32'd0) begin
@@ -697,6 +718,7 @@ module mdu_regs_tb;
             model_write(ADDR_RC_TARGET, $urandom);
             model_write(ADDR_RC_R_INV, $urandom);
             model_write(ADDR_RC_AVG_ACT, $urandom);
+            model_write(ADDR_RC_FIXED, (trial < 2) ? 32'(trial) << 5 : $urandom);
             model_write(ADDR_IRQ_ENABLE, $urandom);
             check_all_registers();
         end
@@ -707,8 +729,8 @@ module mdu_regs_tb;
     // Decode errors, read-only writes and refused settings
     task automatic test_errors();
         logic [31:0] data;
-        logic [11:0] unmapped [$] = '{12'h03C, 12'h048, 12'h04C, 12'h080, 12'h100, 12'h3FC, 12'h600, 12'h7FC, 12'h800, 12'hC00, 12'hFFC, 12'h440 + 12'h800};
-        logic [11:0] mapped [$] = '{ADDR_ID, ADDR_PIC_CONFIG, ADDR_RC_FULL_I, ADDR_MB_COUNT, ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE, 12'h400, 12'h5FC};
+        logic [11:0] unmapped [$] = '{12'h048, 12'h04C, 12'h080, 12'h100, 12'h3FC, 12'h600, 12'h7FC, 12'h800, 12'hC00, 12'hFFC, 12'h440 + 12'h800};
+        logic [11:0] mapped [$] = '{ADDR_ID, ADDR_PIC_CONFIG, ADDR_RC_FULL_I, ADDR_MB_COUNT, ADDR_RC_FIXED, ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE, 12'h400, 12'h5FC};
         $display("[regs] error responses");
         model_write(ADDR_IRQ_ENABLE, 32'h3);
         foreach (unmapped[i]) begin
@@ -749,6 +771,7 @@ module mdu_regs_tb;
         model_write(ADDR_RC_TARGET, 32'h0000_1234);
         model_write(ADDR_RC_R_INV, 32'h0000_ABCD);
         model_write(ADDR_RC_AVG_ACT, 32'h0000_0321);
+        model_write(ADDR_RC_FIXED, 32'h0000_0020);
         model_write(ADDR_RC_FULL_I, 32'h00F0_0001);
         model_write(ADDR_RC_FULL_P, 32'h0070_0002);
         model_write(ADDR_IRQ_ENABLE, 32'h1);
@@ -773,6 +796,7 @@ module mdu_regs_tb;
         model_write(ADDR_PIC_SIZE, 32'h0000_2010);
         model_write(ADDR_STRIPE, 32'h0000_0805);
         model_write(ADDR_RC_TARGET, 32'h0000_4321);
+        model_write(ADDR_RC_FIXED, 32'h0000_0037);
         check_all_registers();
 
         $display("[regs] picture done");
@@ -1040,7 +1064,7 @@ module mdu_regs_tb;
                 outcome_refused++;
             end else begin
                 outcome_ok++;
-                if (!write && addr == ADDR_ID && first_data !== 32'h4D44_5501) begin
+                if (!write && addr == ADDR_ID && first_data !== ID_VALUE) begin
                     fail($sformatf("ID read cut by a core reset gave %h", first_data));
                 end
             end
@@ -1062,7 +1086,7 @@ module mdu_regs_tb;
 
             // Access in the first cycle after the reset ends
             apb_transfer(1'b0, ADDR_ID, 32'd0, data, error, waits, aborted);
-            if (!error && data !== 32'h4D44_5501) begin
+            if (!error && data !== ID_VALUE) begin
                 fail($sformatf("ID read just after a core reset gave %h", data));
             end
             for (int attempt = 0; attempt < 20 && error; attempt++) begin

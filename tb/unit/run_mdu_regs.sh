@@ -4,8 +4,10 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD:-$root/build/unit/mdu_regs}
-sources="$root/tb/unit/mdu_regs_tb.sv $root/rtl/mdu_test.v $root/rtl/mdu_regs.v $root/rtl/mdu_regs_apb.v
-         $root/rtl/mdu_regs_core.v $root/rtl/mdu_sync.v $root/rtl/mdu_reset_sync.v"
+rtl=${RTL_DIR:-$root/rtl}
+sources="$root/tb/unit/mdu_regs_tb.sv $rtl/mdu_test.v $rtl/mdu_regs.v $rtl/mdu_regs_apb.v
+         $rtl/mdu_regs_core.v $rtl/mdu_rev_id.v $rtl/mdu_sync.v $rtl/mdu_reset_sync.v
+         $root/tb/cells/sky130_fd_sc_hd__conb_1.v"
 failures=0
 runs=0
 
