@@ -34,6 +34,7 @@ module mdu_regs_tb;
     real pclk_phase_ns = 0.0;
     logic clk = 1'b0;
     logic pclk = 1'b0;
+    logic pclk_hold = 1'b0;
 
     // Ports
     logic        rst_n;
@@ -183,6 +184,9 @@ module mdu_regs_tb;
                 #(pclk_phase_ns);
                 forever begin
                     #(pclk_half_ns);
+                    if (!pclk && pclk_hold) begin
+                        wait (!pclk_hold);
+                    end
                     pclk = ~pclk;
                 end
             end
@@ -1002,6 +1006,232 @@ module mdu_regs_tb;
         model_write(ADDR_IRQ_ENABLE, 32'h3);
     endtask
 
+    // Stop pclk low after its next falling edge; the next rising edge comes as the hold is released
+    task automatic stop_pclk();
+        pclk_hold = 1'b1;
+        wait (pclk === 1'b0);
+        #(pclk_half_ns + 0.1);
+    endtask
+
+    // Wait long enough for an event and one that waits behind it to set their bits
+    task automatic settle_events();
+        repeat (12) @(negedge pclk);
+        repeat (8) @(negedge clk);
+        repeat (4) @(negedge pclk);
+    endtask
+
+    // Clear both status bits and check that they stay clear
+    task automatic clear_events(input string when);
+        model_write(ADDR_IRQ_STATUS, 32'h3);
+        settle_events();
+        model_check(ADDR_IRQ_STATUS);
+        if (model_irq_status != 2'b00) begin
+            fail($sformatf("IRQ_STATUS set again after clearing %s", when));
+        end
+    endtask
+
+    // One picture-done event through the sequencer stand-in
+    task automatic one_picture();
+        start_picture(32'h0000_0101, 32'h0000_0100);
+        finish_picture();
+    endtask
+
+    // Bring a kind's core level to a known value, since a reset that changes it must still set no bit
+    task automatic set_levels(input logic done_level, input logic vector_level);
+        if (u_regs.done_toggle !== done_level) begin
+            one_picture();
+        end
+        if (u_regs.vector_toggle !== vector_level) begin
+            pulse_vec_err();
+        end
+        settle_events();
+        model_irq_status = 2'b00;
+        model_write(ADDR_IRQ_STATUS, 32'h3);
+        settle_events();
+        if (u_regs.done_toggle !== done_level || u_regs.vector_toggle !== vector_level) begin
+            fail("event levels not at the values set up");
+        end
+    endtask
+
+    // Two events of one kind close together merge into the sticky bit, at any pclk period or phase
+    task automatic test_event_merging();
+        logic [31:0] data;
+        logic        error;
+        int          waits;
+        bit          aborted;
+        bit          rose;
+        int          starts;
+        $display("[regs] events close together");
+        model_write(ADDR_IRQ_ENABLE, 32'h3);
+        model_irq_status = 2'b00;
+        clear_events("before the merging cases");
+
+        // Second vector error 1 to 16 clk cycles after the first
+        for (int gap = 1; gap <= 16; gap++) begin
+            @(negedge clk);
+            vec_err = 1'b1;
+            @(negedge clk);
+            vec_err = 1'b0;
+            repeat (gap - 1) @(negedge clk);
+            vec_err = 1'b1;
+            @(negedge clk);
+            vec_err = 1'b0;
+            settle_events();
+            apb_read(ADDR_IRQ_STATUS, data, 1'b0);
+            if (data[1:0] !== 2'b10) begin
+                fail($sformatf("two vector errors %0d clk cycles apart left IRQ_STATUS at %b", gap, data[1:0]));
+            end
+            model_irq_status = 2'b10;
+            clear_events("two vector errors");
+        end
+
+        // Both vector errors while pclk is stopped
+        $display("[regs] events while pclk is stopped");
+        stop_pclk();
+        pulse_vec_err();
+        repeat (3) @(negedge clk);
+        pulse_vec_err();
+        repeat (10) @(negedge clk);
+        pclk_hold = 1'b0;
+        settle_events();
+        model_irq_status = 2'b10;
+        model_check(ADDR_IRQ_STATUS);
+        clear_events("two vector errors with pclk stopped");
+
+        // A clear that falls between the two sets leaves the second one standing
+        $display("[regs] second event after a clear");
+        stop_pclk();
+        pulse_vec_err();
+        repeat (3) @(negedge clk);
+        pulse_vec_err();
+        repeat (10) @(negedge clk);
+        pclk_hold = 1'b0;
+        rose = 1'b0;
+        for (int edge_count = 0; edge_count < 20 && !rose; edge_count++) begin
+            @(posedge pclk);
+            #0.1;
+            if (irq === 1'b1) begin
+                rose = 1'b1;
+                pclk_hold = 1'b1;
+            end
+        end
+        if (!rose) begin
+            fail("two vector errors with pclk stopped set no bit");
+            pclk_hold = 1'b0;
+        end else begin
+            // The second event changes its level while pclk is held, so it is set two edges after the clear
+            wait (pclk === 1'b0);
+            repeat (10) @(negedge clk);
+            fork
+                model_write(ADDR_IRQ_STATUS, 32'h2);
+                begin
+                    #1;
+                    pclk_hold = 1'b0;
+                end
+            join
+        end
+        settle_events();
+        apb_read(ADDR_IRQ_STATUS, data, 1'b0);
+        if (data[1:0] !== 2'b10) begin
+            fail($sformatf("vector error that waited behind a cleared one left IRQ_STATUS at %b", data[1:0]));
+        end
+        model_irq_status = 2'b10;
+        clear_events("the second vector error");
+
+        // Picture done, then START taken and the next picture done, all while pclk is stopped
+        $display("[regs] two pictures done while pclk is stopped");
+        start_picture(32'h0000_0101, 32'h0000_0100);
+        settings_expected = model_settings();
+        starts = start_count;
+        fork
+            apb_transfer(1'b1, ADDR_CONTROL, 32'h1, data, error, waits, aborted);
+            begin
+                @(posedge u_regs.u_apb.access_req);
+                pclk_hold = 1'b1;
+                finish_picture();
+                for (int cycle_count = 0; cycle_count < 40 && !busy; cycle_count++) begin
+                    @(negedge clk);
+                end
+                if (!busy) begin
+                    fail("START held across pclk's stop did not start the next picture");
+                end
+                finish_picture();
+                repeat (10) @(negedge clk);
+                pclk_hold = 1'b0;
+            end
+        join
+        if (error) begin
+            fail("START taken after the previous picture ended answered with pslverr");
+        end
+        if (start_count != starts + 1) begin
+            fail($sformatf("START held across pclk's stop gave %0d pic_start pulses", start_count - starts));
+        end
+        settle_events();
+        model_irq_status = 2'b01;
+        model_check(ADDR_IRQ_STATUS);
+        clear_events("two pictures done");
+    endtask
+
+    // A reset of either side alone, with an event in the crossing and one waiting behind it
+    task automatic test_event_resets();
+        logic [31:0] data;
+        $display("[regs] core reset with events in the crossing");
+        model_write(ADDR_IRQ_ENABLE, 32'h3);
+        for (int trial = 0; trial < 4; trial++) begin
+            set_levels(trial[0], trial[1]);
+            stop_pclk();
+            pulse_vec_err();
+            repeat (3) @(negedge clk);
+            pulse_vec_err();
+            repeat (4) @(negedge clk);
+            rst_n = 1'b0;
+            repeat (3) @(negedge clk);
+            rst_n = 1'b1;
+            model_core_reset();
+            repeat (10) @(negedge clk);
+            pclk_hold = 1'b0;
+            settle_events();
+            model_check(ADDR_IRQ_STATUS);
+
+            // The crossing still carries new events of both kinds
+            one_picture();
+            pulse_vec_err();
+            settle_events();
+            model_irq_status = 2'b11;
+            model_check(ADDR_IRQ_STATUS);
+            clear_events("events after a core reset");
+        end
+
+        $display("[regs] APB reset with events in the crossing");
+        for (int trial = 0; trial < 2; trial++) begin
+            // The first vector error reaches the APB side too early and is lost; the second waits in the core
+            set_levels(trial[0], 1'b0);
+            stop_pclk();
+            pulse_vec_err();
+            repeat (3) @(negedge clk);
+            pulse_vec_err();
+            repeat (4) @(negedge clk);
+            presetn = 1'b0;
+            #(5.0 + 10.0 * trial);
+            presetn = 1'b1;
+            model_apb_reset();
+            repeat (10) @(negedge clk);
+            pclk_hold = 1'b0;
+            settle_events();
+            model_irq_status = 2'b10;
+            model_check(ADDR_IRQ_STATUS);
+            model_write(ADDR_IRQ_ENABLE, 32'h3);
+            clear_events("the vector error kept through an APB reset");
+
+            one_picture();
+            pulse_vec_err();
+            settle_events();
+            model_irq_status = 2'b11;
+            model_check(ADDR_IRQ_STATUS);
+            clear_events("events after an APB reset");
+        end
+    endtask
+
     // Core reset alone in the middle of an access
     task automatic test_core_reset();
         logic [31:0] data;
@@ -1326,6 +1556,8 @@ module mdu_regs_tb;
         test_status_inputs();
         test_table();
         test_interrupts();
+        test_event_merging();
+        test_event_resets();
         test_mixed_traffic();
         $display("[regs] core accesses took %0d to %0d wait states", core_waits_least, core_waits_most);
         test_core_reset();
