@@ -619,7 +619,9 @@ module tb_mdu_loop;
             dc_pred[0] = (mode_of_best == 0) ? dc_end[best % 2] : 128;
             dc_pred[1] = (mode_of_best == 0) ? dc_end[2] : 128;
             dc_pred[2] = (mode_of_best == 0) ? dc_end[3] : 128;
-            previous_code = code;
+
+            // Keep the last code sent in the row: the slice header's, or a macroblock's that sent quant
+            if (row_first[n] || (quant && (mode_of_best == 0 || pattern[best] != 0))) previous_code = code;
             if (n + 1 < mb_total) code = next_code(d, activity_factor(act[n + 1], avg_act, r_inv), non_linear);
         end
         if (p_picture) ref_full_p = d;
