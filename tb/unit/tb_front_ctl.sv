@@ -2,7 +2,11 @@
 `timescale 1ns/1ps
 module tb_front_ctl;
 
+    parameter int LANES = 4;
+
     localparam int MAX_MB = 256;
+    localparam int PASS_CYCLES = 640 / LANES;
+    localparam int SHORT_PASSES = (LANES == 8) ? 2 : 1;
 
     logic clk = 1'b0;
     logic rst_n = 1'b0;
@@ -62,6 +66,11 @@ module tb_front_ctl;
     logic [2:0]  win_wr_mem;
     logic [8:0]  win_wr_addr;
     logic [31:0] win_wr_data;
+    logic        win_wr_odd_valid;
+    logic        win_wr_odd_ready;
+    logic [2:0]  win_wr_odd_mem;
+    logic [8:0]  win_wr_odd_addr;
+    logic [31:0] win_wr_odd_data;
     logic        cur_rw_en;
     logic        cur_rw_we;
     logic [3:0]  cur_rw_mask;
@@ -70,7 +79,9 @@ module tb_front_ctl;
     logic [31:0] cur_rw_rdata;
     logic [31:0] cur_r_rdata;
 
-    mdu_seq u_seq (
+    mdu_seq #(
+        .LANES (LANES)
+    ) u_seq (
         .clk             (clk),
         .rst_n           (rst_n),
         .pic_start       (pic_start),
@@ -107,7 +118,9 @@ module tb_front_ctl;
         .go_mv           (go_mv)
     );
 
-    mdu_cur_in u_cur_in (
+    mdu_cur_in #(
+        .LANES (LANES)
+    ) u_cur_in (
         .clk          (clk),
         .rst_n        (rst_n),
         .cur_valid    (cur_valid),
@@ -125,7 +138,9 @@ module tb_front_ctl;
         .cur_in_act   (cur_in_act)
     );
 
-    mdu_mv_in u_mv_in (
+    mdu_mv_in #(
+        .LANES (LANES)
+    ) u_mv_in (
         .clk           (clk),
         .rst_n         (rst_n),
         .mv_valid      (mv_valid),
@@ -144,7 +159,9 @@ module tb_front_ctl;
         .seq_mv_pop    (seq_mv_pop)
     );
 
-    mdu_refill u_refill (
+    mdu_refill #(
+        .LANES (LANES)
+    ) u_refill (
         .clk              (clk),
         .rst_n            (rst_n),
         .ref_valid        (ref_valid),
@@ -160,11 +177,11 @@ module tb_front_ctl;
         .win_wr_mem       (win_wr_mem),
         .win_wr_addr      (win_wr_addr),
         .win_wr_data      (win_wr_data),
-        .win_wr_odd_valid (),
-        .win_wr_odd_ready (1'b0),
-        .win_wr_odd_mem   (),
-        .win_wr_odd_addr  (),
-        .win_wr_odd_data  (),
+        .win_wr_odd_valid (win_wr_odd_valid),
+        .win_wr_odd_ready (win_wr_odd_ready),
+        .win_wr_odd_mem   (win_wr_odd_mem),
+        .win_wr_odd_addr  (win_wr_odd_addr),
+        .win_wr_odd_data  (win_wr_odd_data),
         .refill_cols      (refill_cols)
     );
 
@@ -208,6 +225,7 @@ module tb_front_ctl;
     int pred_min = 640;
     int pred_max = 640;
     int pred_idle = 0;
+    int pred_per_pass = 0;
     int directed_pct = 50;
 
     // Tallies
@@ -221,6 +239,7 @@ module tb_front_ctl;
     int done_count = 0;
     int vec_err_count = 0;
     int max_go_wait = 0;
+    int max_go_late = 0;
     int first_go_cycle = 0;
     int start_cycle = 0;
     int last_done_cycle = 0;
@@ -229,6 +248,15 @@ module tb_front_ctl;
     int kept_tally [4];
     int prime_off_tally = 0;
     int vec_err_records = 0;
+
+    // Arrival of each macroblock's inputs and of each stripe column
+    int pel_in_cycle [MAX_MB];
+    int rec_in_cycle [MAX_MB];
+    int ctx_cycle [MAX_MB];
+    int col_words [MAX_MB];
+    int col_done_cycle [MAX_MB];
+    int short_mbs = 0;
+    int short_waits = 0;
 
     always @(posedge clk) begin
         cycle <= cycle + 1;
@@ -686,6 +714,9 @@ module tb_front_ctl;
                 end else begin
                     cur_taken++;
                     index = cur_index + 1;
+                    if (index % 96 == 0) begin
+                        pel_in_cycle[index / 96 - 1] = cycle;
+                    end
                 end
             end
             if (pic_start) begin
@@ -725,6 +756,7 @@ module tb_front_ctl;
                     fail("mv_* took a record outside a P stripe");
                 end else begin
                     mv_taken++;
+                    rec_in_cycle[mv_index] = cycle;
                     index = mv_index + 1;
                 end
             end
@@ -850,6 +882,7 @@ module tb_front_ctl;
                     if (int'(ctx_act) != exp_act[m]) begin
                         fail($sformatf("ctx %0d act %0d, expected %0d", m, ctx_act, exp_act[m]));
                     end
+                    ctx_cycle[m] = cycle;
                 end
                 ctx_count++;
             end
@@ -870,6 +903,34 @@ module tb_front_ctl;
     logic       win_hold;
     logic [8:0] win_hold_addr;
     logic [31:0] win_hold_data;
+    logic       win_odd_hold;
+    logic [8:0] win_odd_hold_addr;
+    logic [31:0] win_odd_hold_data;
+
+    // Count a refill word into the oldest unfinished stripe column of its slot
+    task automatic count_column_word(int slot);
+        for (int c = slot; c < total; c += 8) begin
+            if (col_words[c] < 384) begin
+                col_words[c]++;
+                if (col_words[c] == 384) begin
+                    col_done_cycle[c] = cycle;
+                end
+                return;
+            end
+        end
+        fail($sformatf("refill word to slot %0d beyond the stripe's columns", slot));
+    endtask
+
+    function automatic int pass_count(logic [3:0] modes);
+        return int'(modes[0]) + int'(modes[1]) + int'(modes[2]) + int'(modes[3]);
+    endfunction
+
+    // Last stripe column that macroblock m must find written at its start
+    function automatic int needed_column(int m, logic [3:0] modes);
+        int column;
+        column = (pass_count(modes) <= SHORT_PASSES) ? m + 4 : m + 3;
+        return (column < total) ? column : total - 1;
+    endfunction
 
     task automatic check_pels(int m, int half, string when);
         for (int i = 0; i < 96; i++) begin
@@ -934,13 +995,16 @@ module tb_front_ctl;
             go_ready <= 1'b0;
             front_done <= 1'b0;
             win_wr_ready <= 1'b0;
+            win_wr_odd_ready <= 1'b0;
             go_hold <= 1'b0;
             win_hold <= 1'b0;
+            win_odd_hold <= 1'b0;
             pred_active = 1'b0;
             pred_wait = 0;
         end else begin
             front_done <= 1'b0;
             win_wr_ready <= ($urandom_range(0, 99) < grant_pct);
+            win_wr_odd_ready <= ($urandom_range(0, 99) < grant_pct);
 
             // Hold rules on both handshakes
             if (go_hold && (!go_valid || go_slot != go_hold_slot || go_modes != go_hold_modes)) begin
@@ -955,22 +1019,51 @@ module tb_front_ctl;
             win_hold <= win_wr_valid && !win_wr_ready;
             win_hold_addr <= win_wr_addr;
             win_hold_data <= win_wr_data;
+            if (win_odd_hold && (!win_wr_odd_valid || win_wr_odd_addr != win_odd_hold_addr || win_wr_odd_data != win_odd_hold_data)) begin
+                fail("win_wr_odd_* changed before it was written");
+            end
+            win_odd_hold <= win_wr_odd_valid && !win_wr_odd_ready;
+            win_odd_hold_addr <= win_wr_odd_addr;
+            win_odd_hold_data <= win_wr_odd_data;
 
             // Write the window, never into a slot that the running macroblock reads
             if (win_wr_valid && win_wr_ready) begin
                 grant_count++;
-                if (win_wr_mem > 3'd5) begin
-                    fail("refill word to memory 6 or 7");
+                if (win_wr_mem > 3'd5 || (LANES > 2 && win_wr_mem[0])) begin
+                    fail($sformatf("refill word to memory %0d on the even-line channel", win_wr_mem));
                 end else begin
                     if (slot_in_use(int'(win_wr_addr[8:6]))) begin
                         fail($sformatf("refill wrote slot %0d while mb %0d reads it", win_wr_addr[8:6], pred_m));
                     end
                     window[win_wr_mem][win_wr_addr] <= win_wr_data;
+                    count_column_word(int'(win_wr_addr[8:6]));
+                end
+            end
+
+            // Take odd window lines on the second channel, which two lanes leave idle
+            if (LANES == 2 && win_wr_odd_valid) begin
+                fail("second refill channel active at 2 lanes");
+            end else if (win_wr_odd_valid && win_wr_odd_ready) begin
+                grant_count++;
+                if (win_wr_odd_mem > 3'd5 || !win_wr_odd_mem[0]) begin
+                    fail($sformatf("refill word to memory %0d on the odd-line channel", win_wr_odd_mem));
+                end else if (win_wr_valid && win_wr_ready && win_wr_mem == win_wr_odd_mem) begin
+                    fail("both refill channels wrote one memory in one cycle");
+                end else begin
+                    if (slot_in_use(int'(win_wr_odd_addr[8:6]))) begin
+                        fail($sformatf("refill wrote slot %0d while mb %0d reads it", win_wr_odd_addr[8:6], pred_m));
+                    end
+                    window[win_wr_odd_mem][win_wr_odd_addr] <= win_wr_odd_data;
+                    count_column_word(int'(win_wr_odd_addr[8:6]));
                 end
             end
 
             if (go_valid && go_ready) begin
                 int m;
+                int need;
+                int ready_cycle;
+                int column_cycle;
+                int late;
                 logic [3:0] modes;
                 m = go_count;
                 modes = pic_p ? {~exp_removed[m][3:1], 1'b1} : 4'b0001;
@@ -993,10 +1086,38 @@ module tb_front_ctl;
                     if (pic_p) begin
                         check_window(m, go_slot, "at go");
                     end
+
+                    // Start rule: columns 0 to k + 3 written, k + 4 as well for a short macroblock
+                    ready_cycle = last_done_cycle;
+                    column_cycle = 0;
+                    if (pic_p) begin
+                        need = needed_column(m, modes);
+                        if (need == m + 4) begin
+                            short_mbs++;
+                        end
+                        for (int c = 0; c <= need; c++) begin
+                            if (col_words[c] != 384) begin
+                                fail($sformatf("go %0d (%0d passes) before stripe column %0d was written", m,
+                                    pass_count(modes), c));
+                                break;
+                            end
+                        end
+                        column_cycle = col_done_cycle[need];
+                        if (m > 0 && need == m + 4 && column_cycle > last_done_cycle) begin
+                            short_waits++;
+                        end
+                        if (rec_in_cycle[m] > ready_cycle) ready_cycle = rec_in_cycle[m];
+                    end
+                    if (pel_in_cycle[m] > ready_cycle) ready_cycle = pel_in_cycle[m];
+                    if (ctx_cycle[m] > ready_cycle) ready_cycle = ctx_cycle[m];
+
+                    // Allow the column count one register stage more than front_done
+                    late = cycle - ((column_cycle + 3 > ready_cycle + 2) ? column_cycle + 3 : ready_cycle + 2);
                     if (m == 0) begin
                         first_go_cycle = cycle - start_cycle;
-                    end else if (cycle - last_done_cycle > max_go_wait) begin
-                        max_go_wait = cycle - last_done_cycle;
+                    end else begin
+                        if (cycle - last_done_cycle > max_go_wait) max_go_wait = cycle - last_done_cycle;
+                        if (late > max_go_late) max_go_late = late;
                     end
                 end
                 go_count++;
@@ -1005,7 +1126,11 @@ module tb_front_ctl;
                 pred_m = m;
                 pred_slot = go_slot;
                 pred_half = go_half;
-                pred_left = $urandom_range(pred_min, pred_max);
+                if (pred_per_pass != 0) begin
+                    pred_left = pred_per_pass * pass_count(modes);
+                end else begin
+                    pred_left = $urandom_range(pred_min, pred_max);
+                end
             end else if (pred_active) begin
                 pred_left--;
                 if (pred_left <= 0) begin
@@ -1088,8 +1213,18 @@ module tb_front_ctl;
         done_count = 0;
         vec_err_count = 0;
         max_go_wait = 0;
+        max_go_late = -1000000;
         first_go_cycle = 0;
         grant_count = 0;
+        short_mbs = 0;
+        short_waits = 0;
+        for (int m = 0; m < MAX_MB; m++) begin
+            pel_in_cycle[m] = 0;
+            rec_in_cycle[m] = 0;
+            ctx_cycle[m] = 0;
+            col_words[m] = 0;
+            col_done_cycle[m] = 0;
+        end
 
         @(posedge clk);
         #1;
@@ -1153,9 +1288,9 @@ module tb_front_ctl;
         if (pic_p && grant_count != 384 * total) begin
             fail($sformatf("%s: %0d window words written", name, grant_count));
         end
-        $display("%s: %0s %0dx%0d rows %0d..%0d, %0d macroblocks, first go after %0d cycles, worst go wait %0d, vec_err %0d, errors so far %0d",
+        $display("%s: %0s %0dx%0d rows %0d..%0d, %0d macroblocks, first go after %0d cycles, worst go wait %0d (%0d beyond the start rule), %0d short, %0d waited for column k + 4, vec_err %0d, errors so far %0d",
             name, pic_p ? "P" : "I", width, height, first_row, first_row + row_count - 1, total,
-            first_go_cycle, max_go_wait, vec_err_count, errors);
+            first_go_cycle, max_go_wait, max_go_late, short_mbs, short_waits, vec_err_count, errors);
     endtask
 
     task automatic run_picture(string name, bit p, int w, int h, int first, int rows);
@@ -1262,18 +1397,25 @@ module tb_front_ctl;
         core_reset(3, 1'b1);
         run_picture("P right after reset", 1'b1, 6, 4, 0, 4);
 
-        // Throughput with every input offered without gaps
-        set_knobs(0, 100, 100, 640, 640, 0);
-        run_picture("rate 4 lanes", 1'b1, 12, 3, 0, 3);
-        if (max_go_wait > 2) fail($sformatf("go waited %0d cycles after front_done at 640 cycles a macroblock", max_go_wait));
-        set_knobs(0, 100, 100, 1360, 1360, 0);
-        run_picture("rate 2 lanes", 1'b1, 10, 2, 0, 2);
-        if (max_go_wait > 2) fail($sformatf("go waited %0d cycles after front_done at 1360 cycles a macroblock", max_go_wait));
-        set_knobs(0, 100, 100, 400, 400, 0);
-        run_picture("rate 8 lanes", 1'b1, 12, 3, 0, 3);
-        if (max_go_wait > 2) fail($sformatf("go waited %0d cycles after front_done at 400 cycles a macroblock", max_go_wait));
+        // Throughput with every input offered without gaps, the former streaming each pass in 640 / LANES cycles
+        // Each start is timed from the last of the previous front_done, its inputs and the columns that
+        // the start rule asks for, so that a short macroblock's wait for column k + 4 is no stall.
+        set_knobs(0, 100, 100, 0, 0, 0);
+        pred_per_pass = PASS_CYCLES;
+        run_picture("rate mixed passes", 1'b1, 12, 3, 0, 3);
+        if (max_go_late > 0) fail($sformatf("go waited %0d cycles beyond the start rule", max_go_late));
+        if (short_mbs == 0 || short_waits == 0) fail("no short macroblock waited for column k + 4");
+        run_picture("rate row ends", 1'b1, 5, 4, 0, 4);
+        if (max_go_late > 0) fail($sformatf("go waited %0d cycles beyond the start rule", max_go_late));
+        directed_pct = 0;
+        pred_per_pass = 0;
+        set_knobs(0, 100, 100, 2560 / LANES, 2560 / LANES, 0);
+        run_picture("rate fixed time", 1'b1, 12, 3, 0, 3);
+        if (max_go_late > 0) fail($sformatf("go waited %0d cycles beyond the start rule", max_go_late));
+        directed_pct = 50;
+        set_knobs(0, 100, 100, 2560 / LANES, 2560 / LANES, 0);
         run_picture("rate I", 1'b0, 12, 3, 0, 3);
-        if (max_go_wait > 2) fail($sformatf("I go waited %0d cycles after front_done at 400 cycles a macroblock", max_go_wait));
+        if (max_go_late > 0) fail($sformatf("I go waited %0d cycles beyond front_done and its pels", max_go_late));
 
         $display("modes removed by the checks: frame %0d, field %0d, dual-prime %0d (%0d by dm = -2)",
             removed_tally[1], removed_tally[2], removed_tally[3], prime_off_tally);
