@@ -22,9 +22,11 @@ module mdu_regs_tb;
     localparam logic [11:0] ADDR_FIELD_COST = 12'h030;
     localparam logic [11:0] ADDR_ACT_SUM = 12'h034;
     localparam logic [11:0] ADDR_MB_COUNT = 12'h038;
+    localparam logic [11:0] ADDR_RC_FIXED = 12'h03C;
     localparam logic [11:0] ADDR_IRQ_STATUS = 12'h040;
     localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h044;
     localparam logic [11:0] ADDR_QTABLE = 12'h400;
+    localparam logic [31:0] ID_VALUE = 32'h4D44_5503;
 
     // Clocks
     real clk_half_ns = 13.333 / 2.0;
@@ -32,6 +34,7 @@ module mdu_regs_tb;
     real pclk_phase_ns = 0.0;
     logic clk = 1'b0;
     logic pclk = 1'b0;
+    logic pclk_hold = 1'b0;
 
     // Ports
     logic        rst_n;
@@ -66,6 +69,8 @@ module mdu_regs_tb;
     wire  [15:0] cfg_rc_target;
     wire  [15:0] cfg_r_inv;
     wire  [15:0] cfg_avg_act;
+    wire         cfg_fixed_enable;
+    wire  [4:0]  cfg_fixed_code;
     wire         rc_full_i_load;
     wire         rc_full_p_load;
     wire  [23:0] rc_full_wdata;
@@ -132,6 +137,8 @@ module mdu_regs_tb;
         .cfg_rc_target    (cfg_rc_target),
         .cfg_r_inv        (cfg_r_inv),
         .cfg_avg_act      (cfg_avg_act),
+        .cfg_fixed_enable (cfg_fixed_enable),
+        .cfg_fixed_code   (cfg_fixed_code),
         .rc_full_i_load   (rc_full_i_load),
         .rc_full_p_load   (rc_full_p_load),
         .rc_full_wdata    (rc_full_wdata),
@@ -177,6 +184,9 @@ module mdu_regs_tb;
                 #(pclk_phase_ns);
                 forever begin
                     #(pclk_half_ns);
+                    if (!pclk && pclk_hold) begin
+                        wait (!pclk_hold);
+                    end
                     pclk = ~pclk;
                 end
             end
@@ -324,11 +334,14 @@ module mdu_regs_tb;
         logic [15:0] rc_target;
         logic [15:0] r_inv;
         logic [15:0] avg_act;
+        logic        fixed_enable;
+        logic [4:0]  fixed_code;
     } settings_t;
 
     wire settings_t cfg_now = {cfg_p_picture, cfg_alt_scan, cfg_q_scale_type, cfg_intra_vlc,
                                cfg_f_code_h, cfg_f_code_v, cfg_width_mb, cfg_height_mb,
-                               cfg_first_row, cfg_row_count, cfg_rc_target, cfg_r_inv, cfg_avg_act};
+                               cfg_first_row, cfg_row_count, cfg_rc_target, cfg_r_inv, cfg_avg_act,
+                               cfg_fixed_enable, cfg_fixed_code};
 
     settings_t cfg_before;
     settings_t settings_expected;
@@ -457,7 +470,7 @@ module mdu_regs_tb;
     // Answers made by the APB side itself carry no wait state
     function automatic bit answered_locally(input logic [11:0] addr);
         bit register_space;
-        register_space = (addr[1:0] == 2'b00) && ((addr <= 12'h038) || (addr >= 12'h400 && addr <= 12'h5FC));
+        register_space = (addr[1:0] == 2'b00) && ((addr <= ADDR_RC_FIXED) || (addr >= 12'h400 && addr <= 12'h5FC));
         return !register_space;
     endfunction
 
@@ -484,6 +497,7 @@ module mdu_regs_tb;
     logic [31:0] model_rc_target;
     logic [31:0] model_r_inv;
     logic [31:0] model_avg_act;
+    logic [31:0] model_rc_fixed;
     logic [1:0]  model_irq_status;
     logic [1:0]  model_irq_enable;
 
@@ -494,6 +508,7 @@ module mdu_regs_tb;
         model_rc_target = 32'd0;
         model_r_inv = 32'd0;
         model_avg_act = 32'd0;
+        model_rc_fixed = 32'd0;
     endtask
 
     task automatic model_apb_reset();
@@ -516,6 +531,8 @@ module mdu_regs_tb;
         settings.rc_target = model_rc_target[15:0];
         settings.r_inv = model_r_inv[15:0];
         settings.avg_act = model_avg_act[15:0];
+        settings.fixed_enable = model_rc_fixed[5];
+        settings.fixed_code = (model_rc_fixed[4:0] == 5'd0) ? 5'd1 : model_rc_fixed[4:0];
         return settings;
     endfunction
 
@@ -525,7 +542,7 @@ module mdu_regs_tb;
 
     function automatic logic [31:0] model_read(input logic [11:0] addr);
         case (addr)
-            ADDR_ID:         return 32'h4D44_5501;
+            ADDR_ID:         return ID_VALUE;
             ADDR_CONTROL:    return 32'd0;
             ADDR_STATUS:     return {24'd0, 4'(LANES), 3'd0, busy};
             ADDR_PIC_CONFIG: return model_pic_config;
@@ -540,6 +557,7 @@ module mdu_regs_tb;
             ADDR_FIELD_COST: return field_cost;
             ADDR_ACT_SUM:    return act_sum;
             ADDR_MB_COUNT:   return {16'd0, mb_count};
+            ADDR_RC_FIXED:   return model_rc_fixed;
             ADDR_IRQ_STATUS: return {30'd0, model_irq_status};
             ADDR_IRQ_ENABLE: return {30'd0, model_irq_enable};
             default:         return 32'd0;
@@ -580,7 +598,7 @@ module mdu_regs_tb;
                 expect_error = f_code_bad(data);
             ADDR_RC_FULL_I, ADDR_RC_FULL_P:
                 expect_error = busy;
-            ADDR_PIC_SIZE, ADDR_STRIPE, ADDR_RC_TARGET, ADDR_RC_R_INV, ADDR_RC_AVG_ACT, ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE:
+            ADDR_PIC_SIZE, ADDR_STRIPE, ADDR_RC_TARGET, ADDR_RC_R_INV, ADDR_RC_AVG_ACT, ADDR_RC_FIXED, ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE:
                 expect_error = 1'b0;
             default:
                 expect_error = (addr[1:0] != 0) || !(addr >= 12'h400 && addr <= 12'h5FC) || busy;
@@ -597,6 +615,7 @@ module mdu_regs_tb;
                 ADDR_RC_TARGET:  model_rc_target = data & 32'h0000_FFFF;
                 ADDR_RC_R_INV:   model_r_inv = data & 32'h0000_FFFF;
                 ADDR_RC_AVG_ACT: model_avg_act = data & 32'h0000_FFFF;
+                ADDR_RC_FIXED:   model_rc_fixed = data & 32'h0000_003F;
                 ADDR_IRQ_STATUS: model_irq_status = model_irq_status & ~data[1:0];
                 ADDR_IRQ_ENABLE: model_irq_enable = data[1:0];
                 default: begin
@@ -644,6 +663,7 @@ module mdu_regs_tb;
         model_check(ADDR_FIELD_COST);
         model_check(ADDR_ACT_SUM);
         model_check(ADDR_MB_COUNT);
+        model_check(ADDR_RC_FIXED);
         model_check(ADDR_IRQ_STATUS);
         model_check(ADDR_IRQ_ENABLE);
     endtask
@@ -670,8 +690,13 @@ module mdu_regs_tb;
 
     // Reset values
     task automatic test_reset_values();
+        settings_t reset_settings;
         $display("[regs] reset values");
-        if (cfg_now !== model_settings()) begin
+
+        // Take the working fixed code as it is, because only START gives it a value
+        reset_settings = model_settings();
+        reset_settings.fixed_code = cfg_fixed_code;
+        if (cfg_now !== reset_settings) begin
             fail("working settings differ from the reset values");
         end
         if (irq !== 1'b0 || pready !== 1'b0 || pslverr !== 1'b0 || prdata !== 32'd0) begin
@@ -697,6 +722,7 @@ module mdu_regs_tb;
             model_write(ADDR_RC_TARGET, $urandom);
             model_write(ADDR_RC_R_INV, $urandom);
             model_write(ADDR_RC_AVG_ACT, $urandom);
+            model_write(ADDR_RC_FIXED, (trial < 2) ? 32'(trial) << 5 : $urandom);
             model_write(ADDR_IRQ_ENABLE, $urandom);
             check_all_registers();
         end
@@ -707,8 +733,8 @@ module mdu_regs_tb;
     // Decode errors, read-only writes and refused settings
     task automatic test_errors();
         logic [31:0] data;
-        logic [11:0] unmapped [$] = '{12'h03C, 12'h048, 12'h04C, 12'h080, 12'h100, 12'h3FC, 12'h600, 12'h7FC, 12'h800, 12'hC00, 12'hFFC, 12'h440 + 12'h800};
-        logic [11:0] mapped [$] = '{ADDR_ID, ADDR_PIC_CONFIG, ADDR_RC_FULL_I, ADDR_MB_COUNT, ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE, 12'h400, 12'h5FC};
+        logic [11:0] unmapped [$] = '{12'h048, 12'h04C, 12'h080, 12'h100, 12'h3FC, 12'h600, 12'h7FC, 12'h800, 12'hC00, 12'hFFC, 12'h440 + 12'h800};
+        logic [11:0] mapped [$] = '{ADDR_ID, ADDR_PIC_CONFIG, ADDR_RC_FULL_I, ADDR_MB_COUNT, ADDR_RC_FIXED, ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE, 12'h400, 12'h5FC};
         $display("[regs] error responses");
         model_write(ADDR_IRQ_ENABLE, 32'h3);
         foreach (unmapped[i]) begin
@@ -749,6 +775,7 @@ module mdu_regs_tb;
         model_write(ADDR_RC_TARGET, 32'h0000_1234);
         model_write(ADDR_RC_R_INV, 32'h0000_ABCD);
         model_write(ADDR_RC_AVG_ACT, 32'h0000_0321);
+        model_write(ADDR_RC_FIXED, 32'h0000_0020);
         model_write(ADDR_RC_FULL_I, 32'h00F0_0001);
         model_write(ADDR_RC_FULL_P, 32'h0070_0002);
         model_write(ADDR_IRQ_ENABLE, 32'h1);
@@ -773,6 +800,7 @@ module mdu_regs_tb;
         model_write(ADDR_PIC_SIZE, 32'h0000_2010);
         model_write(ADDR_STRIPE, 32'h0000_0805);
         model_write(ADDR_RC_TARGET, 32'h0000_4321);
+        model_write(ADDR_RC_FIXED, 32'h0000_0037);
         check_all_registers();
 
         $display("[regs] picture done");
@@ -978,6 +1006,232 @@ module mdu_regs_tb;
         model_write(ADDR_IRQ_ENABLE, 32'h3);
     endtask
 
+    // Stop pclk low after its next falling edge; the next rising edge comes as the hold is released
+    task automatic stop_pclk();
+        pclk_hold = 1'b1;
+        wait (pclk === 1'b0);
+        #(pclk_half_ns + 0.1);
+    endtask
+
+    // Wait long enough for an event and one that waits behind it to set their bits
+    task automatic settle_events();
+        repeat (12) @(negedge pclk);
+        repeat (8) @(negedge clk);
+        repeat (4) @(negedge pclk);
+    endtask
+
+    // Clear both status bits and check that they stay clear
+    task automatic clear_events(input string when);
+        model_write(ADDR_IRQ_STATUS, 32'h3);
+        settle_events();
+        model_check(ADDR_IRQ_STATUS);
+        if (model_irq_status != 2'b00) begin
+            fail($sformatf("IRQ_STATUS set again after clearing %s", when));
+        end
+    endtask
+
+    // One picture-done event through the sequencer stand-in
+    task automatic one_picture();
+        start_picture(32'h0000_0101, 32'h0000_0100);
+        finish_picture();
+    endtask
+
+    // Bring a kind's core level to a known value, since a reset that changes it must still set no bit
+    task automatic set_levels(input logic done_level, input logic vector_level);
+        if (u_regs.done_toggle !== done_level) begin
+            one_picture();
+        end
+        if (u_regs.vector_toggle !== vector_level) begin
+            pulse_vec_err();
+        end
+        settle_events();
+        model_irq_status = 2'b00;
+        model_write(ADDR_IRQ_STATUS, 32'h3);
+        settle_events();
+        if (u_regs.done_toggle !== done_level || u_regs.vector_toggle !== vector_level) begin
+            fail("event levels not at the values set up");
+        end
+    endtask
+
+    // Two events of one kind close together merge into the sticky bit, at any pclk period or phase
+    task automatic test_event_merging();
+        logic [31:0] data;
+        logic        error;
+        int          waits;
+        bit          aborted;
+        bit          rose;
+        int          starts;
+        $display("[regs] events close together");
+        model_write(ADDR_IRQ_ENABLE, 32'h3);
+        model_irq_status = 2'b00;
+        clear_events("before the merging cases");
+
+        // Second vector error 1 to 16 clk cycles after the first
+        for (int gap = 1; gap <= 16; gap++) begin
+            @(negedge clk);
+            vec_err = 1'b1;
+            @(negedge clk);
+            vec_err = 1'b0;
+            repeat (gap - 1) @(negedge clk);
+            vec_err = 1'b1;
+            @(negedge clk);
+            vec_err = 1'b0;
+            settle_events();
+            apb_read(ADDR_IRQ_STATUS, data, 1'b0);
+            if (data[1:0] !== 2'b10) begin
+                fail($sformatf("two vector errors %0d clk cycles apart left IRQ_STATUS at %b", gap, data[1:0]));
+            end
+            model_irq_status = 2'b10;
+            clear_events("two vector errors");
+        end
+
+        // Both vector errors while pclk is stopped
+        $display("[regs] events while pclk is stopped");
+        stop_pclk();
+        pulse_vec_err();
+        repeat (3) @(negedge clk);
+        pulse_vec_err();
+        repeat (10) @(negedge clk);
+        pclk_hold = 1'b0;
+        settle_events();
+        model_irq_status = 2'b10;
+        model_check(ADDR_IRQ_STATUS);
+        clear_events("two vector errors with pclk stopped");
+
+        // A clear that falls between the two sets leaves the second one standing
+        $display("[regs] second event after a clear");
+        stop_pclk();
+        pulse_vec_err();
+        repeat (3) @(negedge clk);
+        pulse_vec_err();
+        repeat (10) @(negedge clk);
+        pclk_hold = 1'b0;
+        rose = 1'b0;
+        for (int edge_count = 0; edge_count < 20 && !rose; edge_count++) begin
+            @(posedge pclk);
+            #0.1;
+            if (irq === 1'b1) begin
+                rose = 1'b1;
+                pclk_hold = 1'b1;
+            end
+        end
+        if (!rose) begin
+            fail("two vector errors with pclk stopped set no bit");
+            pclk_hold = 1'b0;
+        end else begin
+            // The second event changes its level while pclk is held, so it is set two edges after the clear
+            wait (pclk === 1'b0);
+            repeat (10) @(negedge clk);
+            fork
+                model_write(ADDR_IRQ_STATUS, 32'h2);
+                begin
+                    #1;
+                    pclk_hold = 1'b0;
+                end
+            join
+        end
+        settle_events();
+        apb_read(ADDR_IRQ_STATUS, data, 1'b0);
+        if (data[1:0] !== 2'b10) begin
+            fail($sformatf("vector error that waited behind a cleared one left IRQ_STATUS at %b", data[1:0]));
+        end
+        model_irq_status = 2'b10;
+        clear_events("the second vector error");
+
+        // Picture done, then START taken and the next picture done, all while pclk is stopped
+        $display("[regs] two pictures done while pclk is stopped");
+        start_picture(32'h0000_0101, 32'h0000_0100);
+        settings_expected = model_settings();
+        starts = start_count;
+        fork
+            apb_transfer(1'b1, ADDR_CONTROL, 32'h1, data, error, waits, aborted);
+            begin
+                @(posedge u_regs.u_apb.access_req);
+                pclk_hold = 1'b1;
+                finish_picture();
+                for (int cycle_count = 0; cycle_count < 40 && !busy; cycle_count++) begin
+                    @(negedge clk);
+                end
+                if (!busy) begin
+                    fail("START held across pclk's stop did not start the next picture");
+                end
+                finish_picture();
+                repeat (10) @(negedge clk);
+                pclk_hold = 1'b0;
+            end
+        join
+        if (error) begin
+            fail("START taken after the previous picture ended answered with pslverr");
+        end
+        if (start_count != starts + 1) begin
+            fail($sformatf("START held across pclk's stop gave %0d pic_start pulses", start_count - starts));
+        end
+        settle_events();
+        model_irq_status = 2'b01;
+        model_check(ADDR_IRQ_STATUS);
+        clear_events("two pictures done");
+    endtask
+
+    // A reset of either side alone, with an event in the crossing and one waiting behind it
+    task automatic test_event_resets();
+        logic [31:0] data;
+        $display("[regs] core reset with events in the crossing");
+        model_write(ADDR_IRQ_ENABLE, 32'h3);
+        for (int trial = 0; trial < 4; trial++) begin
+            set_levels(trial[0], trial[1]);
+            stop_pclk();
+            pulse_vec_err();
+            repeat (3) @(negedge clk);
+            pulse_vec_err();
+            repeat (4) @(negedge clk);
+            rst_n = 1'b0;
+            repeat (3) @(negedge clk);
+            rst_n = 1'b1;
+            model_core_reset();
+            repeat (10) @(negedge clk);
+            pclk_hold = 1'b0;
+            settle_events();
+            model_check(ADDR_IRQ_STATUS);
+
+            // The crossing still carries new events of both kinds
+            one_picture();
+            pulse_vec_err();
+            settle_events();
+            model_irq_status = 2'b11;
+            model_check(ADDR_IRQ_STATUS);
+            clear_events("events after a core reset");
+        end
+
+        $display("[regs] APB reset with events in the crossing");
+        for (int trial = 0; trial < 2; trial++) begin
+            // The first vector error reaches the APB side too early and is lost; the second waits in the core
+            set_levels(trial[0], 1'b0);
+            stop_pclk();
+            pulse_vec_err();
+            repeat (3) @(negedge clk);
+            pulse_vec_err();
+            repeat (4) @(negedge clk);
+            presetn = 1'b0;
+            #(5.0 + 10.0 * trial);
+            presetn = 1'b1;
+            model_apb_reset();
+            repeat (10) @(negedge clk);
+            pclk_hold = 1'b0;
+            settle_events();
+            model_irq_status = 2'b10;
+            model_check(ADDR_IRQ_STATUS);
+            model_write(ADDR_IRQ_ENABLE, 32'h3);
+            clear_events("the vector error kept through an APB reset");
+
+            one_picture();
+            pulse_vec_err();
+            settle_events();
+            model_irq_status = 2'b11;
+            model_check(ADDR_IRQ_STATUS);
+            clear_events("events after an APB reset");
+        end
+    endtask
+
     // Core reset alone in the middle of an access
     task automatic test_core_reset();
         logic [31:0] data;
@@ -1040,7 +1294,7 @@ module mdu_regs_tb;
                 outcome_refused++;
             end else begin
                 outcome_ok++;
-                if (!write && addr == ADDR_ID && first_data !== 32'h4D44_5501) begin
+                if (!write && addr == ADDR_ID && first_data !== ID_VALUE) begin
                     fail($sformatf("ID read cut by a core reset gave %h", first_data));
                 end
             end
@@ -1062,7 +1316,7 @@ module mdu_regs_tb;
 
             // Access in the first cycle after the reset ends
             apb_transfer(1'b0, ADDR_ID, 32'd0, data, error, waits, aborted);
-            if (!error && data !== 32'h4D44_5501) begin
+            if (!error && data !== ID_VALUE) begin
                 fail($sformatf("ID read just after a core reset gave %h", data));
             end
             for (int attempt = 0; attempt < 20 && error; attempt++) begin
@@ -1302,6 +1556,8 @@ module mdu_regs_tb;
         test_status_inputs();
         test_table();
         test_interrupts();
+        test_event_merging();
+        test_event_resets();
         test_mixed_traffic();
         $display("[regs] core accesses took %0d to %0d wait states", core_waits_least, core_waits_most);
         test_core_reset();
