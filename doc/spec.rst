@@ -1115,7 +1115,7 @@ net                width  driver      meaning
 ``win_wr_addr``    9      u_refill    word address
 ``win_wr_data``    32     u_refill    four pels, low pel first
 ``win_wr_odd_*``          u_refill,   second write channel, the same five
-                          u_pred      nets, used at 8 lanes only
+                          u_pred      nets, used at 4 and 8 lanes
 ================== ====== =========== ========================================
 
 ``front_done`` rises in the cycle in which the macroblock's last read is on
@@ -1126,8 +1126,8 @@ registers and picked by ``win_wr_mem``. It is high in every cycle in which
 the prediction former does not read through the read-write port of that
 memory, and low in reset.
 
-Up to 4 lanes ``win_wr_*`` carries every refill word and the second channel
-is held idle, with ``win_wr_odd_valid`` and ``win_wr_odd_ready`` low. At 8
+At 2 lanes ``win_wr_*`` carries every refill word and the second channel is
+held idle, with ``win_wr_odd_valid`` and ``win_wr_odd_ready`` low. At 4 and 8
 lanes ``win_wr_*`` carries the words of even window lines (memories 0, 2 and
 4) and ``win_wr_odd_*`` those of odd lines (memories 1, 3 and 5).
 ``win_wr_odd_ready`` is decoded the same way from ``win_wr_odd_mem``. The two
