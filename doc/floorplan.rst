@@ -272,8 +272,11 @@ beside the mouth of the channel between ``u_luma_mem0`` and ``u_luma_mem1``
 which every wire between the register file and the decision unit takes.
 
 The anchor of a local kit is the median x and the median y of the registers
-that it serves, as placed. The median is used, not the mean, because one group
-of registers can sit on two sides of a memory. Where the median falls in a
+that it serves, as placed (run 39 in the table below). The median is used, not the mean, because one group
+of registers can sit on two sides of a memory. The register file's anchor
+leaves out the read-data and error registers, which the read multiplexer
+pulls towards the units whose values they return (in ``mdu_r2`` across the
+passage). Where the median falls in a
 memory's halo, a blockage or a keep-out box, the anchor is the nearest place
 where a spare may stand, up to 300 um off. The floorplan check reads the
 anchors as the spare stage chose them.
@@ -281,11 +284,9 @@ anchors as the spare stage chose them.
 =============  ==============================================  ==========  =================  =================
 anchor         registers                                       flip-flops  ``mdu`` (um)       ``mdu_r2`` (um)
 =============  ==============================================  ==========  =================  =================
-register file  ``u_regs.u_core`` ``state``, ``addr_copy``,     78          (1124.9, 1219.9)   (1181.0, 1206.3)
-               ``write_copy``, ``wdata_copy``,
-               ``access_rdata``, ``access_error``,
-               ``pic_start``
-scale code     ``u_decide.code8``                              5           (2178.8, 994.2)    (2513.9, 953.4)
+register file  ``u_regs.u_core`` ``state``, ``addr_copy``,     45          (1142.4, 1227.3)   (1144.0, 1280.3)
+               ``write_copy``, ``wdata_copy``, ``pic_start``
+scale code     ``u_decide.code8``                              5           (2121.2, 1032.2)   (2410.7, 941.5)
 =============  ==============================================  ==========  =================  =================
 
 The kits must meet these rules, centre to centre, with every spare counted by
