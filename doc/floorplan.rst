@@ -272,7 +272,7 @@ beside the mouth of the channel between ``u_luma_mem0`` and ``u_luma_mem1``
 which every wire between the register file and the decision unit takes.
 
 The anchor of a local kit is the median x and the median y of the registers
-that it serves, as placed (run 39 in the table below). The median is used, not the mean, because one group
+that it serves, as placed (run 40 in the table below). The median is used, not the mean, because one group
 of registers can sit on two sides of a memory. The register file's anchor
 leaves out the read-data and error registers, which the read multiplexer
 pulls towards the units whose values they return (in ``mdu_r2`` across the

@@ -11,8 +11,8 @@ timing at the pins. Ports and registers are specified in :doc:`interface`,
 the function in :doc:`spec` and the layout in :doc:`floorplan`.
 
 Figures below come from the signed-off layouts of both revisions and the
-views built from them in one clean ``make signoff`` (run 26, commit
-0210123).
+views built from them in one clean ``make signoff`` (run 40, commit
+957e216).
 
 Views
 -----
@@ -71,9 +71,9 @@ pin shapes against the layout, and that the notch holds no pin or obstruction.
 At each corner it reads the model alone in a wrapper, reads the flat layout
 with the same constraints and parasitics, and compares the setup and hold arcs
 of every input and the early and late clock-to-output of every output. Every
-arc must agree within 10 ps. In run 26 the largest difference was 9.0 ps, on
-the late clock-to-output of ``cur_ready`` of ``mdu_r2`` at
-``ss_100C_1v60``. Some ports carry no arc in either view: the clocks,
+arc must agree within 10 ps. In run 40 the largest difference was 1.1 ps, on
+late clock-to-output arcs of both revisions (``mv_ready`` of ``mdu`` at
+``ss_100C_1v60`` among them). Some ports carry no arc in either view: the clocks,
 ``test_mode`` and ``scan_en`` (held by case analysis), ``mv_data[63]`` (not
 read), and ``rst_n``, ``presetn`` and ``scan_in[0]``, whose paths are bounded
 by a maximum delay alone. The only functional path of ``scan_in[0]`` is its
@@ -100,7 +100,7 @@ would place ``mdu``. Every pin but the west ones then lies exactly where it
 lies in ``mdu``, and both revisions can share the chip's routing to the
 notch, south and east pins. ``make compare-pins-final`` compares the two
 final layouts: 320 pin shapes kept in place, 189 moved with the west edge and
-no difference (run 26).
+no difference (run 40).
 
 Pins
 ----
@@ -145,8 +145,8 @@ chip's grid up to these pins has the rest of the 3 % budget of each rail:
 =========== ============ =========== ============= ============
 revision    power        ``VPWR``    ``VGND``      source
 =========== ============ =========== ============= ============
-``mdu``     116.7 mW     0.336 %     0.357 %       run 26
-``mdu_r2``  117.5 mW     0.313 %     0.344 %       run 26
+``mdu``     118.7 mW     0.336 %     0.357 %       run 40
+``mdu_r2``  120.0 mW     0.314 %     0.344 %       run 40
 =========== ============ =========== ============= ============
 
 Clocks and resets
@@ -156,9 +156,9 @@ Clocks and resets
 port      period    notes
 ========= ========= ==========================================================
 ``clk``   13.333 ns core clock; its tree starts at the south pin. The register
-                    clock pins of ``mdu`` see it 4.25 to 4.59 ns after the pin
-                    at the slow corner, those of ``mdu_r2`` 3.77 to 4.17 ns
-                    (run 26); balance
+                    clock pins of ``mdu`` see it 3.75 to 4.25 ns after the pin
+                    at the slow corner, those of ``mdu_r2`` 4.30 to 4.75 ns
+                    (run 40); balance
                     the chip's tree to that insertion delay.
 ``pclk``  20 ns     APB clock, asynchronous to ``clk``, at up to 50 MHz, the
                     rate at which the block is timed.
@@ -180,7 +180,7 @@ Test
 ``test_mode`` must be tied or driven low in functional operation; it is
 static on the tester. In scan shift both clock ports carry the one tester
 clock at 25 MHz, ``test_mode`` and ``scan_en`` are high, and ``scan_in[k]``
-reaches ``scan_out[k]`` through chain ``k`` of 1,420 or 1,421 flip-flops. A
+reaches ``scan_out[k]`` through chain ``k`` of 1,422 or 1,423 flip-flops. A
 chain that passes from the ``pclk`` tree to the ``clk`` tree does so once,
 through a lockup latch. The layout flow writes the chains and their lengths
 to ``scan_chains.txt`` beside the final database, and ``make scan-sim`` shifts
@@ -237,11 +237,11 @@ reads ``ID`` first. :doc:`spec`, Fixed quantizer, gives the rules.
 Spare cells and metal-only changes
 ----------------------------------
 
-Both revisions of Release 1.1 are laid out on a base that carries spare
-cells, so that a later fix can be made in the metal layers alone. The base
-masks, every layer up to and including li1, then stay as they are, and only
-mcon and the layers above it change. The fixed-quantizer change of Release
-1.1 is made this way on the base of each revision. The base holds:
+Both revisions are laid out on a base that carries spare cells, so that a
+later fix can be made in the metal layers alone. The base masks, every layer
+up to and including li1, then stay as they are, and only mcon and the layers
+above it change. Release 1.1 made its fixed-quantizer change this way; the
+mode is now in the RTL. The base holds:
 
 - Spare cells in clusters placed so that every cell of the synthesized
   netlist has one within 100 um. Each cluster holds at least a flip-flop
@@ -259,24 +259,23 @@ mcon and the layers above it change. The fixed-quantizer change of Release
   that a fix in metal also sets its new revision.
 
 The kits are counted within 150 um of their register's anchor. Counts are
-those of each revision's base (run 31); the floorplan document
-describes the plan.
+those of run 40; the floorplan document describes the plan.
 
 ================= ======================== ====================== ======================
 item              required                 ``mdu``                ``mdu_r2``
 ================= ======================== ====================== ======================
-spare cells       a kit within 100 um of   2,019 (5.0 % of the    1,903
-                  every cell               cells), 17,404 um2     16,528 um2
+spare cells       a kit within 100 um of   2,054 (5.2 % of the    1,904 (4.8 %),
+                  every cell               cells), 17,668 um2     16,500 um2
                                            with ties and chains   with ties and chains
-general clusters  one within 100 um of     247, every cell        232, every cell
-                  every cell               within 95.3 um         within 93.8 um
-register-file kit at least 16 flip-flops,  21, 33, 120            20, 29, 97
+general clusters  one within 100 um of     252, every cell        229, every cell
+                  every cell               within 99.3 um         within 93.9 um
+register-file kit at least 16 flip-flops,  21, 32, 117            20, 28, 104
                   16 multiplexers and 40
                   simple gates
-scale-code kit    at least 8 multiplexers  16, 51                 18, 60
+scale-code kit    at least 8 multiplexers  16, 51                 19, 63
                   and 16 simple gates
-reserved chains   8, with repeaters about  9 a chain, longest     11 a chain, longest
-                  250 um apart             step 250.2 um          step 255.3 um
+reserved chains   8, with repeaters about  8 or 9 a chain,        11 a chain, longest
+                  250 um apart             longest step 253.0 um  step 248.4 um
 ================= ======================== ====================== ======================
 
 A metal-only change keeps the outline, every pin and the abstract as they

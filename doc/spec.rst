@@ -78,7 +78,7 @@ that cancelled in the crossing to ``pclk`` (commit de37005), a ``quant``
 that compared with a scale code never sent (809951a), and record intervals
 over the limit at 4 and 8 lanes, and at 2 lanes for some inputs (0b54de7).
 They change the 2-lane netlist, so both layouts are made from it again
-(run 39).
+(run 40).
 
 Parameters
 ----------
@@ -96,7 +96,7 @@ LANES  cells       limit, cycles workload, longest     decisions
 ====== =========== ============= ===================== ==========
 
 The cell counts are those of the synthesis runs that chose the lane count,
-except at 2 lanes, whose count is that of the layout (run 39), and at 4 and 8
+except at 2 lanes, whose count is that of the layout (run 40), and at 4 and 8
 lanes, whose counts include the refill's second write channel (at 8 lanes
 from run 13). The planned size is about 37,000 cells.
 The layout uses the count nearest that size, ``LANES = 2``, which is the
@@ -710,7 +710,7 @@ plan's worst window reads (macroblocks (2, 2) and (5, 2) of both P pictures)
 hold the prediction former for up to 50 cycles, so the longest interval is
 384 cycles. ``make lanes`` also runs the interval cases of ``tests/cases`` at
 2, 4 and 8 lanes, each with every input offered without gaps and
-``dec_ready`` high. Their longest intervals, in cycles (run 39):
+``dec_ready`` high. Their longest intervals, in cycles (run 40):
 
 ============================================ ============= ======= ======= =======
 case                                         picture       L = 2   L = 4   L = 8

@@ -360,3 +360,21 @@ record in this folder gives the run's reports and what followed from it.
      - ``mdu`` 0, ``mdu_r2`` 0
      - 0
      - 639,209 (``mdu``), 642,032 (``mdu_r2``)
+   * - 39 repaired RTL
+     - 8eee220
+     - ``make signoff RECORD="r1 r2"``: ``mdu`` SIGNOFF PASS (29 passed); ``mdu_r2`` routed, its sign-off cut short when the machine was stopped
+     - +0.692 (``mdu``)
+     - 0
+     - +0.092 (``mdu``)
+     - ``mdu`` 0, ``mdu_r2`` 0
+     - 0
+     - 39,679 cells at synthesis
+   * - 40 repaired RTL, clean
+     - 957e216 (layout files of 8eee220)
+     - ``make signoff RECORD="r1 r2"`` with an empty build folder: SIGNOFF PASS at both levels (29 passed each), every own check and every step passing
+     - +0.692 (``mdu``), +1.095 (``mdu_r2``)
+     - 0
+     - +0.092 (``mdu``), +0.100 (``mdu_r2``)
+     - ``mdu`` 0, ``mdu_r2`` 0
+     - 0
+     - 629,176 (``mdu``), 654,441 (``mdu_r2``)

@@ -21,12 +21,11 @@ repeater chains and revision bits on tie cells for a later change in metal.
 
 ![Routed layout of mdu: the eight memories, the notch at the north-east and the met4/met5 grid](doc/mdu_layout.png)
 
-**Status.** Both revisions of this layout are **signed off** (run 39, commit
-8eee220, whose layout files are those of this commit): one `make signoff
-RECORD="r1 r2"` with an empty `build/` synthesized the RTL, laid out both
-revisions and ended with SIGNOFF PASS at both levels, every own check and
-every step passing, figures recorded in `runs/signoff.csv`. The release bars
-were not run on it, so no release is marked.
+**Status.** Both revisions of this layout are **signed off** (run 40, commit
+957e216): one `make signoff RECORD="r1 r2"` with an empty `build/`
+synthesized the RTL, laid out both revisions and ended with SIGNOFF PASS at
+both levels, every own check and every step passing, figures recorded in
+`runs/signoff.csv`. RUN41_STATUS
 
 **Release 1.0** is commit ac7b76b (run 28) and **Release 1.1** commit 5ace0b3
 (runs 37 and 38), each signed off at both levels. To rebuild one, check it
@@ -40,29 +39,29 @@ in the tree, outside the build and CI, since this layout does not need them.
 ## Targets
 
 Figures come from the sign-off command unless the row names one of the
-project's own checks; all are from run 39 (commit 8eee220), recorded in
+project's own checks; all are from run 40 (commit 957e216), recorded in
 `runs/signoff.csv` as `mdu` and `mdu_r2`.
 
 | target | specification | `mdu` | `mdu_r2` |
 |---|---|---|---|
-| core clock | 75 MHz at ss, 1.60 V, 100 C, 5 % OCV, 0.4 ns uncertainty | setup slack +0.692 ns | R2_SETUP |
-| hold | at ff, n40 C, 1.95 V | +0.092 ns | R2_HOLD |
+| core clock | 75 MHz at ss, 1.60 V, 100 C, 5 % OCV, 0.4 ns uncertainty | setup slack +0.692 ns | +1.095 ns |
+| hold | at ff, n40 C, 1.95 V | +0.092 ns | +0.100 ns |
 | APB clock | up to 50 MHz, asynchronous | `crossings`, `constrained` pass | pass |
-| scan shift | 25 MHz, 8 chains | 8 chains of 1,422 to 1,423 flops shift through the final netlist (own check) | R2_SCAN |
-| electrical | slew 0.75 ns, load and fanout limits | all 19 items pass | R2_ELEC |
-| clock tree | clock slew at most 150 ps at tt (sign-off); clk register skew at ss at most 0.5 ns (own check) | 106.6 ps; **skew 0.495 ns**, memory clock pins 0.209 ns from the register mean | R2_CLOCK |
-| routing | signals met1 to met4, grid met4 and met5 | 0 violations; global route 0 tracks over capacity (flow) | R2_ROUTE |
-| antenna, DRC, LVS | clean | pass | R2_DRC |
-| static IR drop | within 3 % | VGND 0.357 %, VPWR 0.336 % | R2_IR |
-| power | reported | 118.7 mW (workload, tt) | R2_POWER |
-| utilization | starting 45 % (`mdu`), 48 % (`mdu_r2`), spares counted (own check) | 45.28 % starting, 49.08 % final | R2_UTIL |
-| spares | a kit within 100 um of every cell; local kits (own check) | worst 99.3 um; 21 flip-flops, 32 muxes, 117 gates at the register file; 16 muxes, 51 gates at the scale code | R2_SPARES |
-| reserved chains | 8, about 250 um between repeaters (own check) | 8 or 9 repeaters a chain, longest step 253.0 um | R2_CHAINS |
-| kept pins between revisions | no difference (own check) | R2_PINS | |
-| hand-off views | models within 10 ps of flat timing (own check) | every arc within 10 ps, largest 1.1 ps | R2_VIEWS |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed | R2_SIGNOFF |
+| scan shift | 25 MHz, 8 chains | 8 chains of 1,422 to 1,423 flops shift through the final netlist (own check) | the same |
+| electrical | slew 0.75 ns, load and fanout limits | all 19 items pass | all 19 items pass |
+| clock tree | clock slew at most 150 ps at tt (sign-off); clk register skew at ss at most 0.5 ns (own check) | 106.6 ps; **skew 0.495 ns**, memory clock pins 0.209 ns from the register mean | 120.1 ps; skew 0.444 ns, memory clock pins 0.273 ns from the register mean |
+| routing | signals met1 to met4, grid met4 and met5 | 0 violations; global route 0 tracks over capacity (flow) | the same |
+| antenna, DRC, LVS | clean | pass | pass |
+| static IR drop | within 3 % | VGND 0.357 %, VPWR 0.336 % | VGND 0.344 %, VPWR 0.314 % |
+| power | reported | 118.7 mW (workload, tt) | 120.0 mW |
+| utilization | starting 45 % (`mdu`), 48 % (`mdu_r2`), spares counted (own check) | 45.28 % starting, 49.08 % final | 48.28 % starting, 52.72 % final |
+| spares | a kit within 100 um of every cell; local kits (own check) | worst 99.3 um; 21 flip-flops, 32 muxes, 117 gates at the register file; 16 muxes, 51 gates at the scale code | worst 93.9 um; 20, 28, 104 at the register file; 19, 63 at the scale code |
+| reserved chains | 8, about 250 um between repeaters (own check) | 8 or 9 repeaters a chain, longest step 253.0 um | 11 repeaters a chain, longest step 248.4 um |
+| kept pins between revisions | no difference (own check) | 320 pin shapes kept, 189 moved with the west edge, 0 differences | |
+| hand-off views | models within 10 ps of flat timing (own check) | every arc within 10 ps, largest 1.1 ps | every arc within 10 ps, largest 1.1 ps |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed | **SIGNOFF PASS**, 29 passed |
 
-Figures that do not depend on the layout (run 39):
+Figures that do not depend on the layout (run 40):
 
 | target | specification | measured |
 |---|---|---|
@@ -181,20 +180,18 @@ Closed in this layout:
   median has none, and the floorplan check reads the anchors the stage chose
   and fails on a missing or unparsed file.
 - Both revisions signed off from a build folder that was empty: SIGNOFF PASS,
-  29 passed each, every own check and every step passing (run 39).
+  29 passed each, every own check and every step passing (run 40).
 
 Open: nothing; `signoff/pending` lists no item.
 
 Weaknesses:
 
 - The first revision's clk register skew at ss has 5 ps to spare (0.495 ns
-  against 0.5, run 39); the second revision's has R2_SKEW_MARGIN. One early
-  spare flip-flop can share its leaf with a register of the design and keep
-  its early clock (run 35).
-- The release bars (planted faults of the own checks, figures compared) were
-  not run on this layout. The floorplan check's planted faults were seen to
-  fail by hand after the anchors change (memory turned and short kit are in
-  `signoff/mdu.toml`), not through the sign-off command's release run.
+  against 0.5, run 40); the second revision's has 56 ps (0.444 ns). One
+  early spare flip-flop can share its leaf with a register of the design and
+  keep its early clock (run 35). The second revision's port registers lie
+  0.292 ns from the register mean at ss, 8 ps inside the own check's 0.3 ns.
+RUN41_WEAKNESS
 - The 8-lane interval has 29 cycles to spare on the interval cases (371 of
   400), and the intervals are measured on the committed cases and the
   workload only; random mixes of pass counts were tried outside the tree.
@@ -203,10 +200,10 @@ Weaknesses:
 - The spare clock buffers are chosen on the routed round's parasitics and
   held in place through its repairs; a repair that could move them took one
   600 um away in a trial (run 35).
-- The spare cells are 5.0 % of the cells in `mdu` and 4.7 % in `mdu_r2`,
-  not about 1 %: covering every cell of synthesis within 100 um takes over
-  200 clusters. They add 0.30 points of starting utilization to `mdu` and
-  0.31 to `mdu_r2`.
+- The spare cells are 5.2 % of the cells of synthesis in `mdu` (2,054) and
+  4.8 % in `mdu_r2` (1,904), not about 1 %: covering every cell of synthesis
+  within 100 um takes over 200 clusters. They add 0.31 points of starting
+  utilization to each revision (run 40).
 - The floorplan check's 100 um rule covers the cells of the synthesized
   netlist outside the placement blockages and two keep-out boxes; the
   buffers that layout adds later and the cells in those areas are left out.
@@ -218,13 +215,9 @@ Weaknesses:
   platform's 0.2; the router found pin access with no violation in both
   revisions, but the passage above `u_quant_mem` and the first channel's
   mouth have held single-track margins in every layout (run 31).
-- The change's gates are chosen by a nearest-spare search; the reach of a
-  net of the change is measured on a 20 um grid round the memories, so a
-  span can exceed 250 um by a few microns (261.2 um at most, run 31).
-- No planted mutant of sign-off's draw falls in the new logic; the planted
-  RTL faults of run 30's record (eight, each caught by the 1.1 runs) stand in.
-- The base netlist has 40,381 cells against 39,751 in Release 1.0, since
-  synthesis restructured logic round the kept tie cells.
+- The sign-off command's mutants are drawn over the whole design; none of
+  run 40's survivors lies in the repaired logic, which the directed cases
+  named above hold, each seen to fail on the RTL before its repair.
 - Weaknesses of Release 1.0 that still hold: the memories have typical views
   only, so paths through them, power and drop are estimates; some memory clock
   pins hang over 400 um from their leaf buffer; the block carries no metal
