@@ -55,6 +55,16 @@ stays buildable from its own commit. The weaknesses that remain are listed in
 the README's status, among them the second revision's register skew margin
 of 7 ps after the change and the spare cells' share of 5 % of the cells.
 
+The layouts of the repaired RTL, ``ID`` revision 0x03 (RTL freeze, below),
+are made from rtl/ with no change in metal and carry the same spare cells,
+chains and revision ties. Run 40, ``make signoff RECORD="r1 r2"`` at commit
+957e216 with an empty build folder, built both revisions from synthesis to
+GDS and views and signed them off with SIGNOFF PASS and every own check
+passing; run 41, ``make signoff RELEASE=1`` on the same layouts, passed the
+release bars at both levels, every planted fault caught and every recorded
+figure equal. They have no release name. Releases 1.0 and 1.1 stay
+buildable from their own commits.
+
 RTL freeze
 ----------
 

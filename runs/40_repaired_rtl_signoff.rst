@@ -102,4 +102,4 @@ What followed
 
 The README's targets, the integration notes' figures, the floorplan
 document's anchor table and the layout pictures were taken from this run.
-The release bars were run next on the same layouts (run 41).
+The release bars were run next on the same layouts (run 41), and passed.

@@ -378,3 +378,12 @@ record in this folder gives the run's reports and what followed from it.
      - ``mdu`` 0, ``mdu_r2`` 0
      - 0
      - 629,176 (``mdu``), 654,441 (``mdu_r2``)
+   * - 41 release bars
+     - 6a6fba5 (the layouts of run 40)
+     - ``make signoff RELEASE=1`` on run 40's layouts: SIGNOFF PASS at both levels (``mdu`` 31 passed, seven planted faults caught; ``mdu_r2`` 30), every recorded figure equal, every own check and every step passing
+     - +0.692 (``mdu``), +1.095 (``mdu_r2``)
+     - 0
+     - +0.092 (``mdu``), +0.100 (``mdu_r2``)
+     - ``mdu`` 0, ``mdu_r2`` 0
+     - 0
+     - 629,176 (``mdu``), 654,441 (``mdu_r2``)

@@ -25,7 +25,10 @@ repeater chains and revision bits on tie cells for a later change in metal.
 957e216): one `make signoff RECORD="r1 r2"` with an empty `build/`
 synthesized the RTL, laid out both revisions and ended with SIGNOFF PASS at
 both levels, every own check and every step passing, figures recorded in
-`runs/signoff.csv`. RUN41_STATUS
+`runs/signoff.csv`. Run 41, `make signoff RELEASE=1` on the same layouts,
+passed the release bars: SIGNOFF PASS at both levels (`mdu` 31 passed, each
+of its seven planted faults of the own checks caught; `mdu_r2` 30), every
+recorded figure equal. No release name is given to these layouts.
 
 **Release 1.0** is commit ac7b76b (run 28) and **Release 1.1** commit 5ace0b3
 (runs 37 and 38), each signed off at both levels. To rebuild one, check it
@@ -180,7 +183,9 @@ Closed in this layout:
   median has none, and the floorplan check reads the anchors the stage chose
   and fails on a missing or unparsed file.
 - Both revisions signed off from a build folder that was empty: SIGNOFF PASS,
-  29 passed each, every own check and every step passing (run 40).
+  29 passed each, every own check and every step passing (run 40); the
+  release bars passed on the same layouts, the floorplan check's planted
+  faults (a memory turned, a short kit) among them (run 41).
 
 Open: nothing; `signoff/pending` lists no item.
 
@@ -191,7 +196,6 @@ Weaknesses:
   early spare flip-flop can share its leaf with a register of the design and
   keep its early clock (run 35). The second revision's port registers lie
   0.292 ns from the register mean at ss, 8 ps inside the own check's 0.3 ns.
-RUN41_WEAKNESS
 - The 8-lane interval has 29 cycles to spare on the interval cases (371 of
   400), and the intervals are measured on the committed cases and the
   workload only; random mixes of pass counts were tried outside the tree.
