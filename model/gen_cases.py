@@ -1086,16 +1086,26 @@ def pass_counts(result):
     return [4 - bin(mb["removed"]).count("1") // 2 for mb in result.macroblocks]
 
 
-def interval_picture(case, width_mb, height_mb, passes, title):
-    scene = Scene(case.rng, velocity=(1.0, 0.5), noise=2.0)
-    settings = PictureSettings(p_picture=1, width_mb=width_mb, height_mb=height_mb, row_count=height_mb,
-                               rc_target=400, r_inv=6000, avg_act=300)
-    records = [with_passes(record, count)
-               for record, count in zip(scene_records(scene, case.rng, settings, 1, wild=0), passes)]
+def interval_settings(width_mb, height_mb, first_row=0, row_count=None, **fields):
+    return PictureSettings(p_picture=1, width_mb=width_mb, height_mb=height_mb, first_row=first_row,
+                           row_count=row_count or height_mb, rc_target=400, r_inv=6000, avg_act=300, **fields)
+
+
+def run_interval_picture(case, scene, settings, records, passes, title):
+    width_mb = settings.width_mb
+    height_mb = settings.height_mb
     result = case.picture(settings, scene.frame(width_mb, height_mb, 1), scene.frame(width_mb, height_mb, 0),
                           records, full_p=120000 if case.pictures == 0 else None, title=title)
     if pass_counts(result) != passes:
         raise AssertionError("%s: passes %s, aimed at %s" % (case.name, pass_counts(result), passes))
+
+
+def interval_picture(case, width_mb, height_mb, passes, title):
+    scene = Scene(case.rng, velocity=(1.0, 0.5), noise=2.0)
+    settings = interval_settings(width_mb, height_mb)
+    records = [with_passes(record, count)
+               for record, count in zip(scene_records(scene, case.rng, settings, 1, wild=0), passes)]
+    run_interval_picture(case, scene, settings, records, passes, title)
 
 
 def intra_pass_case(width_mb):
@@ -1113,6 +1123,21 @@ def alternating_case(short, long):
     return case
 
 
+def reads_case():
+    """A three-pass macroblock with many window reads, then four-pass ones, on an 11 x 7 P picture."""
+    case = Case("reads_3_4", 40)
+    scene = Scene(case.rng, velocity=(1.0, 0.5), noise=2.0)
+    settings = interval_settings(11, 7, first_row=2, row_count=3, f_code_h=5, f_code_v=4)
+
+    # Remove frame prediction from the first macroblock by its frame vector alone
+    records = [MotionRecord(frame=(127, 3), field0=(61, 19, 1), field1=(61, 10, 1), dual=(39, 2), dm=(-1, 0)),
+               MotionRecord(frame=(95, -11), field0=(-31, -23, 1), field1=(-31, -15, 1), dual=(1, -6), dm=(1, 0))]
+    records += [MotionRecord() for _ in range(31)]
+    run_interval_picture(case, scene, settings, records, [3] + [4] * 32,
+                         "three passes with many window reads, then four")
+    return case
+
+
 CASES = {
     "workload": workload_case,
     "modes": modes_case,
@@ -1125,6 +1150,7 @@ CASES = {
 }
 CASES.update({"intra_pass_%d" % width: (lambda width=width: intra_pass_case(width)) for width in INTRA_WIDTHS})
 CASES.update({"passes_%d_%d" % pair: (lambda pair=pair: alternating_case(*pair)) for pair in ALTERNATING_PASSES})
+CASES["reads_3_4"] = reads_case
 
 
 # Window summary
@@ -1253,8 +1279,13 @@ a P picture of 3 rows and W macroblocks runs the intra pass alone. In
 ``passes_1_4`` and ``passes_2_4`` macroblocks of one pass (or two, intra and
 frame) alternate with macroblocks of four passes, in two P pictures of 12 x 2
 macroblocks, the shorter first in the first picture and second in the other.
-``make lanes`` runs them at 2, 4 and 8 lanes with every input offered without
-gaps and ``dec_ready`` high, and judges the longest interval between records.
+``reads_3_4`` is one P picture of 11 x 7 macroblocks, coded on rows 2 to 4.
+Its first macroblock runs three passes (intra, field and dual-prime) with
+vectors that read many window words and hold off the refill of the column
+that the second macroblock needs, and every macroblock after it runs four
+passes. ``make lanes`` runs them at 2, 4 and 8 lanes with every input offered
+without gaps and ``dec_ready`` high, and judges the longest interval between
+records.
 
 {table}
 

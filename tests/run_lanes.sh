@@ -15,7 +15,7 @@ if [ -z "$laid" ]; then
     exit 1
 fi
 interval_cases="intra_pass_1 intra_pass_2 intra_pass_3 intra_pass_4 intra_pass_5 intra_pass_6 intra_pass_7
-intra_pass_8 passes_1_4 passes_2_4"
+intra_pass_8 passes_1_4 passes_2_4 reads_3_4"
 echo "run_lanes: LANES $laid is laid out; the workload runs at the others, the interval cases at 2, 4 and 8"
 
 # Run at the revision that the bench runs of design.json give
