@@ -107,6 +107,8 @@ module mdu #(
     wire [62:0] go_mv;
     wire go_ready;
     wire front_done;
+    wire window_open;
+    wire refill_first;
     wire win_wr_ready;
     wire luma0_rw_en;
     wire luma0_rw_we;
@@ -407,7 +409,9 @@ module mdu #(
         .go_slot (go_slot),
         .go_half (go_half),
         .go_modes (go_modes),
-        .go_mv (go_mv)
+        .go_mv (go_mv),
+        .window_open (window_open),
+        .refill_first (refill_first)
     );
 
     mdu_pred #(
@@ -421,6 +425,8 @@ module mdu #(
         .go_half (go_half),
         .go_modes (go_modes),
         .go_mv (go_mv),
+        .window_open (window_open),
+        .refill_first (refill_first),
         .front_done (front_done),
         .win_wr_valid (win_wr_valid),
         .win_wr_ready (win_wr_ready),

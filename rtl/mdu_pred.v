@@ -11,6 +11,8 @@ module mdu_pred #(
     input  wire                 go_half,
     input  wire [3:0]           go_modes,
     input  wire [62:0]          go_mv,
+    input  wire                 window_open,
+    input  wire                 refill_first,
     output wire                 front_done,
 
     input  wire                 win_wr_valid,
@@ -163,13 +165,17 @@ module mdu_pred #(
     wire [53:0]  mem_rw_addr;
     wire [191:0] mem_rw_wdata;
 
+    // Hold the window reads until the refill has written the macroblock's columns
+    wire unit_offered = unit_valid && ((LANES != 8) || window_open);
+
     mdu_pred_ports #(
         .FREE_BITS      (INDEX_BITS + 1),
-        .WRITE_CHANNELS ((LANES == 2) ? 1 : 2)
+        .WRITE_CHANNELS ((LANES == 2) ? 1 : 2),
+        .WRITE_FIRST    ((LANES == 8) ? 1 : 0)
     ) u_ports (
         .clk              (clk),
         .rst_n            (rst_n),
-        .unit_valid       (unit_valid),
+        .unit_valid       (unit_offered),
         .unit_emit        (unit_emit),
         .unit_combine     (unit_combine),
         .unit_comp        (unit_comp),
@@ -182,6 +188,7 @@ module mdu_pred #(
         .line_vmode       (line_vmode),
         .line_stream      (line_stream),
         .ring_free        (ring_free),
+        .refill_first     (refill_first),
         .unit_take        (unit_take),
         .issue_unit       (issue_unit),
         .issue_emit       (issue_emit),

@@ -1,7 +1,8 @@
 // Prediction former window ports
 module mdu_pred_ports #(
     parameter FREE_BITS = 5,
-    parameter WRITE_CHANNELS = 1
+    parameter WRITE_CHANNELS = 1,
+    parameter WRITE_FIRST = 0
 ) (
     input  wire                 clk,
     input  wire                 rst_n,
@@ -19,6 +20,7 @@ module mdu_pred_ports #(
     input  wire [3:0]           line_vmode,
     input  wire                 line_stream,
     input  wire [FREE_BITS-1:0] ring_free,
+    input  wire                 refill_first,
     output wire                 unit_take,
 
     output reg                  issue_unit,
@@ -86,6 +88,20 @@ module mdu_pred_ports #(
 
     wire grant_odd = win_wr_odd_valid && win_wr_odd_ready;
 
+    // Keep new lines off a read-write port that a refill word waits for, where the refill goes first
+    wire [7:0] rw_open;
+
+    generate
+        if (WRITE_FIRST != 0) begin : g_write_first
+            wire [5:0] even_waiting = win_wr_valid ? (6'd1 << win_wr_mem) : 6'd0;
+            wire [5:0] odd_waiting = win_wr_odd_valid ? (6'd1 << win_wr_odd_mem) : 6'd0;
+
+            assign rw_open = rw_free & ~{2'b00, {6{refill_first}} & (even_waiting | odd_waiting)};
+        end else begin : g_reads_first
+            assign rw_open = rw_free;
+        end
+    endgenerate
+
     // Place the unit's lines on free ports, read ports first to leave the read-write ports to
     // refill. Two lines in one memory take both of its ports.
     wire [2:0] memory0 = line_mem[2:0];
@@ -100,12 +116,12 @@ module mdu_pred_ports #(
         if (same_memory) begin
             use0_rw = 1'b0;
             use1_rw = 1'b1;
-            lines_ok = r_free[memory0] && rw_free[memory0];
+            lines_ok = r_free[memory0] && rw_open[memory0];
         end else begin
             use0_rw = !r_free[memory0];
             use1_rw = !r_free[memory1];
-            lines_ok = (!line_valid[0] || r_free[memory0] || rw_free[memory0])
-                    && (!line_valid[1] || r_free[memory1] || rw_free[memory1]);
+            lines_ok = (!line_valid[0] || r_free[memory0] || rw_open[memory0])
+                    && (!line_valid[1] || r_free[memory1] || rw_open[memory1]);
         end
     end
 

@@ -40,7 +40,9 @@ module mdu_seq #(
     output reg  [2:0]  go_slot,
     output reg         go_half,
     output reg  [3:0]  go_modes,
-    output wire [62:0] go_mv
+    output wire [62:0] go_mv,
+    output wire        window_open,
+    output wire        refill_first
 );
 
     reg        sizing;
@@ -82,6 +84,11 @@ module mdu_seq #(
     // the next row's first columns are written in time.
     wire stripe_written = (refill_cols == seq_mb_total);
     wire window_in = !cfg_p_picture || (refill_cols >= go_cols) || stripe_written;
+
+    // At eight lanes a macroblock with an inter pass starts before its columns are in, and its
+    // window reads wait for them instead. Its intra pass reads no window, so the refill can finish
+    // a column that a window-bound pass of the macroblock before it has held up.
+    wire go_early = (LANES == 8) && (go_modes[3:1] != 3'd0);
 
     // Track the picture in progress
     always @(posedge clk or negedge rst_n) begin
@@ -225,10 +232,38 @@ module mdu_seq #(
 
             if (go_take) begin
                 go_valid <= 1'b0;
-            end else if (staged && !ctx_valid && window_in) begin
+            end else if (staged && !ctx_valid && (window_in || go_early)) begin
                 go_valid <= 1'b1;
             end
         end
     end
+
+    // Columns that the macroblock in the prediction former needs, checked before its window reads
+    generate
+        if (LANES == 8) begin : g_reads
+            reg [12:0] read_cols;
+            reg        read_three;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    read_cols <= 13'd0;
+                    read_three <= 1'b0;
+                end else if (go_take) begin
+                    read_cols <= go_cols;
+                    read_three <= (go_modes[3:1] == 3'b011) || (go_modes[3:1] == 3'b101) || (go_modes[3:1] == 3'b110);
+                end
+            end
+
+            assign window_open = !cfg_p_picture || (refill_cols >= read_cols) || stripe_written;
+
+            // While a macroblock of three passes reads the window, let the refill words of the column
+            // after its own go ahead of its reads. That column is the last that the next macroblock
+            // needs, and three window-bound passes can hold the refill past the end of the stream.
+            assign refill_first = cfg_p_picture && read_three && (refill_cols == read_cols);
+        end else begin : g_start
+            assign window_open = 1'b1;
+            assign refill_first = 1'b0;
+        end
+    endgenerate
 
 endmodule
