@@ -30,6 +30,8 @@ help:
 	@echo "make sim           the testbench runs in the four-state simulator with the RTL's assertions"
 	@echo "make lanes         record intervals: the workload at the lane counts that are not laid out,"
 	@echo "                   the interval cases at 2, 4 and 8 lanes"
+	@echo "make lanes-random  record intervals over random P pictures, outside CI; RANDOM_LANES (8), SEED, COUNT"
+	@echo "                   and RTL_DIR (rtl) set the lane count, the cases and the RTL"
 	@echo "make synth-lanes   cell counts at 2, 4 and 8 lanes"
 	@echo "make place         synthesis and the layout stages through detailed placement"
 	@echo "make picture       picture of the placed layout"
@@ -59,6 +61,17 @@ functional:
 # Record intervals against 2560 / L + 80
 lanes:
 	BUILD_DIR=build/lanes tests/run_lanes.sh
+
+# Record intervals over random P pictures, which CI does not run
+.PHONY: lanes-random
+RANDOM_LANES ?= 8
+SEED ?= 1
+COUNT ?= 250
+
+lanes-random:
+	SEED=$(SEED) COUNT=$(COUNT) BUILD_DIR=build/random_intervals \
+		$(if $(RTL_DIR),RTL_DIR=$(RTL_DIR)) $(if $(BENCH),BENCH=$(BENCH)) \
+		tests/run_random_intervals.sh $(RANDOM_LANES)
 
 # Both revisions through placement, the floorplan checks, equivalence and the early sign-off
 ci-layout: synth place check-floorplan scan-sim equiv revision-r2 compare-pins
