@@ -88,7 +88,11 @@ that cancelled in the crossing to ``pclk`` (commit de37005), a ``quant``
 that compared with a scale code never sent (809951a), and record intervals
 over the limit at 4 and 8 lanes, and at 2 lanes for some inputs (0b54de7).
 They change the 2-lane netlist, so both layouts are made from it again
-(run 40).
+(run 40). A fourth repair (commit d40735e) holds the record interval at 8
+lanes after three-pass macroblocks whose window reads delay the refill (see
+Macroblock schedule). It changes the 8-lane logic alone, and the 2-lane
+netlist that synthesis writes from it is byte for byte that of run 40, so
+the layouts of run 40 stand.
 
 Parameters
 ----------
@@ -785,17 +789,23 @@ the slot of the current row's column ``width_mb - 8 + j``, which macroblock
 row.
 
 A macroblock at column ``x`` reads columns ``max(0, x - 3)`` to
-``min(width_mb - 1, x + 3)`` of its row. In a P picture, macroblock ``k`` of
-the stripe (counted in raster order from 0) starts only when its pels and
-record are in and stripe columns 0 to ``k + 3`` are completely written, or
-all of the stripe's ``width_mb row_count`` columns where there are fewer.
-This holds at a row's end too, where the reads stop at the row's last
-column, so that the refill paces the last macroblocks of a row like the
-others and the next row's first columns are written in time. A macroblock
-that runs at most one pass (at 8 lanes, at most two passes) also waits for
-column ``k + 4``, which the next macroblock needs. Those are the macroblocks
-that stream for less than the time of a column write (see Macroblock
-schedule). An I macroblock needs its pels alone. The sequencer loads at most
+``min(width_mb - 1, x + 3)`` of its row. In a P picture, the window reads of
+macroblock ``k`` of the stripe (counted in raster order from 0) wait until
+stripe columns 0 to ``k + 3`` are completely written, or all of the stripe's
+``width_mb row_count`` columns where there are fewer. This holds at a row's
+end too, where the reads stop at the row's last column, so that the refill
+paces the last macroblocks of a row like the others and the next row's first
+columns are written in time. A macroblock that runs at most one pass (at 8
+lanes, at most two passes) also waits for column ``k + 4``, which the next
+macroblock needs. Those are the macroblocks that stream for less than the
+time of a column write (see Macroblock schedule).
+
+At 2 and 4 lanes a P macroblock starts only when its pels and record are in
+and its columns are written. At 8 lanes a P macroblock with an inter pass
+starts when its pels and record are in, runs its intra pass, which reads no
+window, and holds its first window read until its columns are written. An
+intra-only P macroblock starts only when its columns are written, at every
+lane count. An I macroblock needs its pels alone. The sequencer loads at most
 one macroblock ahead of the one in the prediction former.
 
 The start rule cannot deadlock. Once every macroblock before ``k`` is done,
@@ -816,6 +826,12 @@ same word. A window memory receives 64 writes per macroblock, and at 4 lanes
 the busiest memory is read at most 30 words in a 16-cycle chroma block, which
 the two ports give with no stall. At 8 lanes the same block lasts 8 cycles,
 so the worst blocks stall the prediction former (see Macroblock schedule).
+
+At 8 lanes a macroblock of exactly three passes lets the refill go first
+while the refill writes column ``k + 4``, the one after the macroblock's own
+last column. A refill word that waits for a memory's read-write port then
+keeps new lines off that port, so it is written once the line in progress
+ends, within three cycles, and the reads take the read port alone.
 
 Quantizer memory
 ~~~~~~~~~~~~~~~~
