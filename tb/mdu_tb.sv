@@ -227,6 +227,8 @@ module mdu_tb;
   bit        previous_record_valid;
   longint    previous_record_cycle;
   longint    longest_interval;
+  logic [63:0] longest_record;
+  int        longest_picture;
   int        ready_mode;
   int        ready_mode_default;
   int        ready_delay;
@@ -303,6 +305,8 @@ module mdu_tb;
     if (test_name == "workload") begin
       $display("FIGURE lanes %0d", lanes);
       $display("FIGURE mb_interval_cycles %0d", longest_interval);
+      $display("longest interval ends at picture %0d, macroblock (%0d, %0d)", longest_picture,
+               longest_record[6:0], longest_record[13:7]);
     end
     if (interval_limited) begin
       if (lanes != 2 && lanes != 4 && lanes != 8) begin
@@ -451,6 +455,8 @@ module mdu_tb;
     if (previous_record_valid && !record_first[received]) begin
       if (clk_cycle - previous_record_cycle > longest_interval) begin
         longest_interval = clk_cycle - previous_record_cycle;
+        longest_record = want;
+        longest_picture = pictures_received + 1;
       end
     end
     previous_record_valid = 1'b1;
