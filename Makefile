@@ -29,10 +29,11 @@ help:
 	@echo "make bench         the testbench runs on the RTL"
 	@echo "make sim           the testbench runs in the four-state simulator with the RTL's assertions"
 	@echo "make lanes         record intervals: the workload at the lane counts that are not laid out,"
-	@echo "                   the interval cases at 2, 4 and 8 lanes"
-	@echo "make lanes-random  record intervals over random P pictures, outside CI; RANDOM_LANES (8), SEED, COUNT"
+	@echo "                   the interval cases at 2, 4 and 8 lanes, and 250 random cases at 8 lanes"
+	@echo "make lanes-random  record intervals over random P pictures; RANDOM_LANES (8), SEED, COUNT"
 	@echo "                   and RTL_DIR (rtl) set the lane count, the cases and the RTL"
 	@echo "make synth-lanes   cell counts at 2, 4 and 8 lanes"
+	@echo "make check-netlist BASE=COMMIT   the laid-out netlist against that of a base commit, byte for byte"
 	@echo "make place         synthesis and the layout stages through detailed placement"
 	@echo "make picture       picture of the placed layout"
 	@echo "make views         hand-off views of the final layout (REVISION=r2 for the second revision)"
@@ -61,8 +62,9 @@ functional:
 # Record intervals against 2560 / L + 80
 lanes:
 	BUILD_DIR=build/lanes tests/run_lanes.sh
+	SEED=1 COUNT=250 BUILD_DIR=build/lanes_random tests/run_random_intervals.sh 8
 
-# Record intervals over random P pictures, which CI does not run
+# Record intervals over other random P pictures, lane counts or RTL
 .PHONY: lanes-random
 RANDOM_LANES ?= 8
 SEED ?= 1
@@ -72,6 +74,13 @@ lanes-random:
 	SEED=$(SEED) COUNT=$(COUNT) BUILD_DIR=build/random_intervals \
 		$(if $(RTL_DIR),RTL_DIR=$(RTL_DIR)) $(if $(BENCH),BENCH=$(BENCH)) \
 		tests/run_random_intervals.sh $(RANDOM_LANES)
+
+# Laid-out netlist against that of a base commit
+.PHONY: check-netlist
+BASE ?=
+
+check-netlist:
+	BUILD_DIR=build/netlist_check scripts/check_netlist.sh $(BASE)
 
 # Both revisions through placement, the floorplan checks, equivalence and the early sign-off
 ci-layout: synth place check-floorplan scan-sim equiv revision-r2 compare-pins
