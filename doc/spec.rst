@@ -703,18 +703,35 @@ counts as written once both channels have written their last word of it.
 
 The longest interval between two decision records of one picture, with every
 input offered without gaps and ``dec_ready`` high, must not exceed the limit.
-The window rule bounds it. The column that macroblock ``k + 1`` of the stripe
-needs last (``k + 4``) takes the slot of a column that macroblock ``k - 1``
-reads, so it is written only after ``k - 1`` is done, and it takes a column's
-write time ``C``. A macroblock that streams for less than ``C`` therefore
-waits for that column itself (see Window), so that the macroblock after it
-starts as soon as it ends. Its own interval is then about ``C`` plus its
-streaming time (704 cycles at 2 lanes, 352 at 4 and 8 lanes, before a few
-cycles of latency and window-port stalls), well within the limit. At 4 lanes
-a refill of one word a cycle would take 384 cycles and more per column, and
-a two-pass macroblock followed by a four-pass one would then exceed 720
-cycles (747 with the plan's worst window reads), so 4 lanes uses the two
-write channels.
+At 2 and 4 lanes the window rule bounds it. The column that macroblock
+``k + 1`` of the stripe needs last (``k + 4``) takes the slot of a column that
+macroblock ``k - 1`` reads, so it is written only after ``k - 1`` is done, and
+it takes a column's write time ``C``. A macroblock that streams for less than
+``C`` therefore waits for that column itself (see Window), so that the
+macroblock after it starts as soon as it ends. Its own interval is then about
+``C`` plus its streaming time (704 cycles at 2 lanes, 352 at 4 and 8 lanes,
+before a few cycles of latency and window-port stalls), well within the
+limit. At 4 lanes a refill of one word a cycle would take 384 cycles and
+more per column, and a two-pass macroblock followed by a four-pass one would
+then exceed 720 cycles (747 with the plan's worst window reads), so 4 lanes
+uses the two write channels.
+
+At 8 lanes ``C`` is not held to 192 cycles. Field and dual-prime passes whose
+vectors take both fields from one parity keep the read-write ports of that
+parity's memories busy, and a column written during them took up to 321
+cycles. A three-pass macroblock streams for 240 cycles, so the next
+macroblock waited for its last column, and intervals reached 430 cycles.
+Two rules of Window close this. A macroblock with an inter pass runs its
+intra pass, 80 cycles without window reads, before its columns are in, so a
+column that the passes before it held up is finished during that pass. While
+a three-pass macroblock reads the window, the refill of the next
+macroblock's last column goes first at the read-write ports, which lengthens
+the three-pass stream and leaves the column written by its end. The longest
+interval is then that of a four-pass macroblock with its window stalls, plus
+the pause at the quantizer, except after the first macroblock of a picture,
+whose intra pass runs while the refill writes its own columns. These rules
+are measured, not proved, to hold the limit: the random pictures below come
+within 9 cycles of it.
 
 The workload run of the testbench measures the interval, and every run that
 offers its inputs without gaps and holds ``dec_ready`` high checks it
@@ -723,8 +740,12 @@ exactly the streaming time plus the pause at the quantizer. At 8 lanes the
 plan's worst window reads (macroblocks (2, 2) and (5, 2) of both P pictures)
 hold the prediction former for up to 50 cycles, so the longest interval is
 384 cycles. ``make lanes`` also runs the interval cases of ``tests/cases`` at
-2, 4 and 8 lanes, each with every input offered without gaps and
-``dec_ready`` high. Their longest intervals, in cycles (run 40):
+2, 4 and 8 lanes and 250 random cases at 8 lanes, each with every input
+offered without gaps and ``dec_ready`` high. A random case holds four P
+pictures of widths 1 to 16 and stripes of 2 or 3 rows, whose macroblocks run
+one to four passes with vectors anywhere in the window, half-pel in x and
+with both field selects on one parity. Their longest intervals, in cycles
+(run 42):
 
 ============================================ ============= ======= ======= =======
 case                                         picture       L = 2   L = 4   L = 8
@@ -735,6 +756,12 @@ every macroblock intra alone                 width 1 to 8
 alternating                                  width 12
 ``passes_2_4``: two-pass and four-pass       2 rows,       1,294   654     371
 alternating                                  width 12
+``reads_3_4``: a three-pass macroblock with  3 rows,       1,294   654     367
+field and dual-prime reads on one parity,    width 11
+then four-pass ones
+random, seed 1, 250 cases                    2 or 3 rows,  1,294   654     386
+                                             width 1 to 16
+random, seed 2, 1,000 cases                  the same      ..      ..      391
 limit, 2,560/L + 80                                        1,360   720     400
 ============================================ ============= ======= ======= =======
 
