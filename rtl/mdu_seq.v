@@ -242,15 +242,21 @@ module mdu_seq #(
     generate
         if (LANES == 8) begin : g_reads
             reg [12:0] read_cols;
-            reg        read_three;
+            reg        read_yields;
+            reg        first_go;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     read_cols <= 13'd0;
-                    read_three <= 1'b0;
+                    read_yields <= 1'b0;
+                    first_go <= 1'b0;
+                end else if (pic_start) begin
+                    first_go <= 1'b1;
                 end else if (go_take) begin
                     read_cols <= go_cols;
-                    read_three <= (go_modes[3:1] == 3'b011) || (go_modes[3:1] == 3'b101) || (go_modes[3:1] == 3'b110);
+                    read_yields <= first_go || (go_modes[3:1] == 3'b011) || (go_modes[3:1] == 3'b101)
+                                || (go_modes[3:1] == 3'b110);
+                    first_go <= 1'b0;
                 end
             end
 
@@ -259,7 +265,9 @@ module mdu_seq #(
             // While a macroblock of three passes reads the window, let the refill words of the column
             // after its own go ahead of its reads. That column is the last that the next macroblock
             // needs, and three window-bound passes can hold the refill past the end of the stream.
-            assign refill_first = cfg_p_picture && read_three && (refill_cols == read_cols);
+            // The first macroblock of a picture does the same whatever its passes, since no interval
+            // ends at its record and its intra pass ran while its own columns were written.
+            assign refill_first = cfg_p_picture && read_yields && (refill_cols == read_cols);
         end else begin : g_start
             assign window_open = 1'b1;
             assign refill_first = 1'b0;
