@@ -88,7 +88,7 @@ that cancelled in the crossing to ``pclk`` (commit de37005), a ``quant``
 that compared with a scale code never sent (809951a), and record intervals
 over the limit at 4 and 8 lanes, and at 2 lanes for some inputs (0b54de7).
 They change the 2-lane netlist, so both layouts are made from it again
-(run 40). A fourth repair (commit d40735e) holds the record interval at 8
+(run 40). A fourth repair (commits d40735e and 60ddceb) holds the record interval at 8
 lanes after three-pass macroblocks whose window reads delay the refill (see
 Macroblock schedule). It changes the 8-lane logic alone, and the 2-lane
 netlist that synthesis writes from it is byte for byte that of run 40, so
@@ -726,12 +726,13 @@ intra pass, 80 cycles without window reads, before its columns are in, so a
 column that the passes before it held up is finished during that pass. While
 a three-pass macroblock reads the window, the refill of the next
 macroblock's last column goes first at the read-write ports, which lengthens
-the three-pass stream and leaves the column written by its end. The longest
-interval is then that of a four-pass macroblock with its window stalls, plus
-the pause at the quantizer, except after the first macroblock of a picture,
-whose intra pass runs while the refill writes its own columns. These rules
-are measured, not proved, to hold the limit: the random pictures below come
-within 9 cycles of it.
+the three-pass stream and leaves the column written by its end. The first
+macroblock of a picture does the same whatever its passes, because its intra
+pass runs while its own columns are written and no interval ends at its
+record. The longest interval is then that of a four-pass macroblock with its
+window stalls, plus the pause at the quantizer. These rules are measured,
+not proved, to hold the limit: on the random pictures below no interval
+exceeds 384 cycles.
 
 The workload run of the testbench measures the interval, and every run that
 offers its inputs without gaps and holds ``dec_ready`` high checks it
@@ -759,9 +760,9 @@ alternating                                  width 12
 ``reads_3_4``: a three-pass macroblock with  3 rows,       1,294   654     367
 field and dual-prime reads on one parity,    width 11
 then four-pass ones
-random, seed 1, 250 cases                    2 or 3 rows,  1,294   654     386
+random, seed 1, 250 cases                    2 or 3 rows,  1,294   654     384
                                              width 1 to 16
-random, seed 2, 1,000 cases                  the same      ..      ..      391
+random, seed 2, 1,000 cases                  the same      1,294   654     384
 limit, 2,560/L + 80                                        1,360   720     400
 ============================================ ============= ======= ======= =======
 
@@ -854,9 +855,9 @@ the busiest memory is read at most 30 words in a 16-cycle chroma block, which
 the two ports give with no stall. At 8 lanes the same block lasts 8 cycles,
 so the worst blocks stall the prediction former (see Macroblock schedule).
 
-At 8 lanes a macroblock of exactly three passes lets the refill go first
-while the refill writes column ``k + 4``, the one after the macroblock's own
-last column. A refill word that waits for a memory's read-write port then
+At 8 lanes a macroblock of exactly three passes, and the first macroblock of
+a picture, lets the refill go first while the refill writes column ``k + 4``,
+the one after the macroblock's own last column. A refill word that waits for a memory's read-write port then
 keeps new lines off that port, so it is written once the line in progress
 ends, within three cycles, and the reads take the read port alone.
 

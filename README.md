@@ -16,8 +16,11 @@ revisions is made from that RTL again, with `ID` revision bits 0x03, and
 repairs three faults of Release 1.1: interrupt events that cancelled in the
 crossing to `pclk`, a `quant` flag that compared with a scale code never
 sent, and record intervals over 2,560/L + 80 cycles at 4 and 8 lanes (and at
-2 lanes for some inputs). Each base still carries spare cells, reserved
-repeater chains and revision bits on tie cells for a later change in metal.
+2 lanes for some inputs). A later repair of the 8-lane record interval
+changes only logic that 2 lanes does not generate, so the laid-out netlist
+is byte for byte the one signed off. Each base still carries spare cells,
+reserved repeater chains and revision bits on tie cells for a later change
+in metal.
 
 ![Routed layout of mdu: the eight memories, the notch at the north-east and the met4/met5 grid](doc/mdu_layout.png)
 
@@ -64,21 +67,25 @@ project's own checks; all are from run 40 (commit 957e216), recorded in
 | hand-off views | models within 10 ps of flat timing (own check) | every arc within 10 ps, largest 1.1 ps | every arc within 10 ps, largest 1.1 ps |
 | sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed | **SIGNOFF PASS**, 29 passed |
 
-Figures that do not depend on the layout (run 40):
+Figures that do not depend on the layout (run 40; record intervals from run
+42, commit 60ddceb):
 
 | target | specification | measured |
 |---|---|---|
-| record interval at the laid-out 2 lanes | at most 2,560/2 + 80 = 1,360 cycles | 1,294 (workload and every interval case) |
-| record interval at 4 lanes | at most 720 | 654 (workload and every interval case) |
-| record interval at 8 lanes | at most 400 | 384 (workload), 371 (interval cases, `passes_2_4`) |
+| record interval at the laid-out 2 lanes | at most 2,560/2 + 80 = 1,360 cycles | 1,294 (workload, every interval case, random pictures) |
+| record interval at 4 lanes | at most 720 | 654 (workload, every interval case, random pictures) |
+| record interval at 8 lanes | at most 400 | 384 (workload, 250 random cases of `make lanes`, 1,000 other random cases), 371 (interval cases, `passes_2_4`) |
 | rate-control loop | at most 11 cycles | 9, asserted on every macroblock |
 | size | about 37,000 cells | 39,679 at synthesis, 2 lanes |
 | coverage | 90 % of lines and branches | 98.6 %, 97.6 % |
 | mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 |
 
 The interval cases are those of the specification's Macroblock schedule:
-three rows of width 1 to 8 with every macroblock intra alone, and a width of
-12 with one-pass or two-pass macroblocks alternating with four-pass ones.
+three rows of width 1 to 8 with every macroblock intra alone, a width of 12
+with one-pass or two-pass macroblocks alternating with four-pass ones, and
+a three-pass macroblock with field and dual-prime reads on one parity before
+four-pass ones. A random case holds four P pictures of widths 1 to 16 whose
+macroblocks run one to four passes with vectors anywhere in the window.
 
 ![Routed layout of mdu_r2, drawn by make layout-picture: the ceded west strip at the left](doc/mdu_r2_layout.png)
 
@@ -93,7 +100,9 @@ only when `signoff run` ends with SIGNOFF PASS.
 make test           # what CI runs
 make bench          # the testbench runs on the RTL
 make sim            # the same runs in the four-state simulator, with assertions
-make lanes          # the workload and the interval cases at other lane counts
+make lanes          # the workload and the interval cases at other lane counts, random cases at 8 lanes
+make lanes-random RANDOM_LANES=2 SEED=2 COUNT=1000   # other random cases
+make check-netlist BASE=957e216   # the laid-out netlist against that of a commit, byte for byte
 make place          # synthesis and layout through detailed placement (build/mdu)
 make place REVISION=r2
 make final gds      # clock tree, routing, ECO and GDS of mdu
@@ -105,7 +114,6 @@ make signoff RELEASE=1 RECORD="r1 r2"   # the release bars, recording the run's 
 make check-clocks check-utilization check-floorplan-final check-views   # own checks of the final layout
 make layout-picture # picture of the routed layout for doc/
 make cases          # regenerate tests/cases from the reference model
-```
 ```
 
 `make views` writes to `build/mdu/views/` (and `build/mdu_r2/views/`): the
@@ -120,8 +128,8 @@ bench, coverage and mutant checks, the four-state runs, both revisions
 through detailed placement with the floorplan check, the scan shift
 simulation, equivalence of the placed netlist with the RTL, the pin
 comparison and the early sign-off of each revision, and the lane runs: the
-workload at 4 and 8 lanes and the interval cases at 2, 4 and 8. It takes
-about 9 minutes. The unit testbenches under `tb/unit` run from their own
+workload at 4 and 8 lanes, the interval cases at 2, 4 and 8, and 250 random
+cases at 8. It takes about TESTMIN minutes. The unit testbenches under `tb/unit` run from their own
 scripts there. Make `build/` a link to a folder outside the checkout if you
 want results to survive a fresh clone.
 
@@ -147,9 +155,11 @@ The RTL was frozen at commit 5abf084 (see the specification, RTL freeze) and
 released as 1.0 at ac7b76b; Release 1.1 made its change in metal. Since
 then `rtl/` holds the fixed-quantizer change (commit 241246c) and three
 repairs (de37005, 809951a, 0b54de7), so both revisions are laid out from it
-again.
+again. A fourth repair, of the 8-lane record interval (d40735e, 60ddceb), leaves the
+2-lane netlist byte for byte that of run 40 (`make check-netlist
+BASE=957e216`, run 42), so the layouts of run 40 stand for it.
 
-Closed in this layout:
+Closed since Release 1.1:
 
 - Interrupt events no longer cancel in the crossing to `pclk`: the core
   sends an event only once the APB side has seen the one before, and later
@@ -171,6 +181,15 @@ Closed in this layout:
   also for the next one's column, and 4 lanes writes the window on two
   channels. `make lanes` runs the cases and fails on a miss; the front-end
   unit bench holds the start rule.
+- At 8 lanes the record interval no longer exceeds the limit after a
+  three-pass macroblock whose field and dual-prime reads delay the refill
+  (410 cycles in the `reads_3_4` case and up to 430 on random pictures
+  before, 367 and 384 after). A macroblock with an inter pass runs its intra
+  pass before its columns are in, and a three-pass macroblock, or the first
+  of a picture, lets the refill of the next macroblock's last column go
+  first at the read-write ports. `make lanes` runs `reads_3_4` and 250 random cases, which failed in
+  24 cases before the repair; the front-end and prediction former unit
+  benches hold the new rules. The 2-lane netlist is unchanged.
 - The interface and specification statements of the documents' issue: the
   `pclk` rate, the events lost after an APB reset, wait states as the APB
   side leaves reset, the completion of an access cut by a core reset, reads
@@ -196,9 +215,10 @@ Weaknesses:
   early spare flip-flop can share its leaf with a register of the design and
   keep its early clock (run 35). The second revision's port registers lie
   0.292 ns from the register mean at ss, 8 ps inside the own check's 0.3 ns.
-- The 8-lane interval has 29 cycles to spare on the interval cases (371 of
-  400), and the intervals are measured on the committed cases and the
-  workload only; random mixes of pass counts were tried outside the tree.
+- The 8-lane interval is measured, not proved, to stay within the limit: 16
+  cycles to spare on the workload and 1,250 random cases (384 of 400, run
+  42). A three-pass macroblock that lets the refill go first streams longer
+  than 240 cycles, by an amount that is measured only.
 - The loop unit bench has no case of an uncoded macroblock followed by a new
   code; the top-level `ratecontrol` case covers the `quant` repair.
 - The spare clock buffers are chosen on the routed round's parasitics and
