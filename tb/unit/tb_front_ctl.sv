@@ -60,6 +60,8 @@ module tb_front_ctl;
     logic        go_half;
     logic [3:0]  go_modes;
     logic [62:0] go_mv;
+    logic        window_open;
+    logic        refill_first;
     logic        front_done;
     logic        win_wr_valid;
     logic        win_wr_ready;
@@ -115,7 +117,9 @@ module tb_front_ctl;
         .go_slot         (go_slot),
         .go_half         (go_half),
         .go_modes        (go_modes),
-        .go_mv           (go_mv)
+        .go_mv           (go_mv),
+        .window_open     (window_open),
+        .refill_first    (refill_first)
     );
 
     mdu_cur_in #(
@@ -257,6 +261,13 @@ module tb_front_ctl;
     int col_done_cycle [MAX_MB];
     int short_mbs = 0;
     int short_waits = 0;
+
+    // Eight-lane starts ahead of the window, and the refill going first
+    int early_mbs = 0;
+    int early_starts = 0;
+    int max_read_late = 0;
+    int first_high_cycles = 0;
+    int first_high_total = 0;
 
     always @(posedge clk) begin
         cycle <= cycle + 1;
@@ -889,14 +900,22 @@ module tb_front_ctl;
         end
     end
 
-    // Prediction former: takes go, checks what it would read, answers with front_done
+    // Prediction former: takes go, checks what it would read, answers with front_done. At 8 lanes a
+    // macroblock with an inter pass runs its intra pass first and holds its first window read for
+    // window_open; it counts as reading its slots from that read on.
     logic [31:0] window [6][512];
     bit  pred_active = 1'b0;
+    bit  pred_reading = 1'b0;
     int  pred_m = 0;
+    int  pred_modes = 0;
     int  pred_left = 0;
+    int  pred_intra_left = 0;
+    int  pred_intra_end = 0;
     int  pred_wait = 0;
     int  pred_slot = 0;
     int  pred_half = 0;
+    int  wr_wait = 0;
+    int  wr_odd_wait = 0;
     logic       go_hold;
     logic [2:0] go_hold_slot;
     logic [3:0] go_hold_modes;
@@ -981,7 +1000,7 @@ module tb_front_ctl;
     function automatic bit slot_in_use(int slot);
         int x;
         int s;
-        if (!pred_active || !pic_p) return 1'b0;
+        if (!pred_active || !pred_reading || !pic_p) return 1'b0;
         x = pred_m % width;
         for (int c = (x > 3 ? x - 3 : 0); c <= (x + 3 < width ? x + 3 : width - 1); c++) begin
             s = (pred_slot + c - x + 8) % 8;
@@ -989,6 +1008,55 @@ module tb_front_ctl;
         end
         return 1'b0;
     endfunction
+
+    // Compare refill_first with the rule, allowing the column count three cycles after a column's
+    // last word; column k + 4 beyond the stripe is never refilled, so refill_first is free there
+    task automatic check_refill_first();
+        int k;
+        k = pred_m;
+        if (refill_first) begin
+            first_high_cycles++;
+        end
+        if (!pic_p || pass_count(4'(pred_modes)) != 3) begin
+            if (refill_first) begin
+                fail($sformatf("refill_first high while mb %0d of %0d passes runs", k, pass_count(4'(pred_modes))));
+            end
+        end else if (k + 4 < total) begin
+            if (col_words[k + 3] != 384) begin
+                if (refill_first) begin
+                    fail($sformatf("refill_first high before stripe column %0d was written (mb %0d)", k + 3, k));
+                end
+            end else if (col_words[k + 4] != 384) begin
+                if (!refill_first && cycle >= col_done_cycle[k + 3] + 3) begin
+                    fail($sformatf("refill_first low while column %0d after three-pass mb %0d is written", k + 4, k));
+                end
+            end else if (refill_first && cycle >= col_done_cycle[k + 4] + 3) begin
+                fail($sformatf("refill_first high after stripe column %0d was written (mb %0d)", k + 4, k));
+            end
+        end
+    endtask
+
+    // First window read of an early macroblock: its columns must be in, and the window right
+    task automatic first_window_read();
+        int need;
+        int late;
+        need = needed_column(pred_m, 4'(pred_modes));
+        for (int c = 0; c <= need; c++) begin
+            if (col_words[c] != 384) begin
+                fail($sformatf("mb %0d (%0d passes) read the window before stripe column %0d was written", pred_m,
+                    pass_count(4'(pred_modes)), c));
+                break;
+            end
+        end
+        check_window(pred_m, pred_slot, "at its first window read");
+
+        // Measure the read against its columns and the end of the intra pass
+        late = cycle - ((col_done_cycle[need] + 3 > pred_intra_end) ? col_done_cycle[need] + 3 : pred_intra_end);
+        if (late > max_read_late) max_read_late = late;
+        if (need == pred_m + 4 && cycle > pred_intra_end && col_done_cycle[need] > pred_intra_end) begin
+            short_waits++;
+        end
+    endtask
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -1000,11 +1068,23 @@ module tb_front_ctl;
             win_hold <= 1'b0;
             win_odd_hold <= 1'b0;
             pred_active = 1'b0;
+            pred_reading = 1'b0;
             pred_wait = 0;
+            wr_wait = 0;
+            wr_odd_wait = 0;
         end else begin
             front_done <= 1'b0;
-            win_wr_ready <= ($urandom_range(0, 99) < grant_pct);
-            win_wr_odd_ready <= ($urandom_range(0, 99) < grant_pct);
+
+            // Grant refill words at random, and within three cycles while the refill goes first
+            wr_wait = (win_wr_valid && !win_wr_ready) ? wr_wait + 1 : 0;
+            wr_odd_wait = (win_wr_odd_valid && !win_wr_odd_ready) ? wr_odd_wait + 1 : 0;
+            win_wr_ready <= ($urandom_range(0, 99) < grant_pct) || (LANES == 8 && refill_first && wr_wait >= 2);
+            win_wr_odd_ready <= ($urandom_range(0, 99) < grant_pct) || (LANES == 8 && refill_first && wr_odd_wait >= 2);
+
+            // Refill first exactly while a three-pass macroblock runs and column k + 4 is being written
+            if (LANES == 8 && pred_active) begin
+                check_refill_first();
+            end
 
             // Hold rules on both handshakes
             if (go_hold && (!go_valid || go_slot != go_hold_slot || go_modes != go_hold_modes)) begin
@@ -1064,9 +1144,11 @@ module tb_front_ctl;
                 int ready_cycle;
                 int column_cycle;
                 int late;
+                bit early;
                 logic [3:0] modes;
                 m = go_count;
                 modes = pic_p ? {~exp_removed[m][3:1], 1'b1} : 4'b0001;
+                early = (LANES == 8) && pic_p && (modes[3:1] != 3'b000);
                 if (m >= total) begin
                     fail("go beyond the stripe");
                 end else begin
@@ -1083,11 +1165,12 @@ module tb_front_ctl;
                         fail($sformatf("go %0d carries the wrong record", m));
                     end
                     check_pels(m, go_half, "at go");
-                    if (pic_p) begin
+                    if (pic_p && !early) begin
                         check_window(m, go_slot, "at go");
                     end
 
-                    // Start rule: columns 0 to k + 3 written, k + 4 as well for a short macroblock
+                    // Start rule: columns 0 to k + 3 written, k + 4 as well for a short macroblock. At
+                    // 8 lanes a macroblock with an inter pass needs its pels and record alone.
                     ready_cycle = last_done_cycle;
                     column_cycle = 0;
                     if (pic_p) begin
@@ -1095,16 +1178,23 @@ module tb_front_ctl;
                         if (need == m + 4) begin
                             short_mbs++;
                         end
-                        for (int c = 0; c <= need; c++) begin
-                            if (col_words[c] != 384) begin
-                                fail($sformatf("go %0d (%0d passes) before stripe column %0d was written", m,
-                                    pass_count(modes), c));
-                                break;
+                        if (early) begin
+                            early_mbs++;
+                            if (col_words[need] != 384) begin
+                                early_starts++;
                             end
-                        end
-                        column_cycle = col_done_cycle[need];
-                        if (m > 0 && need == m + 4 && column_cycle > last_done_cycle) begin
-                            short_waits++;
+                        end else begin
+                            for (int c = 0; c <= need; c++) begin
+                                if (col_words[c] != 384) begin
+                                    fail($sformatf("go %0d (%0d passes) before stripe column %0d was written", m,
+                                        pass_count(modes), c));
+                                    break;
+                                end
+                            end
+                            column_cycle = col_done_cycle[need];
+                            if (m > 0 && need == m + 4 && column_cycle > last_done_cycle) begin
+                                short_waits++;
+                            end
                         end
                         if (rec_in_cycle[m] > ready_cycle) ready_cycle = rec_in_cycle[m];
                     end
@@ -1123,13 +1213,35 @@ module tb_front_ctl;
                 go_count++;
                 go_ready <= 1'b0;
                 pred_active = 1'b1;
+                pred_reading = !early;
                 pred_m = m;
+                pred_modes = int'(modes);
                 pred_slot = go_slot;
                 pred_half = go_half;
                 if (pred_per_pass != 0) begin
                     pred_left = pred_per_pass * pass_count(modes);
                 end else begin
                     pred_left = $urandom_range(pred_min, pred_max);
+                end
+
+                // Give an early macroblock's intra pass its share of the time, and leave some for its reads
+                if (early) begin
+                    pred_intra_left = (pred_per_pass != 0) ? pred_per_pass : pred_left / pass_count(modes);
+                    if (pred_intra_left < 1) pred_intra_left = 1;
+                    if (pred_left <= pred_intra_left) pred_left = pred_intra_left + 1;
+                end
+            end else if (pred_active && !pred_reading) begin
+                // Run the intra pass, then hold the first window read until the window is open
+                if (pred_intra_left > 0) begin
+                    pred_intra_left--;
+                    pred_left--;
+                    if (pred_intra_left == 0) begin
+                        pred_intra_end = cycle + 1;
+                    end
+                end else if (window_open) begin
+                    first_window_read();
+                    pred_reading = 1'b1;
+                    pred_left--;
                 end
             end else if (pred_active) begin
                 pred_left--;
@@ -1139,6 +1251,7 @@ module tb_front_ctl;
                         check_window(pred_m, pred_slot, "at front_done");
                     end
                     pred_active = 1'b0;
+                    pred_reading = 1'b0;
                     front_done <= 1'b1;
                     done_count++;
                     last_done_cycle = cycle;
@@ -1218,6 +1331,10 @@ module tb_front_ctl;
         grant_count = 0;
         short_mbs = 0;
         short_waits = 0;
+        early_mbs = 0;
+        early_starts = 0;
+        max_read_late = -1000000;
+        first_high_cycles = 0;
         for (int m = 0; m < MAX_MB; m++) begin
             pel_in_cycle[m] = 0;
             rec_in_cycle[m] = 0;
@@ -1291,6 +1408,22 @@ module tb_front_ctl;
         $display("%s: %0s %0dx%0d rows %0d..%0d, %0d macroblocks, first go after %0d cycles, worst go wait %0d (%0d beyond the start rule), %0d short, %0d waited for column k + 4, vec_err %0d, errors so far %0d",
             name, pic_p ? "P" : "I", width, height, first_row, first_row + row_count - 1, total,
             first_go_cycle, max_go_wait, max_go_late, short_mbs, short_waits, vec_err_count, errors);
+        if (LANES == 8 && pic_p) begin
+            $display("%s: %0d of %0d macroblocks with an inter pass started before their columns, first window read at most %0d cycles beyond its columns, refill first for %0d cycles",
+                name, early_starts, early_mbs, max_read_late, first_high_cycles);
+        end
+        first_high_total += first_high_cycles;
+    endtask
+
+    // At 8 lanes the early start must happen, and a first window read must follow its columns at once
+    task automatic check_early_rate();
+        if (LANES != 8) return;
+        if (early_starts == 0) begin
+            fail("no macroblock with an inter pass started before its columns were written");
+        end
+        if (max_read_late > 0) begin
+            fail($sformatf("first window read waited %0d cycles beyond its columns", max_read_late));
+        end
     endtask
 
     task automatic run_picture(string name, bit p, int w, int h, int first, int rows);
@@ -1399,23 +1532,31 @@ module tb_front_ctl;
 
         // Throughput with every input offered without gaps, the former streaming each pass in 640 / LANES cycles
         // Each start is timed from the last of the previous front_done, its inputs and the columns that
-        // the start rule asks for, so that a short macroblock's wait for column k + 4 is no stall.
+        // the start rule asks for, so that a short macroblock's wait for column k + 4 is no stall. At 8
+        // lanes the first window read of an early macroblock is timed from its columns instead.
         set_knobs(0, 100, 100, 0, 0, 0);
         pred_per_pass = PASS_CYCLES;
         run_picture("rate mixed passes", 1'b1, 12, 3, 0, 3);
         if (max_go_late > 0) fail($sformatf("go waited %0d cycles beyond the start rule", max_go_late));
         if (short_mbs == 0 || short_waits == 0) fail("no short macroblock waited for column k + 4");
+        check_early_rate();
         run_picture("rate row ends", 1'b1, 5, 4, 0, 4);
         if (max_go_late > 0) fail($sformatf("go waited %0d cycles beyond the start rule", max_go_late));
+        check_early_rate();
         directed_pct = 0;
         pred_per_pass = 0;
         set_knobs(0, 100, 100, 2560 / LANES, 2560 / LANES, 0);
         run_picture("rate fixed time", 1'b1, 12, 3, 0, 3);
         if (max_go_late > 0) fail($sformatf("go waited %0d cycles beyond the start rule", max_go_late));
+        check_early_rate();
         directed_pct = 50;
         set_knobs(0, 100, 100, 2560 / LANES, 2560 / LANES, 0);
         run_picture("rate I", 1'b0, 12, 3, 0, 3);
         if (max_go_late > 0) fail($sformatf("I go waited %0d cycles beyond front_done and its pels", max_go_late));
+
+        if (LANES == 8 && first_high_total == 0) begin
+            fail("refill_first never rose under a three-pass macroblock");
+        end
 
         $display("modes removed by the checks: frame %0d, field %0d, dual-prime %0d (%0d by dm = -2)",
             removed_tally[1], removed_tally[2], removed_tally[3], prime_off_tally);
