@@ -42,6 +42,8 @@ module mdu_pred_tb;
     reg         go_half = 1'b0;
     reg  [3:0]  go_modes = 4'd1;
     reg  [62:0] go_mv = 63'd0;
+    wire        window_open;
+    reg         refill_first = 1'b0;
     wire        front_done;
     reg         win_wr_valid = 1'b0;
     wire        win_wr_ready;
@@ -85,6 +87,8 @@ module mdu_pred_tb;
         .go_half          (go_half),
         .go_modes         (go_modes),
         .go_mv            (go_mv),
+        .window_open      (window_open),
+        .refill_first     (refill_first),
         .front_done       (front_done),
         .win_wr_valid     (win_wr_valid),
         .win_wr_ready     (win_wr_ready),
@@ -595,15 +599,61 @@ module mdu_pred_tb;
         end
     end
 
-    // Start macroblocks in order once their pels and window columns are in
+    // Window gate as the sequencer drives it at 8 lanes: shut until the columns of the macroblock last
+    // taken are in, and at random stretches. The top ties it open at 2 and 4 lanes.
+    int open_column = -1000;
+    int hold_left = 0;
+    bit window_holds;
+
+    assign window_open = (LANES != 8) || (hold_left == 0 && columns_written >= open_column);
+
+    always @(negedge clk) begin
+        if (LANES == 8 && rst_n) begin
+            if (hold_left > 0) begin
+                hold_left--;
+            end else if (window_holds && random_range(0, 149) == 0) begin
+                hold_left = random_range(1, 60);
+            end
+        end
+    end
+
+    // Gate a macroblock's window, sometimes with a hold from its start
+    task automatic open_for(int k, int low, int high);
+        open_column = mb_x[k] + 3;
+        if (LANES == 8 && window_holds && random_range(0, 2) == 0) begin
+            hold_left = random_range(low, high);
+        end
+    endtask
+
+    // Let the refill go first at random stretches at 8 lanes; the top ties it low at 2 and 4 lanes
+    int first_left = 0;
+    bit first_stretches;
+
+    always @(negedge clk) begin
+        if (LANES == 8 && rst_n && first_stretches) begin
+            if (first_left > 0) begin
+                first_left--;
+            end else if (random_range(0, 99) == 0) begin
+                first_left = random_range(10, 200);
+            end
+            refill_first = (first_left > 0);
+        end
+    end
+
+    // Start macroblocks in order once their pels are in, and at 2 and 4 lanes, or without an inter
+    // pass, once their window columns are in too
     int go_wait_cycles = 0;
+
+    function automatic bit starts_early(int k);
+        return (LANES == 8) && (modes[k] != 1);
+    endfunction
 
     initial begin : go_driver
         wait (rst_n);
         if (test_name == "reset") disable go_driver;
         @(negedge clk);
         for (int k = 0; k < mb_total; k++) begin
-            while (cur_written < k || columns_written < mb_x[k] + 3) @(negedge clk);
+            while (cur_written < k || (!starts_early(k) && columns_written < mb_x[k] + 3)) @(negedge clk);
             go_valid = 1'b1;
             go_slot = 3'(mb_x[k] % 8);
             go_half = 1'(k % 2);
@@ -615,6 +665,7 @@ module mdu_pred_tb;
                 @(negedge clk);
                 go_wait_cycles++;
             end
+            open_for(k, 20, 250);
             expect_mb(k);
             accepted = k + 1;
             @(negedge clk);
@@ -626,7 +677,6 @@ module mdu_pred_tb;
     end
 
     // Sink and checker
-    int first_beat_cycle [MAX_MBS];
     int last_beat_cycle [MAX_MBS];
     int bubbles = 0;
     int stream_started = 0;
@@ -673,9 +723,6 @@ module mdu_pred_tb;
                     end
                     stream_started = 1;
                     previous_beat_cycle = cycle;
-                    if (first_beat_cycle[want.mb] == 0) begin
-                        first_beat_cycle[want.mb] = cycle;
-                    end
                     if (want.mb_last) begin
                         last_beat_cycle[want.mb] = cycle;
                         received_mbs++;
@@ -735,6 +782,76 @@ module mdu_pred_tb;
         if (refill_wait > refill_wait_max) refill_wait_max = refill_wait;
     end
 
+    // A macroblock reads no window word until window_open has been high since its go, and a read
+    // reaches the pins two edges after its line is placed. Once window_open falls, only lines already
+    // placed may finish: three words behind the line and address registers, four cycles in all.
+    int open_since_go = -1;
+    int closed_cycles = 0;
+    int go_taken = 0;
+    int held_mbs = 0;
+    int shut_cycles = 0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            open_since_go = -1;
+            closed_cycles = 0;
+        end else if (LANES == 8) begin
+            bit reading;
+            reading = (|r_en) || (|(rw_en & ~rw_we));
+            closed_cycles = window_open ? 0 : closed_cycles + 1;
+            if (reading && (open_since_go < 0 || cycle < open_since_go + 2)) begin
+                if (errors < 20) begin
+                    $display("ERROR cycle %0d: window read of macroblock %0d before window_open rose", cycle, go_taken - 1);
+                end
+                errors++;
+            end
+            if (reading && closed_cycles > 4) begin
+                if (errors < 20) begin
+                    $display("ERROR cycle %0d: window read %0d cycles after window_open fell", cycle, closed_cycles);
+                end
+                errors++;
+            end
+            if (!window_open && accepted > received_mbs) begin
+                shut_cycles++;
+            end
+            if (window_open && open_since_go < 0) begin
+                open_since_go = cycle;
+            end
+            if (go_valid && go_ready) begin
+                go_taken++;
+                open_since_go = window_open ? cycle : -1;
+                if (!window_open && go_modes != 4'd1) begin
+                    held_mbs++;
+                end
+            end
+        end
+    end
+
+    // While refill_first is high a refill word that waits for its memory is written within three cycles
+    int first_wait = 0;
+    int first_wait_max = 0;
+    int first_waits = 0;
+
+    always @(negedge clk) begin
+        #1;
+        if (rst_n && LANES == 8 && refill_first && win_wr_valid && !win_wr_ready) begin
+            first_wait++;
+            if (first_wait == 2) begin
+                first_waits++;
+            end
+            if (first_wait == 4) begin
+                if (errors < 20) begin
+                    $display("ERROR cycle %0d: refill word for memory %0d waits over three cycles with refill_first high",
+                             cycle, win_wr_mem);
+                end
+                errors++;
+            end
+        end else begin
+            first_wait = 0;
+        end
+        if (first_wait > first_wait_max) first_wait_max = first_wait;
+    end
+
     // Reset in mid-stream: outputs go quiet, and a macroblock offered in the first cycle after
     // the reset ends streams correctly
     task automatic write_current(int k);
@@ -765,6 +882,7 @@ module mdu_pred_tb;
             if (go_ready) break;
             @(negedge clk);
         end
+        open_for(k, 5, 100);
         if (record) expect_mb(k);
         @(negedge clk);
         go_valid = 1'b0;
@@ -776,6 +894,7 @@ module mdu_pred_tb;
         if (test_name != "reset") disable reset_sequence;
         @(negedge clk);
         for (int column = first_column - 3; column <= first_column + 3; column++) write_column(column);
+        columns_written = first_column + 3;
         write_current(0);
         write_current(1);
 
@@ -792,6 +911,7 @@ module mdu_pred_tb;
         end
         expected.delete();
         ignore_beats = 1'b0;
+        if (LANES == 8) hold_left = random_range(5, 100);
         rst_n = 1'b1;
 
         // Offer the next macroblock at once
@@ -818,11 +938,12 @@ module mdu_pred_tb;
         rolling = (test_name != "static" && test_name != "reset");
         stalls = (test_name == "random");
         gaps = (test_name == "random");
+        window_holds = (test_name != "worst");
+        first_stretches = (test_name != "reset");
         if (mb_total > MAX_MBS) mb_total = MAX_MBS;
 
         for (k = 0; k < mb_total; k++) begin
             mb_x[k] = rolling ? first_column + k : first_column;
-            first_beat_cycle[k] = 0;
             last_beat_cycle[k] = 0;
             if (test_name == "worst" || (test_name == "static" && k % 2 == 0)) begin
                 directed(k, k);
@@ -861,13 +982,14 @@ module mdu_pred_tb;
             errors++;
         end
 
-        // Interval between the first beats of consecutive four-pass macroblocks
+        // Time of each four-pass macroblock from the last beat of the one before. Its first beat can
+        // come long before its window reads at 8 lanes, so the last beats are compared.
         longest = 0;
         shortest = 1 << 30;
         full_mbs = 0;
         for (k = 1; k < mb_total; k++) begin
-            if (test_name != "reset" && modes[k - 1] == 15 && first_beat_cycle[k] != 0) begin
-                interval = first_beat_cycle[k] - first_beat_cycle[k - 1];
+            if (test_name != "reset" && modes[k] == 15 && last_beat_cycle[k] != 0 && last_beat_cycle[k - 1] != 0) begin
+                interval = last_beat_cycle[k] - last_beat_cycle[k - 1];
                 if (interval > longest) longest = interval;
                 if (interval < shortest) shortest = interval;
                 full_mbs++;
@@ -880,6 +1002,21 @@ module mdu_pred_tb;
         $display("read-write port reads per macroblock: luma %0d %0d %0d %0d, chroma %0d %0d",
                  rw_reads[0] / mb_total, rw_reads[1] / mb_total, rw_reads[2] / mb_total,
                  rw_reads[3] / mb_total, rw_reads[4] / mb_total, rw_reads[5] / mb_total);
+        if (LANES == 8) begin
+            $display("window shut at go for %0d macroblocks, shut for %0d cycles with a macroblock running",
+                     held_mbs, shut_cycles);
+            $display("refill first: %0d words waited behind a line, longest wait %0d cycles", first_waits, first_wait_max);
+
+            // Each rule must have been tried
+            if (held_mbs == 0) begin
+                $display("ERROR: no macroblock with an inter pass started with window_open low");
+                errors++;
+            end
+            if (rolling && first_waits == 0) begin
+                $display("ERROR: no refill word waited while refill_first was high");
+                errors++;
+            end
+        end
         if (full_mbs != 0) begin
             $display("FIGURE mb_cycles_four_pass_max %0d", longest);
             $display("FIGURE mb_cycles_four_pass_min %0d", shortest);

@@ -4,9 +4,11 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD:-$root/build/unit/mdu_pred}
-sources="$root/tb/unit/mdu_pred_tb.sv $root/rtl/mdu_pred.v $root/rtl/mdu_pred_line.v $root/rtl/mdu_pred_out.v
-         $root/rtl/mdu_pred_ports.v $root/rtl/mdu_pred_ring.v $root/rtl/mdu_pred_units.v $root/rtl/mdu_sram_512x32.v
-         $root/rtl/mdu_sram_256x32.v $root/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
+rtl=${RTL_DIR:-$root/rtl}
+lanes_list=${LANES_LIST:-2 4 8}
+sources="$root/tb/unit/mdu_pred_tb.sv $rtl/mdu_pred.v $rtl/mdu_pred_line.v $rtl/mdu_pred_out.v
+         $rtl/mdu_pred_ports.v $rtl/mdu_pred_ring.v $rtl/mdu_pred_units.v $rtl/mdu_sram_512x32.v
+         $rtl/mdu_sram_256x32.v $root/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
          $root/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"
 failures=0
 runs=0
@@ -14,7 +16,7 @@ runs=0
 mkdir -p "$build"
 
 # Build one simulator for each lane count
-for lanes in 2 4 8; do
+for lanes in $lanes_list; do
     echo "building LANES=$lanes"
     if ! verilator --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
             -GLANES=$lanes --top-module mdu_pred_tb -Mdir "$build/lanes$lanes" $sources \
@@ -25,7 +27,7 @@ for lanes in 2 4 8; do
 done
 
 # Run every test at every lane count; only a BENCH PASS line with exit status 0 counts
-for lanes in 2 4 8; do
+for lanes in $lanes_list; do
     for test in random static worst reset; do
         for seed in 1 2; do
             runs=$((runs + 1))
