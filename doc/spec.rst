@@ -1163,6 +1163,13 @@ net                width  driver      meaning
                                       pictures)
 ``front_done``     1      u_pred      pulse: every read of the macroblock
                                       taken last by ``go`` is issued
+``window_open``    1      u_seq       the columns of the macroblock in the
+                                      prediction former are written, so its
+                                      window reads may start (8 lanes; high
+                                      at 2 and 4)
+``refill_first``   1      u_seq       refill words go ahead of new reads at
+                                      the read-write ports (8 lanes; low at
+                                      2 and 4)
 ``win_wr_valid``   1      u_refill    a refill word to write
 ``win_wr_ready``   1      u_pred      written this cycle
 ``win_wr_mem``     3      u_refill    0 to 3 luma memories, 4 and 5 chroma
@@ -1178,7 +1185,8 @@ edge, so the read still sees the old word. ``win_wr_ready`` is not driven by
 a register of its own: it is decoded from the prediction former's port
 registers and picked by ``win_wr_mem``. It is high in every cycle in which
 the prediction former does not read through the read-write port of that
-memory, and low in reset.
+memory, and low in reset. While ``refill_first`` is high, a word that waits
+keeps new reads off that port, so ``win_wr_ready`` rises within three cycles.
 
 At 2 lanes ``win_wr_*`` carries every refill word and the second channel is
 held idle, with ``win_wr_odd_valid`` and ``win_wr_odd_ready`` low. At 4 and 8
