@@ -718,10 +718,9 @@ uses the two write channels.
 
 At 8 lanes ``C`` is not held to 192 cycles. Field and dual-prime passes whose
 vectors take both fields from one parity keep the read-write ports of that
-parity's memories busy, and a column written during them took up to 321
-cycles. A three-pass macroblock streams for 240 cycles, so the next
-macroblock waited for its last column, and intervals reached 430 cycles.
-Two rules of Window close this. A macroblock with an inter pass runs its
+parity's memories busy, and a column written during them can take over 300
+cycles, longer than a three-pass macroblock streams (240 cycles). Two rules
+of Window keep the next macroblock from waiting for that column. A macroblock with an inter pass runs its
 intra pass, 80 cycles without window reads, before its columns are in, so a
 column that the passes before it held up is finished during that pass. While
 a three-pass macroblock reads the window, the refill of the next

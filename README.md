@@ -181,14 +181,13 @@ Closed since Release 1.1:
   also for the next one's column, and 4 lanes writes the window on two
   channels. `make lanes` runs the cases and fails on a miss; the front-end
   unit bench holds the start rule.
-- At 8 lanes the record interval no longer exceeds the limit after a
-  three-pass macroblock whose field and dual-prime reads delay the refill
-  (410 cycles in the `reads_3_4` case and up to 430 on random pictures
-  before, 367 and 384 after). A macroblock with an inter pass runs its intra
-  pass before its columns are in, and a three-pass macroblock, or the first
-  of a picture, lets the refill of the next macroblock's last column go
-  first at the read-write ports. `make lanes` runs `reads_3_4` and 250 random cases, which failed in
-  24 cases before the repair; the front-end and prediction former unit
+- At 8 lanes the record interval stays within the limit after a three-pass
+  macroblock whose field and dual-prime reads delay the refill. A macroblock
+  with an inter pass runs its intra pass before its columns are in, and a
+  three-pass macroblock, or the first of a picture, lets the refill of the
+  next macroblock's last column go first at the read-write ports. `make
+  lanes` runs the `reads_3_4` case and 250 random cases, both of which fail
+  on the RTL before the repair, and the front-end and prediction former unit
   benches hold the new rules. The 2-lane netlist is unchanged.
 - The interface and specification statements of the documents' issue: the
   `pclk` rate, the events lost after an APB reset, wait states as the APB
