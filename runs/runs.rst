@@ -387,3 +387,12 @@ record in this folder gives the run's reports and what followed from it.
      - ``mdu`` 0, ``mdu_r2`` 0
      - 0
      - 629,176 (``mdu``), 654,441 (``mdu_r2``)
+   * - 42 8-lane interval
+     - 9824664
+     - ``make lanes`` and random cases at 2, 4 and 8 lanes: longest interval 384 at 8 lanes (limit 400), none over; 2-lane netlist byte for byte that of 957e216, so no layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 39,679 cells at synthesis (unchanged)
