@@ -149,10 +149,11 @@ average and holds two beats. At 4 and 8 lanes it writes the words of two
 lines at once, takes up to one beat a cycle and holds eight beats. It writes
 a column only into a slot that no unfinished macroblock reads (:doc:`spec`,
 Window), so ``ref_ready`` also falls while the stripe's macroblocks catch up.
-Macroblock ``k`` of a P stripe starts when the stripe's columns 0 to
-``k + 3`` are written (one more for a macroblock of few passes), so the first
-one starts about 1,544 ``clk`` cycles after ``START`` at 2 lanes (about 780
-at 4 and 8 lanes) when ``ref_data`` is offered without gaps. The refill of
+Macroblock ``k`` of a P stripe reads the window only when the stripe's
+columns 0 to ``k + 3`` are written (one more for a macroblock of few
+passes), so the first one reads it about 1,544 ``clk`` cycles after
+``START`` at 2 lanes (about 780 at 4 and 8 lanes) when ``ref_data`` is
+offered without gaps. The refill of
 the next row runs on without a pause across the end of a row.
 
 Decision record
