@@ -129,9 +129,9 @@ through detailed placement with the floorplan check, the scan shift
 simulation, equivalence of the placed netlist with the RTL, the pin
 comparison and the early sign-off of each revision, and the lane runs: the
 workload at 4 and 8 lanes, the interval cases at 2, 4 and 8, and 250 random
-cases at 8. It takes about 10 minutes. The unit testbenches under `tb/unit` run from their own
-scripts there. Make `build/` a link to a folder outside the checkout if you
-want results to survive a fresh clone.
+cases at 8. It takes about 10 minutes. The unit testbenches under `tb/unit`
+run from their own scripts there. Make `build/` a link to a folder outside
+the checkout if you want results to survive a fresh clone.
 
 ## Contents
 
