@@ -267,7 +267,9 @@ module tb_front_ctl;
     int early_starts = 0;
     int max_read_late = 0;
     int first_high_cycles = 0;
+    int first_high_first = 0;
     int first_high_total = 0;
+    int first_high_first_total = 0;
 
     always @(posedge clk) begin
         cycle <= cycle + 1;
@@ -945,9 +947,13 @@ module tb_front_ctl;
     endfunction
 
     // Last stripe column that macroblock m must find written at its start
+    function automatic int needed_column_unclamped(int m, logic [3:0] modes);
+        return (pass_count(modes) <= SHORT_PASSES) ? m + 4 : m + 3;
+    endfunction
+
     function automatic int needed_column(int m, logic [3:0] modes);
         int column;
-        column = (pass_count(modes) <= SHORT_PASSES) ? m + 4 : m + 3;
+        column = needed_column_unclamped(m, modes);
         return (column < total) ? column : total - 1;
     endfunction
 
@@ -1009,30 +1015,62 @@ module tb_front_ctl;
         return 1'b0;
     endfunction
 
-    // Compare refill_first with the rule, allowing the column count three cycles after a column's
-    // last word; column k + 4 beyond the stripe is never refilled, so refill_first is free there
+    // Compare refill_first with the rule while a macroblock is in the former. It is high while a
+    // three-pass or first macroblock k runs and the refill writes the column after k's own last one,
+    // k + 4 (k + 5 where k waits for k + 4 too). The column count lags a column's last word by up to
+    // three cycles. Where that column is the stripe's end, no refill word is left once the stripe is
+    // written, so refill_first is free from then on.
     task automatic check_refill_first();
         int k;
+        int passes;
+        int column;
+        bit yields;
+        bit expected;
+        bit settled;
+        string state;
+        string level;
         k = pred_m;
+        passes = pass_count(4'(pred_modes));
+        yields = pic_p && (passes == 3 || k == 0);
+        column = needed_column_unclamped(k, 4'(pred_modes)) + 1;
         if (refill_first) begin
-            first_high_cycles++;
+            if (k == 0) begin
+                first_high_first++;
+            end else begin
+                first_high_cycles++;
+            end
         end
-        if (!pic_p || pass_count(4'(pred_modes)) != 3) begin
-            if (refill_first) begin
-                fail($sformatf("refill_first high while mb %0d of %0d passes runs", k, pass_count(4'(pred_modes))));
+        if (!yields || column > total) begin
+            expected = 1'b0;
+            settled = 1'b1;
+        end else if (col_words[column - 1] != 384) begin
+            expected = 1'b0;
+            settled = 1'b1;
+        end else if (column == total) begin
+            expected = refill_first;
+            settled = 1'b1;
+        end else if (col_words[column] != 384) begin
+            expected = 1'b1;
+            settled = (cycle >= col_done_cycle[column - 1] + 3);
+        end else begin
+            expected = 1'b0;
+            settled = (cycle >= col_done_cycle[column] + 3);
+        end
+        if (refill_first && !yields) begin
+            fail($sformatf("refill_first high while mb %0d of %0d passes runs", k, passes));
+        end else if (refill_first != expected && settled) begin
+            if (column > total) begin
+                state = "beyond the stripe";
+            end else if (col_words[column - 1] != 384) begin
+                state = "not begun";
+            end else if (col_words[column] != 384) begin
+                state = "being written";
+            end else begin
+                state = "written";
             end
-        end else if (k + 4 < total) begin
-            if (col_words[k + 3] != 384) begin
-                if (refill_first) begin
-                    fail($sformatf("refill_first high before stripe column %0d was written (mb %0d)", k + 3, k));
-                end
-            end else if (col_words[k + 4] != 384) begin
-                if (!refill_first && cycle >= col_done_cycle[k + 3] + 3) begin
-                    fail($sformatf("refill_first low while column %0d after three-pass mb %0d is written", k + 4, k));
-                end
-            end else if (refill_first && cycle >= col_done_cycle[k + 4] + 3) begin
-                fail($sformatf("refill_first high after stripe column %0d was written (mb %0d)", k + 4, k));
-            end
+            level = refill_first ? "high" : "low";
+            fail($sformatf("refill_first %s while mb %0d of %0d passes runs and stripe column %0d is %s",
+                level, k, passes, column, state));
         end
     endtask
 
@@ -1081,8 +1119,12 @@ module tb_front_ctl;
             win_wr_ready <= ($urandom_range(0, 99) < grant_pct) || (LANES == 8 && refill_first && wr_wait >= 2);
             win_wr_odd_ready <= ($urandom_range(0, 99) < grant_pct) || (LANES == 8 && refill_first && wr_odd_wait >= 2);
 
-            // Refill first exactly while a three-pass macroblock runs and column k + 4 is being written
-            if (LANES == 8 && pred_active) begin
+            // Refill first only at 8 lanes in P pictures, and there as the rule says while a macroblock runs
+            if (refill_first && LANES != 8) begin
+                fail($sformatf("refill_first high at %0d lanes", LANES));
+            end else if (refill_first && !cfg_p_picture) begin
+                fail("refill_first high in an I picture");
+            end else if (LANES == 8 && pred_active) begin
                 check_refill_first();
             end
 
@@ -1335,6 +1377,7 @@ module tb_front_ctl;
         early_starts = 0;
         max_read_late = -1000000;
         first_high_cycles = 0;
+        first_high_first = 0;
         for (int m = 0; m < MAX_MB; m++) begin
             pel_in_cycle[m] = 0;
             rec_in_cycle[m] = 0;
@@ -1409,10 +1452,11 @@ module tb_front_ctl;
             name, pic_p ? "P" : "I", width, height, first_row, first_row + row_count - 1, total,
             first_go_cycle, max_go_wait, max_go_late, short_mbs, short_waits, vec_err_count, errors);
         if (LANES == 8 && pic_p) begin
-            $display("%s: %0d of %0d macroblocks with an inter pass started before their columns, first window read at most %0d cycles beyond its columns, refill first for %0d cycles",
-                name, early_starts, early_mbs, max_read_late, first_high_cycles);
+            $display("%s: %0d of %0d macroblocks with an inter pass started before their columns, first window read at most %0d cycles beyond its columns, refill first for %0d cycles under mb 0 and %0d under three-pass ones",
+                name, early_starts, early_mbs, max_read_late, first_high_first, first_high_cycles);
         end
         first_high_total += first_high_cycles;
+        first_high_first_total += first_high_first;
     endtask
 
     // At 8 lanes the early start must happen, and a first window read must follow its columns at once
@@ -1556,6 +1600,9 @@ module tb_front_ctl;
 
         if (LANES == 8 && first_high_total == 0) begin
             fail("refill_first never rose under a three-pass macroblock");
+        end
+        if (LANES == 8 && first_high_first_total == 0) begin
+            fail("refill_first never rose under the first macroblock of a picture");
         end
 
         $display("modes removed by the checks: frame %0d, field %0d, dual-prime %0d (%0d by dm = -2)",
