@@ -50,6 +50,11 @@ module mdu_pred_tb;
     reg  [2:0]  win_wr_mem = 3'd0;
     reg  [8:0]  win_wr_addr = 9'd0;
     reg  [31:0] win_wr_data = 32'd0;
+    reg         win_wr_odd_valid = 1'b0;
+    wire        win_wr_odd_ready;
+    reg  [2:0]  win_wr_odd_mem = 3'd0;
+    reg  [8:0]  win_wr_odd_addr = 9'd0;
+    reg  [31:0] win_wr_odd_data = 32'd0;
     reg         cur_rw_en = 1'b0;
     reg  [7:0]  cur_rw_addr = 8'd0;
     reg  [31:0] cur_rw_wdata = 32'd0;
@@ -95,11 +100,11 @@ module mdu_pred_tb;
         .win_wr_mem       (win_wr_mem),
         .win_wr_addr      (win_wr_addr),
         .win_wr_data      (win_wr_data),
-        .win_wr_odd_valid (1'b0),
-        .win_wr_odd_ready (),
-        .win_wr_odd_mem   (3'd0),
-        .win_wr_odd_addr  (9'd0),
-        .win_wr_odd_data  (32'd0),
+        .win_wr_odd_valid (win_wr_odd_valid),
+        .win_wr_odd_ready (win_wr_odd_ready),
+        .win_wr_odd_mem   (win_wr_odd_mem),
+        .win_wr_odd_addr  (win_wr_odd_addr),
+        .win_wr_odd_data  (win_wr_odd_data),
         .luma0_rw_en      (rw_en[0]),
         .luma0_rw_we      (rw_we[0]),
         .luma0_rw_mask    (rw_mask[3:0]),
@@ -500,6 +505,7 @@ module mdu_pred_tb;
     // Progress shared by the drivers
     int done_count = 0;
     int columns_written = -1000;
+    bit refill_done = 1'b0;
     int cur_written = -1;
     int accepted = 0;
     int received_mbs = 0;
@@ -514,23 +520,88 @@ module mdu_pred_tb;
         end
     end
 
-    // Refill a window column through win_wr_*
-    task automatic send_word(int mem, int address, logic [31:0] data);
+    // Refill a window column through win_wr_*. At 4 and 8 lanes the words of odd window lines go on
+    // the second channel (memories 1, 3 and 5), and each channel holds a few words ahead, as the
+    // refill's beat buffer does, so that the two channels run side by side.
+    localparam CHANNELS = (LANES == 2) ? 1 : 2;
+    localparam QUEUE_WORDS = 4;
+
+    typedef struct {
+        int          mem;
+        int          address;
+        logic [31:0] data;
+    } word_t;
+
+    // One queue for both channels, because the simulator pops a copy of a queue held in an array
+    word_t refill_words [$];
+    int    channel_words [2];
+    bit    channel_busy [2];
+    int    words_queued = 0;
+
+    function automatic int channel_of(int mem);
+        return (CHANNELS == 2) ? mem % 2 : 0;
+    endfunction
+
+    task automatic send_word(int channel, word_t word);
         if (gaps) begin
             repeat (random_range(0, 1) == 0 ? 0 : random_range(1, 3)) @(negedge clk);
         end
-        win_wr_valid = 1'b1;
-        win_wr_mem = 3'(mem);
-        win_wr_addr = 9'(address);
-        win_wr_data = data;
+        if (channel == 0) begin
+            win_wr_valid = 1'b1;
+            win_wr_mem = 3'(word.mem);
+            win_wr_addr = 9'(word.address);
+            win_wr_data = word.data;
+        end else begin
+            win_wr_odd_valid = 1'b1;
+            win_wr_odd_mem = 3'(word.mem);
+            win_wr_odd_addr = 9'(word.address);
+            win_wr_odd_data = word.data;
+        end
         forever begin
             #1;
-            if (win_wr_ready) break;
+            if (channel == 0 ? win_wr_ready : win_wr_odd_ready) break;
             @(negedge clk);
         end
         @(negedge clk);
-        win_wr_valid = 1'b0;
+        if (channel == 0) begin
+            win_wr_valid = 1'b0;
+        end else begin
+            win_wr_odd_valid = 1'b0;
+        end
     endtask
+
+    task automatic queue_word(int mem, int address, logic [31:0] data);
+        word_t word;
+        word.mem = mem;
+        word.address = address;
+        word.data = data;
+        while (channel_words[channel_of(mem)] >= QUEUE_WORDS) @(negedge clk);
+        refill_words.push_back(word);
+        channel_words[channel_of(mem)]++;
+        words_queued++;
+    endtask
+
+    // Drive each channel with the oldest word of its own
+    for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
+        initial begin
+            word_t word;
+            channel_busy[channel] = 1'b0;
+            forever begin
+                while (channel_words[channel] == 0) @(negedge clk);
+                channel_busy[channel] = 1'b1;
+                for (int i = 0; i < refill_words.size(); i++) begin
+                    if (channel_of(refill_words[i].mem) == channel) begin
+                        word = refill_words[i];
+                        refill_words.delete(i);
+                        break;
+                    end
+                end
+                channel_words[channel]--;
+                send_word(channel, word);
+                channel_busy[channel] = 1'b0;
+            end
+        end
+    end
 
     task automatic write_column(int column);
         int slot;
@@ -541,7 +612,7 @@ module mdu_pred_tb;
                 for (int k = 0; k < 4; k++) begin
                     data[8*k +: 8] = 8'(luma_pel(16 * column + 4 * w + k, 16 * mb_row - 24 + y));
                 end
-                send_word(y % 4, 64 * slot + 4 * (y >> 2) + w, data);
+                queue_word(y % 4, 64 * slot + 4 * (y >> 2) + w, data);
             end
         end
         for (int comp = 0; comp < 2; comp++) begin
@@ -551,9 +622,14 @@ module mdu_pred_tb;
                     for (int k = 0; k < 4; k++) begin
                         data[8*k +: 8] = 8'(chroma_pel(comp, 8 * column + 4 * w + k, 8 * mb_row - 12 + y));
                     end
-                    send_word(4 + (y & 1), 64 * slot + 4 * (y >> 1) + 2 * comp + w, data);
+                    queue_word(4 + (y & 1), 64 * slot + 4 * (y >> 1) + 2 * comp + w, data);
                 end
             end
+        end
+
+        // The column is written once both channels have written their last word of it
+        while (refill_words.size() != 0 || channel_busy[0] || channel_busy[1]) begin
+            @(negedge clk);
         end
     endtask
 
@@ -571,6 +647,7 @@ module mdu_pred_tb;
             write_column(column);
             columns_written = column;
         end
+        refill_done = 1'b1;
     end
 
     // Current pels: macroblock k goes to half k % 2 once macroblock k - 2 is done
@@ -744,6 +821,91 @@ module mdu_pred_tb;
         end
     end
 
+    // Every granted refill word is written at the next edge into its own memory and word, in the
+    // order of the grants, and is in the memory after that edge
+    word_t granted [$];
+    word_t landed [$];
+    int    words_landed = 0;
+    int    odd_words_landed = 0;
+
+    always @(posedge clk) begin
+        word_t want;
+        word_t word;
+        int found;
+        if (!rst_n) begin
+            granted.delete();
+        end else begin
+            for (int mem = 0; mem < 6; mem++) begin
+                if (rw_en[mem] && rw_we[mem]) begin
+                    found = -1;
+                    for (int i = 0; i < granted.size(); i++) begin
+                        if (granted[i].mem == mem) begin
+                            found = i;
+                            break;
+                        end
+                    end
+                    if (found < 0) begin
+                        $display("ERROR cycle %0d: memory %0d written at word %0d with no refill word granted",
+                                 cycle, mem, rw_addr[9*mem +: 9]);
+                        errors++;
+                    end else begin
+                        want = granted[found];
+                        granted.delete(found);
+                        if (rw_addr[9*mem +: 9] !== 9'(want.address) || rw_wdata[32*mem +: 32] !== want.data
+                            || rw_mask[4*mem +: 4] !== 4'hF) begin
+                            if (errors < 20) begin
+                                $display("ERROR cycle %0d: memory %0d written at word %0d with %h mask %h, refill word is %h for word %0d",
+                                         cycle, mem, rw_addr[9*mem +: 9], rw_wdata[32*mem +: 32], rw_mask[4*mem +: 4],
+                                         want.data, want.address);
+                            end
+                            errors++;
+                        end
+                        landed.push_back(want);
+                        words_landed++;
+                        if (mem % 2 == 1) odd_words_landed++;
+                    end
+                end
+            end
+            if (win_wr_valid && win_wr_ready) begin
+                word.mem = win_wr_mem;
+                word.address = win_wr_addr;
+                word.data = win_wr_data;
+                granted.push_back(word);
+            end
+            if (win_wr_odd_valid && win_wr_odd_ready) begin
+                word.mem = win_wr_odd_mem;
+                word.address = win_wr_odd_addr;
+                word.data = win_wr_odd_data;
+                granted.push_back(word);
+            end
+        end
+    end
+
+    function automatic logic [31:0] window_word(int mem, int address);
+        case (mem)
+            0: return g_window[0].u_mem.u_macro.mem[address];
+            1: return g_window[1].u_mem.u_macro.mem[address];
+            2: return g_window[2].u_mem.u_macro.mem[address];
+            3: return g_window[3].u_mem.u_macro.mem[address];
+            4: return g_window[4].u_mem.u_macro.mem[address];
+            default: return g_window[5].u_mem.u_macro.mem[address];
+        endcase
+    endfunction
+
+    always @(negedge clk) begin
+        word_t word;
+        while (landed.size() != 0) begin
+            word = landed.pop_front();
+            if (window_word(word.mem, word.address) !== word.data) begin
+                if (errors < 20) begin
+                    $display("ERROR cycle %0d: memory %0d word %0d holds %h after its refill write of %h", cycle, word.mem,
+                             word.address, window_word(word.mem, word.address), word.data);
+                end
+                errors++;
+            end
+        end
+    end
+
     // Busiest memory: words read in any 16 consecutive cycles, and read-write port reads
     int window_reads [6][16];
     int window_max [6];
@@ -771,6 +933,7 @@ module mdu_pred_tb;
     // Longest wait for a refill grant
     int refill_wait = 0;
     int refill_wait_max = 0;
+    int refill_odd_wait = 0;
 
     always @(negedge clk) begin
         #1;
@@ -779,7 +942,13 @@ module mdu_pred_tb;
         end else begin
             refill_wait = 0;
         end
+        if (win_wr_odd_valid && !win_wr_odd_ready) begin
+            refill_odd_wait++;
+        end else begin
+            refill_odd_wait = 0;
+        end
         if (refill_wait > refill_wait_max) refill_wait_max = refill_wait;
+        if (refill_odd_wait > refill_wait_max) refill_wait_max = refill_odd_wait;
     end
 
     // A macroblock reads no window word until window_open has been high since its go, and a read
@@ -827,10 +996,33 @@ module mdu_pred_tb;
         end
     end
 
-    // While refill_first is high a refill word that waits for its memory is written within three cycles
+    // While refill_first is high a refill word that waits for its memory is written within three
+    // cycles, on either channel
     int first_wait = 0;
     int first_wait_max = 0;
     int first_waits = 0;
+    int first_odd_wait = 0;
+    int first_odd_waits = 0;
+
+    always @(negedge clk) begin
+        #1;
+        if (rst_n && LANES == 8 && refill_first && win_wr_odd_valid && !win_wr_odd_ready) begin
+            first_odd_wait++;
+            if (first_odd_wait == 2) begin
+                first_odd_waits++;
+            end
+            if (first_odd_wait == 4) begin
+                if (errors < 20) begin
+                    $display("ERROR cycle %0d: refill word for memory %0d on the odd channel waits over three cycles with refill_first high",
+                             cycle, win_wr_odd_mem);
+                end
+                errors++;
+            end
+        end else begin
+            first_odd_wait = 0;
+        end
+        if (first_odd_wait > first_wait_max) first_wait_max = first_odd_wait;
+    end
 
     always @(negedge clk) begin
         #1;
@@ -906,7 +1098,7 @@ module mdu_pred_tb;
         quiet_errors = 0;
         repeat (3) begin
             #1;
-            if (res_valid || go_ready || front_done || win_wr_ready || (|r_en) || (|rw_en) || cur_r_en) quiet_errors++;
+            if (res_valid || go_ready || front_done || win_wr_ready || win_wr_odd_ready || (|r_en) || (|rw_en) || cur_r_en) quiet_errors++;
             @(negedge clk);
         end
         expected.delete();
@@ -961,7 +1153,7 @@ module mdu_pred_tb;
         rst_n = 1'b1;
     end
 
-    // Finish when every macroblock has streamed, or on the watchdog
+    // Finish when every macroblock has streamed and the refill has written its last column, or on the watchdog
     initial begin
         int limit;
         int interval;
@@ -971,7 +1163,7 @@ module mdu_pred_tb;
         int k;
         limit = 40000 + mb_total * (rolling ? 4000 : 2000) * (8 / LANES);
         wait (rst_n);
-        while (received_mbs < mb_total && cycle < limit) @(negedge clk);
+        while ((received_mbs < mb_total || !(refill_done || test_name == "reset")) && cycle < limit) @(negedge clk);
         repeat (20) @(negedge clk);
         if (received_mbs < mb_total) begin
             $display("ERROR: watchdog at cycle %0d with %0d of %0d macroblocks", cycle, received_mbs, mb_total);
@@ -997,6 +1189,17 @@ module mdu_pred_tb;
         end
         $display("beats checked %0d, bubbles %0d, go waits %0d, longest refill wait %0d cycles",
                  beats_checked, bubbles, go_wait_cycles, refill_wait_max);
+        $display("refill words queued %0d, written %0d (%0d into memories 1, 3 and 5)", words_queued, words_landed,
+                 odd_words_landed);
+        if (granted.size() != 0) begin
+            $display("ERROR: %0d granted refill words were never written, the first for memory %0d", granted.size(),
+                     granted[0].mem);
+            errors++;
+        end
+        if (words_landed != words_queued || words_queued == 0) begin
+            $display("ERROR: %0d refill words queued, %0d written", words_queued, words_landed);
+            errors++;
+        end
         $display("most words read from one memory in 16 cycles: luma %0d %0d %0d %0d, chroma %0d %0d",
                  window_max[0], window_max[1], window_max[2], window_max[3], window_max[4], window_max[5]);
         $display("read-write port reads per macroblock: luma %0d %0d %0d %0d, chroma %0d %0d",
@@ -1005,7 +1208,8 @@ module mdu_pred_tb;
         if (LANES == 8) begin
             $display("window shut at go for %0d macroblocks, shut for %0d cycles with a macroblock running",
                      held_mbs, shut_cycles);
-            $display("refill first: %0d words waited behind a line, longest wait %0d cycles", first_waits, first_wait_max);
+            $display("refill first: %0d words waited behind a line on the even channel, %0d on the odd one, longest wait %0d cycles",
+                     first_waits, first_odd_waits, first_wait_max);
 
             // Each rule must have been tried
             if (held_mbs == 0) begin
@@ -1014,6 +1218,10 @@ module mdu_pred_tb;
             end
             if (rolling && first_waits == 0) begin
                 $display("ERROR: no refill word waited while refill_first was high");
+                errors++;
+            end
+            if (rolling && first_odd_waits == 0) begin
+                $display("ERROR: no refill word on the odd channel waited while refill_first was high");
                 errors++;
             end
         end
