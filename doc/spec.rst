@@ -855,8 +855,9 @@ the two ports give with no stall. At 8 lanes the same block lasts 8 cycles,
 so the worst blocks stall the prediction former (see Macroblock schedule).
 
 At 8 lanes a macroblock of exactly three passes, and the first macroblock of
-a picture, lets the refill go first while the refill writes column ``k + 4``,
-the one after the macroblock's own last column. A refill word that waits for a memory's read-write port then
+a picture, lets the refill go first while the refill writes the column after
+the macroblock's own last one: ``k + 4``, or ``k + 5`` for a macroblock that
+waits for column ``k + 4`` itself. A refill word that waits for a memory's read-write port then
 keeps new lines off that port, so it is written once the line in progress
 ends, within three cycles, and the reads take the read port alone.
 

@@ -101,7 +101,11 @@ comes before its columns are written, the window contents at the first
 read, and when ``refill_first`` is high. The prediction former bench drives
 ``window_open`` and ``refill_first`` and checks that reads wait and that a
 waiting refill word is written within three cycles. Each new check was seen
-to fail on an edited copy of the RTL (commits ae8e092, b45ab9b).
+to fail on an edited copy of the RTL (commits ae8e092, b45ab9b). The
+front-end bench also holds ``refill_first`` to the first macroblock of a
+picture, and the prediction former bench drives both write channels and
+checks the three-cycle grant and every written word on each (commits
+8185da0, d476b6b).
 
 Netlist at 2 lanes
 ------------------
@@ -115,7 +119,13 @@ sign-off was run.
 Not checked
 -----------
 
-The limit at 8 lanes is measured on the cases above, not proved. The random
+The limit at 8 lanes is measured on the cases above, not proved. The unit
+benches do not check ``refill_first`` between a macroblock's ``front_done``
+and the next start, nor at the end of a stripe, where it has no effect
+because no read or no refill word is left. The prediction former bench
+drives ``refill_first`` in random stretches and the front-end bench stands a
+model in for the window ports, so only the top-level testbench runs the
+sequencer, the ports and the refill together. The random
 cases use one parity for both field selects and half-pel x in every kept
 vector, which loads the window ports most; they do not hold the plan's
 worst window reads together with the pass mixes. 4 and 8 lanes are not laid
