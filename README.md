@@ -217,7 +217,8 @@ Weaknesses:
 - The 8-lane interval is measured, not proved, to stay within the limit: 16
   cycles to spare on the workload and 1,250 random cases (384 of 400, run
   42). A three-pass macroblock that lets the refill go first streams longer
-  than 240 cycles, by an amount that is measured only.
+  than 240 cycles, by an amount that is measured only, and the random cases
+  do not combine the plan's worst window reads with their pass mixes.
 - The loop unit bench has no case of an uncoded macroblock followed by a new
   code; the top-level `ratecontrol` case covers the `quant` repair.
 - The spare clock buffers are chosen on the routed round's parasitics and
